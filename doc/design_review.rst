@@ -1,0 +1,186 @@
+Design review
+=============
+
+The architecture plan, which has since become the specification, was reviewed
+before design work against the requirements alone, by working concrete cases
+through it and recomputing its budgets. Every finding below comes with the case
+that fails. The plan was then fixed as the table says, and the specification and
+the interface document describe the fixed design. Rows R17 to R23 were found while
+the plan was turned into the specification and were reviewed in the same way.
+
+The covering runs are testbench runs (``test=NAME``), the model check, and the
+flow and sign-off runs recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 16-token tile takes ceil(16/L) x 4,104 cycles. At 7, 9 or 10 lanes this
+       exceeds 8,600 x 8 / L, and a barrier between passes also fails a
+       four-tile average.
+     - serious
+     - Tokens of the next tile fill lanes that a tile's last pass leaves free.
+       ``tile_cycles`` is averaged over LANES / gcd(LANES, 16) tiles.
+     - ``test=tile``, also built at 7 and 10 lanes outside sign-off
+   * - R2
+     - With back-to-back tiles and one decode pair per tile, a pass that needs all
+       eight lanes waits 4,104 cycles with six idle, 74.9 % of peak before other
+       losses.
+     - serious
+     - A pass starts on whatever lanes are free. The age bound only orders
+       waiting work.
+     - ``test=workload``
+   * - R3
+     - A decode token of slot 1 queued before a refill and a tile of slot 1 after
+       it wait on each other, and a tile can split across the refill.
+     - serious
+     - Slot life cycle: invalidate, wait for a zero count, refill, validate.
+       Tokens of a slot that is not ready are not eligible, reserve no lanes and
+       do not age.
+     - ``test=lifecycle``
+   * - R4
+     - A token of adapter X in block 5 of its expand gets Y's scale for blocks 6
+       to 15, and tokens accepted between the ring write and the refill run X's
+       image at Y's rank.
+     - serious
+     - Entries change only through the life cycle, and each token latches rank
+       and scale at start.
+     - ``test=lifecycle``
+   * - R5
+     - A lane's output valid flag keeps its value through a reset because its
+       clock gate is closed. A block of a discarded token is sent after the
+       reset, and ``delta_tvalid`` is unknown in a four-state run.
+     - serious
+     - Every core clock gate is held open during the synchronised reset. The
+       minimum length covers the synchroniser and the gate enables.
+     - ``test=core_reset``, four-state reset simulation
+   * - R6
+     - Without beat indices the activation port merges beats of two tokens after
+       a core reset, and a refill cut at beat 64 resumes into A words 0 to 7.
+     - serious
+     - Beat indices in ``act_tuser`` and ``feed_tuser``. A port drops and counts
+       beats until beat 0, and an image is valid only when complete.
+     - ``test=core_reset``
+   * - R7
+     - A core reset alone loses the slot table and ring writes in flight.
+     - serious
+     - The table's master copy lives in the ring domain and the core reloads it
+       after its reset, before ``act_tready`` rises.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R8
+     - Holding a refill's first beat until every accepted token of the slot ends
+       costs up to 8,208 cycles and idles lanes.
+     - serious
+     - As R3. An accepted beat's words are written within 8 cycles.
+     - Assertion in every run
+   * - R9
+     - Products beyond the FP32 range have no rule. Two adders give
+       1.0078125 x 2^127 or infinity for the same inputs.
+     - minor
+     - Exact product, one rounding per add, overflow to infinity, flush below
+       the normal range, one canonical NaN.
+     - ``test=numerics``, model check
+   * - R10
+     - Rank 0 or above 16 reads past the slot image.
+     - minor
+     - The slot table refuses such writes and flags them.
+     - ``test=ranks``
+   * - R11
+     - A 128-beat tile blocks the activation macros for 128 cycles while a
+       low-rank lane runs dry in 48.
+     - minor
+     - A lane waiting for a word gets the macros within 8 cycles.
+     - ``test=ranks``, assertion in every run
+   * - R12
+     - At rank 8 or below the shrink reads only even banks, which doubles
+       conflicts.
+     - minor
+     - Word w goes to bank ((w >> 1) + 4(w & 1)) mod 8. A feeder beat still
+       writes every bank once.
+     - ``test=workload``
+   * - R13
+     - Interleaved tokens on the delta port break AXI4-Stream packet rules.
+     - minor
+     - Tag on ``delta_tid``, block on ``delta_tuser``, ``delta_tlast`` on block 15.
+     - ``test=backpressure``
+   * - R14
+     - The placed-cell estimate omits about 14,000 port, hold and clock
+       buffers, and the flop count is nearer 19,000.
+     - serious
+     - Estimate, area and utilisation updated. LANES is set at the first
+       synthesis, and R1 keeps the throughput reachable at any LANES.
+     - First synthesis and placement record
+   * - R15
+     - The early SRAM clock (60 ps at SS) shrinks to about 33 ps at FF, leaving
+       about −12 ps of hold on up to 1,756 SRAM inputs.
+     - minor
+     - The lead counts for the read path only. Delay cells at the SRAM inputs,
+       fast-corner hold checked from the floorplan on.
+     - Fast-corner hold in every placed run
+   * - R16
+     - The block takes the whole IR-drop limit although drops of levels add.
+     - minor
+     - None. The 3 % is this block's own limit and the project has one level.
+     - Sign-off IR-drop check
+   * - R17
+     - Slot 1 is invalidated, and a decode token of slot 1 arrives before the
+       refill. Counted at arrival, it keeps the count above zero but cannot run
+       while the slot is not ready, so the feeder holds beat 0 forever.
+     - serious
+     - A token that arrives while its entry is invalid is counted only when it
+       starts.
+     - ``test=lifecycle``
+   * - R18
+     - A counted token of adapter X still waits after the invalidation. The host
+       writes Y's rank before the count drains, and the token starts with Y's
+       rank on X's image.
+     - serious
+     - Field writes are refused while the entry is valid or the count is not
+       zero.
+     - ``test=lifecycle``, ``test=ranks``
+   * - R19
+     - Prefill tokens start as they arrive. The first token of a tile starts
+       alone and the others in later rounds, so no reads are shared and the tile
+       misses 8,600 cycles.
+     - serious
+     - A prefill token starts only when its tile is closed in the buffer.
+     - ``test=tile``
+   * - R20
+     - After a core reset the entries are reloaded valid but no image is. A token
+       of slot 2 arrives before slot 2's image, is counted, and holds the
+       refill's beat 0, which waits for a zero count: deadlock.
+     - serious
+     - The feeder takes beat 0 when the slot's image is not valid, or when the
+       entry is invalid and the count is zero. No token can run on an invalid
+       image.
+     - ``test=core_reset``
+   * - R21
+     - A ring reset sends rank 16 and scale 0 for every slot. A token of a
+       rank-8 slot counted before the reset starts afterwards with rank 16 on the
+       rank-8 image.
+     - serious
+     - The core holds the rank and scale sent last and puts them in use only
+       while the slot's count is zero.
+     - ``test=ring_reset``
+   * - R22
+     - A ring reset clears the table transfer's data register while the core,
+       still seeing the request high, samples it, and the core copy takes a
+       half-changed table.
+     - serious
+     - The data registers of both crossings are not reset and change only
+       before a request rises.
+     - ``test=ring_crossing``, ``test=both_resets``, sign-off crossing check
+   * - R23
+     - The host reads a count of zero from a snapshot taken before the core saw
+       the invalidation, then writes the new rank while a token counted in
+       between still waits.
+     - minor
+     - The host waits 32 ring cycles after the invalidation before it trusts
+       the count. The fix of R21 also keeps such a token on its old rank.
+     - ``test=lifecycle``, ``test=ring_crossing``

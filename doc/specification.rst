@@ -1,0 +1,605 @@
+Specification of the LoRA delta unit
+====================================
+
+The LoRA delta unit adds a low-rank adapter's correction to the activations of one
+matrix-engine cluster. For each token of 256 BF16 activations x it computes
+
+   y = s · B(Ax)
+
+where A is r x 256 and B is 256 x r, both in FP8 E4M3, the rank r is 1 to 16 and
+s = 2^e is a power of two with e from -8 to 7. The shrink h = Ax gives r BF16
+values, and the expand gives the 256 BF16 outputs. Up to four adapters are held
+at once, one per slot. The block is hardened once as a flat ASAP7 macro running
+``clk`` at 1.2 GHz and is placed 32 times in the accelerator, one beside each
+cluster.
+
+Two kinds of traffic share the unit. Prefill sends tiles of up to 16 tokens that
+use one adapter, so every factor word read serves all the lanes of the tile.
+Decode sends single tokens with different adapters, and each lane gathers its own
+factor words. The ports, the register ring and the order of events at them are
+given in the interface document. This document describes how the unit works and
+derives its sizes and budgets.
+
+Units
+-----
+
+================= ==============================================================================
+Unit              Contents
+================= ==============================================================================
+``act_buffer``    Four 256x128 SRAMs with 32 token entries, port write path, one broadcast read
+                  per cycle to the lanes
+``adapter_banks`` Sixteen 256x64 SRAMs in two groups of eight, holding four slot images
+``feeder``        Feeder port register, one write holding register per bank, image valid bits
+``bank_arbiter``  Grants bank reads to lanes and bank writes to the feeder
+``gather_xbar``   Selects bank outputs onto four 64-bit return buses that run along the lanes
+``mac_lane``      One token at a time: operand buffers, two E4M3 x BF16 multipliers, a pair of
+                  three-stage FP32 adders on sixteen accumulators, scaler and rounder, output
+                  register. ``LANES`` instances, 8 by default.
+``out_collector`` Moves one full lane output register per cycle to the delta port
+``scheduler``     Token queue, dispatch, groups, reference counts, every gate enable
+``ring_if``       Ring framing and forwarding, ``ring_clk`` domain
+``slot_table``    Ring copy of the slot table and lane enables, refusal rules, status copy
+``ring_cdc``      Table transfer to the core and status snapshot back
+``thru_pipe``     The two through-bus stages
+Wrappers          ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+================= ==============================================================================
+
+A token travels as follows. Its eight beats are written into one buffer entry.
+When it is complete and eligible the scheduler starts it on a free lane. The lane
+fetches activation words from the buffer and factor words from the banks, runs the
+shrink into h, then the expand, and fills its output register with one block of
+16 outputs at a time. The collector sends each block on the delta port, tagged
+with the token's tag.
+
+Memories
+--------
+
+Activation buffer
+~~~~~~~~~~~~~~~~~
+
+Each of the 32 entries holds one token as 32 words of 128 bits. Activation word q
+(elements 8q to 8q+7) of entry E is in macro q mod 4 at address {E, q[4:2]}. A
+port beat b therefore writes one 128-bit word into each of the four macros at
+address {E, b}, so the port can take a beat every cycle. The lanes read one word
+per cycle, broadcast on a 128-bit bus with a capture strobe per lane. Port writes
+take the macros first, but a lane request that has waited 7 cycles wins the next
+cycle, so a lane waits at most 8 cycles for a word.
+
+A prefill tile fills 16 entries while the other 16 serve the lanes. An entry is
+freed when its token's shrink has issued its last product, because the expand
+reads no activations.
+
+Adapter banks
+~~~~~~~~~~~~~
+
+A slot image is 1,024 words of eight E4M3 values, laid out as in the interface
+document, section Factor feeder stream. Slots 0 and 1 live in banks 0 to 7 and
+slots 2 and 3 in banks 8 to 15. Word w of slot s is at
+
+   bank(s, w) = 8·(s >> 1) + ((w >> 1) + 4·(w & 1)) mod 8
+
+   address(s, w) = {s[0], w[9:3]}
+
+so each slot uses one half of its banks' 256 addresses. The rotation by
+4·(w & 1) places the two words of one A column in banks four apart. A shrink at
+rank 8 or below reads only even words, and without the rotation it would use only
+the even banks. Feeder beat i of slot s carries words 8i to 8i+7, which land at
+one address in all eight banks of the group.
+
+The SRAMs are single-port and are not reset. The arbiter allows one access per
+macro per cycle.
+
+Factor reads
+~~~~~~~~~~~~
+
+A factor read takes three cycles from request to capture:
+
+===== ========================================================================
+Cycle Action
+===== ========================================================================
+t     The lane presents bank and address from its own registers, and the
+      arbiter decides
+t+1   Grant, SRAM inputs and return-bus selects are registered
+t+2   The SRAM delivers, the 16:4 selection drives the return buses, and each
+      lane selects one of the four buses
+t+3   The lane captures the word on the rising edge that starts t+3
+===== ========================================================================
+
+Activation reads have the same shape. In every cycle the arbiter grants at most
+one access per bank and at most four distinct reads, one per return bus. Lanes
+that ask for the same bank word in the same cycle share one read and one bus.
+Lane priority rotates every cycle. A feeder write held for a bank takes it in any
+cycle with no read of that bank, and after 7 cycles of waiting it wins over reads,
+so every held write completes within 8 cycles.
+
+MAC lanes
+---------
+
+Schedule
+~~~~~~~~
+
+A lane issues up to two products per cycle, each to a different accumulator. Let
+C = max(3, ceil(r/2)).
+
+* Shrink: for k = 0 to 255, the lane spends C cycles on column k. In cycle c it
+  issues A[2c][k]·x[k] into accumulator 2c and A[2c+1][k]·x[k] into 2c+1, for the
+  rows below r. When r is 4 or less the cycles after ceil(r/2) are bubbles,
+  because an accumulator is read in the align stage and written three cycles
+  later.
+* Expand: for block n = 0 to 15 and j = 0 to r-1, eight cycles issue
+  B[16n+2c][j]·h[j] and B[16n+2c+1][j]·h[j] into accumulators 2c and 2c+1
+  (c = 0 to 7). The sums after j = r-1 are scaled, rounded and written into the
+  output register as block n.
+
+Each accumulator therefore adds its products in element order, as the reference
+model does. The pipeline stages are issue, multiply, align, add, normalise and
+round, and scale and round to BF16. A lane stalls as a whole for a missing factor
+word, a missing activation word, or a full output register at the first issue of
+a block's last j. In-flight products always complete.
+
+Cycle counts
+~~~~~~~~~~~~
+
+========== ======= ============= ============= ================== ============
+Rank r     C       Shrink cycles Expand cycles Products per cycle Useful share
+========== ======= ============= ============= ================== ============
+1          3       768           128           0.57               29 %
+2          3       768           256           1.00               50 %
+3          3       768           384           1.33               67 %
+4          3       768           512           1.60               80 %
+5          3       768           640           1.82               91 %
+6          3       768           768           2.00               100 %
+8          4       1,024         1,024         2.00               100 %
+12         6       1,536         1,536         2.00               100 %
+16         8       2,048         2,048         2.00               100 %
+odd r >= 7 (r+1)/2 256(r+1)/2    128r          2r/(r+0.5)         r/(r+0.5)
+========== ======= ============= ============= ================== ============
+
+A token makes 512r useful products. Between the shrink and the expand the lane
+waits about 8 cycles for the last h values to leave the adder pipeline, and a
+dispatch round costs up to one cycle per lane, so a rank-16 token occupies its lane
+for about 4,104 cycles. During the shrink a lane reads one factor word per C
+cycles (word 2k, and word 2k+1 above rank 8), and during the expand one per 4
+cycles. It reads one activation word per 8C cycles.
+
+Each lane prefetches activations one word ahead and keeps a factor-word FIFO of at
+least two words filled by its own fetch engine.
+
+Throughput
+~~~~~~~~~~
+
+A tile of 16 rank-16 tokens on 8 lanes runs in two passes of 8 tokens. Its tokens
+start only when the whole tile is in the buffer, so the first pass starts after
+the 128 beats of the tile have arrived.
+
+====================================================== ============
+Step                                                   Cycles
+====================================================== ============
+Tile arrives (128 beats) and is queued                 about 135
+First dispatch round and first factor read             about 12
+Two passes of 4,104                                    8,208
+Last block through scaler, collector and port          about 16
+Total                                                  about 8,371
+Requirement                                            8,600
+====================================================== ============
+
+``tile_cycles`` is measured from the first activation beat to the last delta beat
+of T = LANES / gcd(LANES, 16) back-to-back rank-16 tiles of one slot, divided by T.
+Tokens of the next tile fill the lanes that a tile's last pass leaves free, so at
+other lane counts a tile costs about 16 x 4,104 / LANES cycles, and the goal
+tile_cycles x LANES / 8 <= 8,600 holds at every LANES from 4 to 10.
+
+``mac_util_pct`` is the number of useful products divided by 2 x LANES x cycles, over
+the sustained mixed workload (prefill tiles and decode groups over four adapters
+of ranks 8 to 16, with refills during the run). It must reach 75 %. The schedule
+itself wastes only the bubbles of odd ranks (r/(r+0.5), at least 94 % for ranks 9
+to 15) and about 8 cycles per token, so the remaining losses come from stalls on
+bank conflicts, refills and the delta port.
+
+Scheduler
+---------
+
+Complete tokens enter an arrival-ordered queue. A decode token is eligible when
+its slot's image is valid and the token is counted or its slot's entry is valid. A
+prefill token needs the same and a closed tile, which is the case when a prefill
+token at or after it in the queue carries ``act_tlast``.
+
+Whenever a lane is free and enabled and an eligible token exists, the scheduler
+runs a dispatch round. It picks one token per cycle and holds it for the lowest
+free lane, in this priority:
+
+#. the oldest eligible prefill token, if the prefill age timer has passed
+   8,192 cycles,
+#. the oldest eligible decode token,
+#. the oldest eligible prefill token.
+
+All prefill picks of a round share the slot of the round's first prefill pick.
+When no free lane or no eligible token is left, every held lane starts in the same
+cycle, and the lanes that got prefill tokens form one group. The age timer counts
+cycles while an eligible prefill token waits and is cleared when a prefill token is
+picked, so decode traffic cannot starve prefill and decode tokens still go first
+in normal operation.
+
+Lanes of a group issue in step. Each lane exports a registered ready, and a lane
+issues only when every lane of its group is ready. Their factor requests are then
+identical and in the same cycle, and the arbiter serves them with one read. A
+decode lane is a group of one.
+
+A lane whose enable is cleared on the ring finishes its token and gets no new one.
+Each token latches its slot's rank and scale when it starts.
+
+Slot life cycle
+---------------
+
+A slot is ready when its entry is valid in the core copy of the table and its
+image is valid. Each slot has a 6-bit reference count of the tokens bound to it:
+
+* +1 when a token becomes complete while its slot's entry is valid (the token is
+  then counted),
+* +1 when an uncounted token starts,
+* -1 when a lane reports that a token's last block has been written.
+
+A token that arrives while its entry is invalid is counted only when it starts,
+which needs a ready slot. A token sent between the invalidation of an entry and the
+refill therefore cannot hold the refill back. Tokens counted before the
+invalidation still run, on the old image, and the feeder cannot overwrite that
+image while the count is not zero.
+
+Field writes to a slot (``SLOT_ID``, ``SLOT_RANK``, ``SLOT_SCALE``) are refused while
+its entry is valid or its count is not zero. No token waiting for the old image can
+then latch the new rank or scale.
+
+The feeder takes beat 0 of a refill of slot s when the slot's image is not valid,
+or when its entry is invalid and its count is zero. Beat 0 clears the image valid
+bit, and the words of beat 127 set it. A slot whose image is not valid has no
+running token, because every refill starts with no running token and nothing
+starts until the image is complete. The first condition lets you reload images
+after a core reset while tokens of those slots are already waiting and counted.
+
+The core keeps the last rank and scale sent for each slot apart from the ones in
+use, and moves them into use in any cycle in which the slot's count is zero. In
+normal use this changes nothing, because the ring side accepts field writes only
+at a zero count. After a ring reset it keeps counted tokens on the rank and scale
+of their image, and the new values take over once those tokens have finished.
+
+A prefill token starts only when its tile is closed in the buffer, so the tokens of
+a tile start together and share factor reads.
+
+The host's sequence for a refill is given in the interface document, section
+Using a slot. The count that the ring side shows is a snapshot, up to 32 ring
+cycles old, and the host waits that long after invalidating an entry before it
+trusts a count of zero. The feeder's own check uses the core's count, so a stale
+read can delay the refill but never corrupt a running token.
+
+Number formats
+--------------
+
+===================== ==== ======== ======== ======== ====================================
+Format                Sign Exponent Fraction Bias     Notes
+===================== ==== ======== ======== ======== ====================================
+BF16                  1    8        7        127      Exponent 255: infinity or NaN
+E4M3 (OCP FP8)        1    4        3        7        No infinity, NaN is S.1111.111,
+                                                      largest 448
+FP32 accumulator      1    8        23       127      Never subnormal
+===================== ==== ======== ======== ======== ====================================
+
+Every input with exponent field 0 is a zero of its sign, so subnormal inputs are
+flushed. A product is exact: the 4-bit and 8-bit significands give a 12-bit
+integer, the exponent is (ea − 7) + (ex − 127), and nothing is rounded or limited
+in range. The accumulator adds each product with one rounding: the exact sum is
+rounded to a 24-bit significand, to nearest with ties to even, with an unbounded
+exponent, and only then checked against the FP32 range. The shrink result h and the
+outputs are rounded the same way to an 8-bit significand. An output is scaled by
+2^e exactly before its rounding. Every sum starts at +0.
+
+The canonical NaN is 0x7FC00000 in FP32 and 0x7FC0 in BF16. The outcome of every
+special case:
+
+=========================================== ==============================================
+Case                                        Result
+=========================================== ==============================================
+E4M3 NaN times anything                     NaN product
+BF16 NaN times anything                     NaN product
+Zero (or flushed input) times infinity      NaN product
+Nonzero finite times infinity               Infinity, sign is the XOR of the signs
+Zero times finite                           Zero, sign is the XOR of the signs
+Accumulator or product NaN                  Canonical NaN
+Infinity plus infinity of the other sign    Canonical NaN
+Infinity plus finite, or same-sign infinity That infinity
+Exact sum zero                              +0, or −0 when both operands are −0
+Rounded sum above the FP32 range            Infinity of the sum's sign
+Rounded sum below 2^-126                    Zero of the sum's sign
+Accumulator NaN to BF16, with or without    0x7FC0
+scale
+Accumulator infinity to BF16                Infinity of its sign, for every scale
+Accumulator zero to BF16                    Zero of its sign
+Rounded h or output above the BF16 range    Infinity of its sign
+Rounded output below 2^-126                 Zero of its sign
+=========================================== ==============================================
+
+The shrink result cannot underflow, because its accumulator is zero or at least
+2^-126. It can overflow, since rounding 0x7F7FFFFF to 8 bits gives 2^128. Note
+that a rounded value is tested against the range only after rounding, so a scaled
+output just below 2^-126 can round up to 2^-126 and stay.
+
+The reference model ``lora_model_pkg`` implements these rules with exact integer
+arithmetic, and the model check runs them against values worked out separately.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each passes through
+a two-flop ``reset_sync`` in its own domain and is then used as a synchronous,
+active-high reset. While the synchronised core reset is asserted, every core clock
+gate is held open (its enable is ORed with the reset), so gated flops see the
+reset, and ``act_tready``, ``feed_tready`` and ``delta_tvalid`` are low.
+
+A core reset alone clears the token queue, the buffer entries, the lanes, the
+collector, the reference counts, the dropped-beat counters, the image valid bits
+and the core copy of the table. The slot images in the SRAMs are not cleared, but
+they are unusable until reloaded because their valid bits are cleared. The core
+then keeps a reload request high until the ring side has sent the whole table, and
+``act_tready`` stays low until then. The ring copy, and ring traffic, are not
+affected. The through bus has no reset and keeps its two-cycle latency.
+
+A ring reset alone returns the ring copy of the table to its reset values (every
+entry invalid, rank 16, scale 0, every lane enabled), clears the framing and
+``FLAGS``, and zeroes the ring's copy of the core status until the next snapshot.
+The changed table is then sent to the core. Running and counted tokens finish,
+and tokens that arrive later wait until you validate their entries again. Ring
+bytes that arrive during the reset are neither executed nor forwarded.
+
+When both resets are asserted the unit returns to its power-on state apart from the
+SRAM contents and the through-bus data. Either reset may be released first.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The core reset must reach every flop, including those behind clock gates, through
+the synchroniser and the reset's distribution:
+
+=============================================================== ===========
+Step                                                            clk cycles
+=============================================================== ===========
+Edge lost when ``rst_n`` changes near it (metastability)        1
+Two synchroniser flops                                          2
+Distribution registers that the layout may add for 19,000 flops 2
+Reset reaches the gate enables and the clock gate latches       1
+One gated edge with reset asserted                              1
+Required                                                        7
+Specified minimum                                               16
+=============================================================== ===========
+
+The ring handshakes need no extra length, because the core holds its reload request
+from the reset until a full transfer has arrived, whatever state the ring side was
+in. The 16 cycles leave 9 cycles of margin for the reset tree.
+
+The ring reset needs one edge lost to metastability, two synchroniser flops, one
+distribution stage and one edge with reset asserted, 5 ``ring_clk`` cycles. The
+specified minimum is 8.
+
+Clocks and crossings
+--------------------
+
+``clk`` runs at 1.2 GHz (833 ps) at SS, 0.63 V, 100 °C, with 25 ps setup and 8 ps
+hold uncertainty. ``ring_clk`` runs at 200 MHz and is asynchronous to ``clk``. In
+shift mode both run at 100 MHz.
+
+Two crossings join the domains, each a four-phase request and acknowledge
+handshake with two-flop synchronisers on request and acknowledge:
+
+* the table transfer from the ring copy to the core copy (4 x {entry valid, rank,
+  scale} and the lane enables), sent whenever the ring copy has changed or the core
+  asks for a reload,
+* the status snapshot from the core (reference counts, image valid bits, dropped
+  counts, table loaded), which runs continuously.
+
+Each side loads the crossing's data register before raising the request and holds
+it until the acknowledge returns. The data registers are not reset, so a reset of
+the sending side can never change them while the other side samples. The data
+paths are constrained to one period of the receiving clock, well inside the
+synchroniser's two cycles.
+
+One full handshake takes about 1 ring cycle for the request, 4 ``clk`` cycles (less
+than one ring cycle) on the core side, 3 ring cycles to synchronise the
+acknowledge, and the same again for the return to zero, about 10 ring cycles. A
+table write that arrives just after a transfer has started waits for it and then
+reaches the core 2 to 3 ring cycles into the next one, about 15 ring cycles in the
+worst case. A status change is caught by the next snapshot and delivered in about
+the same time. The interface document's bound of 32 ``ring_clk`` cycles for both
+directions keeps a factor of two over this.
+
+Timing budgets
+--------------
+
+Port budgets are set against the mean clock arrival at the port registers:
+
+================= ===============
+Ports             Budget, in and out
+================= ===============
+``act_*``         333 ps
+``delta_*``       333 ps
+``feed_*``        458 ps
+``thru_in_*``     417 ps in
+``thru_out_*``    417 ps out
+``ring_*``        2.25 ns on ``ring_clk``
+================= ===============
+
+Every port register sits at its pins, and every port register's clock must arrive
+within 30 ps of the mean. Slow and fast corners use 5 % OCV, and the SRAMs, which
+have typical-only views, are derated by 10 %.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+The path from an SRAM's clock to a lane register is the critical one: the bank
+read, the 16:4 selection in the channels, a return bus along up to 375 um of the
+lane row and the lane's 4:1 selection must fit one cycle. The SRAM clock pins are
+placed on an early branch of the tree, about 60 ps ahead of the registers' mean at
+SS.
+
+============================================================= =========
+Item                                                          ps
+============================================================= =========
+Period                                                        833
+Setup uncertainty                                             −25
+SRAM clock to output, 218 typical plus 10 % derate (estimate) −240
+Early SRAM clock at SS                                        +60
+Lane register setup (estimate)                                −30
+OCV on the unshared clock branches (estimate)                 −15
+Left for selection, wire and lane select                      583
+Same after 5 % derate of that logic                           555
+============================================================= =========
+
+The logic is allotted about 500 ps, which keeps about 55 ps for skew among
+the 8 lanes' capture registers. The lead shrinks to about 33 ps at FF, which does
+not cover the SRAM's 50 ps hold (55 ps with the derate, estimate) at its inputs.
+Each SRAM input therefore gets one or two delay cells in its channel, and hold at
+the fast corner is checked from the floorplan stage on.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6 times as wide as it is high, sized for 62 %
+starting utilisation. Utilisation is the standard-cell area at the floorplan
+stage (after scan replacement, taps included) plus the macro area, divided by the
+core area. With the estimated cell counts:
+
+======================================================== ============
+Item                                                     um²
+======================================================== ============
+19,000 scan flops at 0.36 um²                            6,840
+53,000 other cells at 0.08 um²                           4,240
+Taps and rounding                                        about 420
+Standard cells                                           11,500
+4 x 256x128 SRAM (16.72 x 84 um)                         5,618
+16 x 256x64 SRAM (16.72 x 42 um)                         11,236
+Total placed at floorplan                                28,354
+Core at 62 %                                             45,732
+======================================================== ============
+
+At 1.6:1 the core is about 270.5 x 169.1 um. These figures are estimates. The
+outline is fixed from the measured standard-cell area of the synthesis at RTL
+freeze, and the limits then carry it.
+
+The macro band also sets a lower bound on the width: six pairs of 41.4 um, two
+through-bus strips and five gaps of about 2 um come to about 267 um. If the
+measured cell area turns out much smaller, the band must be rearranged before the
+outline is frozen, because the width cannot fall below this with 1.6:1 and 62 %
+both kept.
+
+Placement
+~~~~~~~~~
+
+All twenty SRAMs stand in one band along the south half, unrotated, in six pairs.
+The two columns of a pair face each other across a channel of about 8 um, so the
+west column is mirrored about its vertical axis to bring its M4 pins to the
+channel. From west to east there are two activation pairs (one 256x128 per
+column) and four bank pairs (two 256x64 stacked per column), which gives the band
+a height of 84 um.
+
+=============================== ============ =================================
+Pair (west to east)             Macros       Contents
+=============================== ============ =================================
+1                               2 x 256x128  Activation macros 0 and 1
+2                               2 x 256x128  Activation macros 2 and 3
+3, 4                            8 x 256x64   Banks 0 to 7 (slots 0 and 1)
+5, 6                            8 x 256x64   Banks 8 to 15 (slots 2 and 3)
+=============================== ============ =================================
+
+The channels hold each macro's address, write and hold-fix logic, the feeder's
+write holding registers and the first level of the gather selection. The north
+half holds the lane row (lane 0 at the west), the scheduler and collector at its
+centre, the activation port registers along the north-west edge and the delta
+port registers along the north-east edge. The four return buses and the activation
+read bus run east to west along the top of the band, under the lanes.
+
+The through bus keeps off the crossbar's layers. Its stage 1 stands in a strip
+along the west edge and stage 2 in a strip along the east edge, and its wires run
+straight across on M6, with M7 for jogs. The crossbar, return buses and lane logic
+route on M2 to M5. The SRAMs block M1 to M4, so the bus passes over them.
+
+Pins
+~~~~
+
+================ ====== ======= ======== =========================================
+Edge             Layer  Pins    Spacing  Signals
+================ ====== ======= ======== =========================================
+West             M6     1,025   165 nm   ``thru_in_*``, evenly over the full height
+East             M6     1,025   165 nm   ``thru_out_*``, bit i at the height of
+                                         input bit i
+North, west half M5     529     256 nm   ``act_*``
+North, east half M5     271     499 nm   ``delta_*``
+South            M5     524     317 nm   ``feed_*``, under the bank pairs
+South, west end  M5     55      grouped  ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
+================ ====== ======= ======== =========================================
+
+M4 may take through-bus pins where the M6 spacing needs relief. The M9 power
+straps are the block's supply pins.
+
+Clocking and clock gating
+-------------------------
+
+One ``clk`` tree is built from the core centre. The SRAM clock pins sit on an early
+branch, and the port registers are held within 30 ps of the mean arrival.
+Gating cells are placed with their flops. ``ring_clk`` has its own small tree in the
+south-west corner beside the ring logic.
+
+At least 92 % of flops sit behind clock gates: every lane stage, every
+accumulator pair, every through-bus slice of at most 64 flops, every SRAM (its
+clock is gated by its chip enable), the activation and feeder port registers and
+the holding registers. Only valid bits, counters, state machines and
+synchronisers stay ungated, estimated at about 1,200 of 19,000
+flops (94 % gated). An idle lane holds its operand registers, so its multiplier
+inputs do not toggle. The scheduler drives every lane and stage enable from a
+register one cycle ahead of its use, placed near the lane.
+
+In shift mode the clock gates' test enable (``scan_en``) holds them open.
+
+Scan
+----
+
+Full scan with synchronous reset. Flops are replaced by scan flops after the
+floorplan and stitched by location after the first global placement into 16
+chains: chains 0 to 14 hold the core flops, balanced within one flop (about 1,260
+each), and chain 15 holds the ring-domain flops, so no chain crosses a clock
+domain. ``scan_en`` has its own buffer tree. A shift of the longest chain takes
+about 12.6 us at 100 MHz.
+
+Power
+-----
+
+Grid
+~~~~
+
+The grid has rails on M1 and M2, vertical straps on M5 and a mesh on M8 and M9,
+whose M9 straps are the block's supply pins. M6 and M7 carry only via stacks, so
+their tracks stay free for the through bus. The SRAMs are joined by M5 straps
+over their M4 supply pins. Static IR drop must stay within 3 % of the supply on
+each rail, judged with 3 mW per 256x64 and 5 mW per 256x128 SRAM at full rate
+(68 mW for all twenty, an estimate from their typical-only views) added to the
+cells' own power. The block is fed over its M9 pins, which the accelerator's grid
+continues. The 3 % is this block's own limit.
+
+Targets
+~~~~~~~
+
+Power is measured on the routed database with activity from three testbench runs:
+
+=================== ======================================== =============================
+Run                 Activity                                 Target, standard-cell power
+=================== ======================================== =============================
+``test=workload``   Full load, mixed prefill and decode      Reference (100 %)
+``test=partial``    A decode stream keeping exactly two      At most 40 % of full load
+                    lanes busy
+``test=idle``       Clock running, table loaded, no valid    At most 15 % of full load
+                    input
+=================== ======================================== =============================
+
+The lanes hold about 78 % of the cells, so two busy lanes of eight draw about
+20 % of full load in the lanes, and the clock tree trunk, scheduler, arbiter and
+banks must stay within the remaining 20 %. At idle only the ungated flops and the
+tree above the gates toggle.
