@@ -1,0 +1,54 @@
+# Tool commands and recipes
+
+SYNTH_CMD := gatesyn
+PNR_CMD := laypnr
+SIM_CMD := poppy sim
+EQUIV_CMD := eqcheck
+
+# Thread counts are pinned so that runs repeat exactly
+SYNTH_THREADS := 4
+PNR_THREADS := 4
+
+PNR_FLAGS := -exit -no_init -threads $(PNR_THREADS)
+
+LANES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# Slow-corner cell libraries, unpacked at run time
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS := LVT SLVT
+SYNTH_LIB_DIR := build/synth/lib
+SYNTH_PACKED := $(foreach vt,$(SYNTH_VTS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
+SYNTH_PLAIN := $(foreach vt,$(SYNTH_VTS),$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LIBS := $(patsubst $(ASAP7_LIB_DIR)/%.lib.gz,$(SYNTH_LIB_DIR)/%.lib,$(SYNTH_PACKED)) \
+              $(patsubst $(ASAP7_LIB_DIR)/%,$(SYNTH_LIB_DIR)/%,$(SYNTH_PLAIN))
+MACRO_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Record the lane count, so that a new one rebuilds the netlist
+build/synth/lanes: FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+# Synthesis
+build/synth/lora_delta.v: $(RTL_FILES) tools/synth.tcl constraints/func.sdc build/synth/lanes $(SYNTH_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	$(SYNTH_CMD) tools/synth.tcl lora_delta build/synth $(SYNTH_LIB_DIR) $(LANES) $(SYNTH_THREADS) $(RTL_FILES) \
+	  2> build/synth/lora_delta.log || (tail -20 build/synth/lora_delta.log; exit 1)
+
+.PHONY: synth equiv FORCE
+synth: build/synth/lora_delta.v
+
+# Equivalence of the synthesized netlist with the RTL
+# The checker refuses inputs behind a link or in its own working folder, so
+# it runs in the real build folder and reads the synthesis folder below it.
+equiv: build/synth/lora_delta.v
+	cd $(realpath build) && $(EQUIV_CMD) --config synth/lora_delta.equiv.yaml > synth/lora_delta.equiv.log 2>&1
