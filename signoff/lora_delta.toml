@@ -1,0 +1,144 @@
+# LoRA delta unit, sign-off configuration
+include = "signoff/lora_delta.limits.toml"
+design = "design.json"
+
+# A flat block of about 82,000 placed cells takes longer than the default time-outs
+patience = 2
+
+[files]
+synth = "build/synth/lora_delta.v"
+def = "build/flow/lora_delta.final.def"
+gds = "build/flow/lora_delta.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Clock and reset inputs, driven like every other port
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "act_*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "delta_*"
+modes = ["shift"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "feed_*"
+modes = ["shift"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "thru_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.417]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "thru_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.417]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement; the RTL ties scan_out low"
+
+# Handshake signals between the slot table's master copy and the core copy
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.table_req*", "crossing.status_req*"]
+reason = "ring_clk requests of the table transfer and the status snapshot, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["crossing.table_ack*", "crossing.status_ack*", "crossing.reload*"]
+reason = "clk acknowledges and the reload request after a core reset, each into a two-flop synchronizer on ring_clk"
+
+# Buses held stable while their request is high
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.table_held*"]
+gated_by = ["crossing.sync_table_req.q*"]
+reason = "the slot table and lane enables are held while the table request is high, and the core copy loads them only on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.status_held*"]
+gated_by = ["crossing.sync_status_ack.q*"]
+reason = "the status snapshot is held from the acknowledge until the next request, and the ring copy loads it only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into a two-flop reset synchronizer in its own domain and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop takes its scan input, so the reset inputs reach only the first synchronizer stages, which shift like any other flop"
+
+[power]
+# Feed points are left to the block's M9 supply pins, which the accelerator's
+# grid continues. Give the straps as sources here once the power grid is drawn.
