@@ -28,18 +28,44 @@ module bank_arbiter #(
     return first * LANES - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
-  // Count ones with a balanced adder tree
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [1:0] sum2 [8];
-    logic [2:0] sum4 [4];
-    logic [3:0] sum8 [2];
+  // Test for four or more ones by merging saturated thermometer counts
+  function automatic logic at_least_four(input logic [15:0] bits);
+    logic [3:0] level1 [8];
+    logic [3:0] level2 [4];
+    logic [3:0] level3 [2];
     for (int i = 0; i < 8; i++)
-      sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+      level1[i] = merge_counts({3'b000, bits[2*i]}, {3'b000, bits[2*i+1]});
     for (int i = 0; i < 4; i++)
-      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+      level2[i] = merge_counts(level1[2*i], level1[2*i+1]);
     for (int i = 0; i < 2; i++)
-      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
-    return {1'b0, sum8[0]} + {1'b0, sum8[1]};
+      level3[i] = merge_counts(level2[2*i], level2[2*i+1]);
+
+    // Form only the top bit of the last merge
+    return level3[0][3] | level3[1][3] | (level3[0][2] & level3[1][0]) | (level3[0][1] & level3[1][1]) | (level3[0][0] & level3[1][2]);
+  endfunction
+
+  // Bit k of a count is set when the count is above k, saturating at four
+  function automatic logic [3:0] merge_counts(input logic [3:0] first, input logic [3:0] second);
+    logic [3:0] sum;
+    sum[0] = first[0] | second[0];
+    sum[1] = first[1] | second[1] | (first[0] & second[0]);
+    sum[2] = first[2] | second[2] | (first[1] & second[0]) | (first[0] & second[1]);
+    sum[3] = first[3] | second[3] | (first[2] & second[0]) | (first[1] & second[1]) | (first[0] & second[2]);
+    return sum;
+  endfunction
+
+  // Count ones modulo four with a balanced tree of two-bit adders
+  function automatic logic [1:0] count_ones_mod4(input logic [15:0] bits);
+    logic [1:0] level1 [8];
+    logic [1:0] level2 [4];
+    logic [1:0] level3 [2];
+    for (int i = 0; i < 8; i++)
+      level1[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    for (int i = 0; i < 4; i++)
+      level2[i] = level1[2*i] + level1[2*i+1];
+    for (int i = 0; i < 2; i++)
+      level3[i] = level2[2*i] + level2[2*i+1];
+    return level3[0] + level3[1];
   endfunction
 
   logic [PAIRS-1:0]             order_q;
@@ -53,7 +79,7 @@ module bank_arbiter #(
   logic [LANES-1:0][15:0]       lane_bank;
   logic [15:0][LANES-1:0]       bank_lane;
   logic [LANES-1:0]             leader;
-  logic [LANES-1:0][4:0]        leaders_above;
+  logic [LANES-1:0][1:0]        leaders_above;
   logic [LANES-1:0]             bus_low;
   logic [LANES-1:0]             bus_high;
   logic [LANES-1:0]             bank_taken;
@@ -138,7 +164,8 @@ module bank_arbiter #(
   // Find leaders and count those ranked above each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : rank_lane
     assign leader[lane] = live[lane] & ~|(same_word[lane] & above[lane]);
-    assign leaders_above[lane] = count_ones(16'(above[lane] & leader));
+    assign leaders_above[lane] = count_ones_mod4(16'(above[lane] & leader));
+    assign buses_taken[lane] = at_least_four(16'(above[lane] & leader));
     assign bus_low[lane] = leaders_above[lane][0];
     assign bus_high[lane] = leaders_above[lane][1];
   end
@@ -148,7 +175,6 @@ module bank_arbiter #(
     logic [LANES-1:0] own_leader;
 
     assign bank_taken[lane] = |(same_bank[lane] & above[lane] & leader);
-    assign buses_taken[lane] = |leaders_above[lane][4:2];
     assign write_urgent[lane] = |(lane_bank[lane] & urgent);
     assign lead_grant[lane] = leader[lane] & ~bank_taken[lane] & ~buses_taken[lane] & ~write_urgent[lane];
 
@@ -209,7 +235,7 @@ module bank_arbiter #(
   // Assign return buses in leader order
   for (genvar bus = 0; bus < 4; bus++) begin : assign_bus
     for (genvar lane = 0; lane < LANES; lane++) begin : bus_candidate
-      assign bus_lane[bus][lane] = lead_grant[lane] & (leaders_above[lane][1:0] == bus);
+      assign bus_lane[bus][lane] = lead_grant[lane] & (leaders_above[lane] == bus);
     end
 
     assign bus_used[bus] = |bus_lane[bus];
