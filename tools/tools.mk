@@ -7,7 +7,7 @@ EQUIV_CMD := eqcheck
 
 # Thread counts are pinned so that runs repeat exactly
 SYNTH_THREADS := 4
-PNR_THREADS := 4
+PNR_THREADS := 8
 
 PNR_FLAGS := -exit -no_init -threads $(PNR_THREADS)
 
