@@ -88,6 +88,41 @@ output_ns = [0.0, 2.25]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# Scan ports, shift mode: each side of a chain end takes 40% of the 10 ns period
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan ports, functional mode: the chain ends carry the through-bus budget
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.417]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.417]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan enable settles a whole period ahead of any capture edge
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

@@ -1,0 +1,85 @@
+# LoRA delta unit
+
+include tools/tools.mk
+
+export FLOW_HOME
+export FLOW_THREADS := $(PNR_THREADS)
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/lora_delta.toml
+FLOW := build/flow
+NETLIST := build/synth/lora_delta.v
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+
+.PHONY: all bench floorplan scan place picture early check ci signoff clean
+all: place
+
+# Run a stage only when the content of its inputs has changed
+# Arguments: stage name, input files, command. The sum of the inputs is kept
+# beside the outputs, so a new date on unchanged files redoes nothing.
+define stage
+	@mkdir -p $(FLOW)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $(FLOW)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $@"; \
+	else \
+	  echo "$(1): running, log in $(FLOW)/$(1).log"; \
+	  rm -f $(FLOW)/$(1).sha256; \
+	  start=$$(date +%s); \
+	  $(3) > $(FLOW)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$sum > $(FLOW)/$(1).sha256; \
+	fi
+endef
+
+# Testbench
+bench:
+	$(PYTHON) scripts/bench.py
+
+# Layout
+FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW)/1_floorplan.odb: $(FLOORPLAN_INPUTS) FORCE
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/floorplan.tcl)
+
+SCAN_INPUTS := $(FLOW)/1_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON)
+$(FLOW)/2_scan.odb: $(SCAN_INPUTS) FORCE
+	$(call stage,scan,$(SCAN_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/scan_insert.tcl)
+
+PLACE_INPUTS := $(FLOW)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW)/3_place.odb: $(PLACE_INPUTS) FORCE
+	$(call stage,place,$(PLACE_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/place.tcl)
+
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+place: $(FLOW)/3_place.odb
+
+# Picture of the placed layout
+PICTURE_INPUTS := $(FLOW)/3_place.odb flow/picture.tcl
+$(FLOW)/lora_delta.png: $(PICTURE_INPUTS) FORCE
+	$(call stage,picture,$(PICTURE_INPUTS),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_place.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl)
+picture: $(FLOW)/lora_delta.png
+
+# Checks of the placed design
+early: $(FLOW)/3_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW)/3_place.def
+
+check: $(FLOW)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/2_scan.def --placed $(FLOW)/3_place.def
+
+# What CI runs, in this order
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8
+	$(MAKE) synth
+	$(MAKE) equiv
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check
+
+# Whole sign-off from what the flow has built so far
+signoff: place
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/scan_chains.txt
+	rm -rf build/bench

@@ -1,0 +1,85 @@
+# Layout settings
+
+# Design and files
+set design lora_delta
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/lora_delta.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+set corners {ss ff}
+set corner_tags {ss SS ff FF}
+set vt_tags {LVT SLVT}
+set lib_groups {
+  AO_%s_%s_nldm_211120.lib.gz
+  INVBUF_%s_%s_nldm_220122.lib.gz
+  OA_%s_%s_nldm_211120.lib.gz
+  SEQ_%s_%s_nldm_220123.lib
+  SIMPLE_%s_%s_nldm_211120.lib.gz
+}
+
+# Cells
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN*}
+
+# Floorplan
+set sram_pattern {\.bank\\?\[(\d+)\\?\]\.sram\.macro$}
+set target_utilisation 0.62
+set aspect_ratio 1.6
+set row_height 0.270
+set site_width 0.054
+# Margins in the ratio 1.6:1 keep the die as wide for its height as the core
+set core_margin_y 1.35
+set core_margin_x 2.16
+set macro_channel 8.0
+set feed_strip 3.24
+set macro_halo 1.0
+set thru_strip_width 6.0
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set macro_m5_pitch 2.88
+# Narrower than the row halo, so the rails beside a macro still reach an M5 strap
+set sram_grid_halo 0.5
+set mesh_width 1.6
+set mesh_spacing 3.8
+set mesh_pitch 10.8
+# Spread the via cuts, because the default arrays break V6 spacing and the M8 to M9 vias
+set cut_pitch_stack 0.078
+set cut_pitch_top 0.114
+# The platform gives M8 and M9 no resistance, which stops drop analysis
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Pins
+set thru_pin_layer M6
+set edge_pin_layer M5
+set pin_corner_keepout 3.0
+set mesh_pin_keepout 0.2
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# Placement
+set place_density 0.62
+set async_inputs {rst_n ring_rst_n}
+set scan_chains 16
+set ring_clock_port ring_clk
+set core_clock_port clk
+set chain_columns 4

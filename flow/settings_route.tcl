@@ -1,0 +1,31 @@
+# Clock tree and routing settings
+
+# Clock tree
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_skew_limit 30
+# The read path gets this much of early clock at the SRAMs, at the slow corner
+set sram_clock_lead 60
+
+# Timing repair
+set setup_margin 0
+set hold_margin 10
+
+# Global routing
+# Capacity kept back on each layer, highest on M2 and M3, where pins are reached
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Stream out
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set empty_cells {fakeram.*}
+
+# Options of the router beyond OpenROAD's, which the tool layer gives
+set cts_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
