@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all bench floorplan scan place picture early check ci signoff clean
+.PHONY: all bench model-check floorplan scan place picture early check ci signoff clean
 all: place
 
 # Run a stage only when the content of its inputs has changed
@@ -35,6 +35,12 @@ endef
 # Testbench
 bench:
 	$(PYTHON) scripts/bench.py
+
+# Reference model's own check
+model-check:
+	@mkdir -p build/model
+	verilator --binary --timing -Wno-fatal -Mdir build/model --top-module model_check model/lora_model_pkg.sv model/model_check.sv -o model_check > build/model/build.log
+	build/model/model_check
 
 # Layout
 FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)

@@ -177,3 +177,9 @@ reason = "in shift mode every flop takes its scan input, so the reset inputs rea
 [power]
 # Feed points are left to the block's M9 supply pins, which the accelerator's
 # grid continues. Give the straps as sources here once the power grid is drawn.
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["feed_tlast"]
+reason = "the beat index in feed_tuser marks the last beat of an image (beat 127), so TLAST only frames the stream for the fabric"

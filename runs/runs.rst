@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) with the 833 ps clock, 25 ps setup
+uncertainty and 5% derates; before the clock tree they use ideal clocks.
+Hold is the fast-corner (FF) hold at the SRAM inputs, which the flow does not
+repair before the clock tree. Figures that rest on the fakeram views are
+estimates, because those views are typical-only.
+
+.. csv-table::
+   :header: "run", "commit", "stage", "WNS (ps)", "TNS (ps)", "hold at SRAM inputs (FF)", "overflow", "DRC", "area", "record"
+
+   "S1", "310a930", "synthesis", "+3 [1]_", "0", "not timed", "n/a", "n/a", "28,112 um2 with macros", "synthesis.rst"
+   "P1", "before 6c02460", "placement", "+29.8", "0", "763 misses, worst -15.3", "none [2]_", "n/a", "64.7% of core", "placement.rst"
+   "P2", "6c02460", "placement", "+33.2", "0", "521 misses, worst -17.2", "not run", "n/a", "64.6% of core", "placement.rst"
+
+.. [1] The synthesis tool's own layout estimate, with macros included in the area.
+.. [2] A trial global route on the placed database, no detailed route yet.
