@@ -11,6 +11,9 @@ PNR_THREADS := 8
 
 PNR_FLAGS := -exit -no_init -threads $(PNR_THREADS)
 
+# Router options beyond OpenROAD's, read by the clock tree stage
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 LANES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
