@@ -11,8 +11,8 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all bench model-check floorplan scan place picture early check ci signoff clean
-all: place
+.PHONY: all cts route finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+all: finish
 
 # Run a stage only when the content of its inputs has changed
 # Arguments: stage name, input files, command. The sum of the inputs is kept
@@ -59,6 +59,30 @@ floorplan: $(FLOW)/1_floorplan.odb
 scan: $(FLOW)/2_scan.odb
 place: $(FLOW)/3_place.odb
 
+# Clock trees, routing and the finished layout
+LAYOUT_ROUTE := flow/settings_route.tcl tools/layout_hooks.tcl
+CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(FLOW)/4_cts.odb: $(CTS_INPUTS) FORCE
+	$(call stage,cts,$(CTS_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/cts.tcl)
+
+ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/route.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(FLOW)/5_route.odb: $(ROUTE_INPUTS) FORCE
+	$(call stage,route,$(ROUTE_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/route.tcl)
+
+FINISH_INPUTS := $(FLOW)/5_route.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(FLOW)/lora_delta.gds: $(FINISH_INPUTS) FORCE
+	$(call stage,finish,$(FINISH_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
+
+ROUTED_PICTURE_INPUTS := $(FLOW)/lora_delta.gds flow/picture_routed.tcl
+$(FLOW)/lora_delta_routed.png: $(ROUTED_PICTURE_INPUTS) FORCE
+	$(call stage,picture_routed,$(ROUTED_PICTURE_INPUTS),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/lora_delta.final.def \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=800 openroad -no_splash -exit flow/picture_routed.tcl)
+
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_route.odb
+finish: $(FLOW)/lora_delta.gds
+routed-picture: $(FLOW)/lora_delta_routed.png
+
 # Picture of the placed layout
 PICTURE_INPUTS := $(FLOW)/3_place.odb flow/picture.tcl
 $(FLOW)/lora_delta.png: $(PICTURE_INPUTS) FORCE
@@ -87,5 +111,5 @@ signoff: place
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
-	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/scan_chains.txt
+	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt
 	rm -rf build/bench

@@ -105,7 +105,7 @@ proc build_floorplan {core_area} {
       set y $band_y
       foreach inst $column {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $::macro_stack_gap}]
       }
     }
     lappend ::pair_spans [list $left [expr {$left + $pair_width}]]

@@ -43,6 +43,9 @@ set site_width 0.054
 set core_margin_y 1.35
 set core_margin_x 2.16
 set macro_channel 8.0
+# Stacked bank macros: the upper macro's rd_out[0] pin lies 0.048 um above its
+# edge, so abutting macros leave no M4 spacing to the lower one's blockage.
+set macro_stack_gap 0.192
 set feed_strip 3.24
 set macro_halo 1.0
 set thru_strip_width 6.0

@@ -10,14 +10,23 @@ set sram_clock_lead 60
 
 # Timing repair
 set setup_margin 0
-set hold_margin 10
+set hold_margin 5
+# Pad hold with the kit's delay cells, barred elsewhere for their weak drive
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Slew and load kept in hand at global routing for the detours of detailed routing
+set slew_margin 20
+set cap_margin 20
 
 # Global routing
 # Capacity kept back on each layer, highest on M2 and M3, where pins are reached
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 
+# Most calls of the detailed router
+set router_calls 4
+
 # Fill
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Stream out
 set layer_map $platform_dir/KLayout/asap7.lyt

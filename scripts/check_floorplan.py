@@ -269,7 +269,9 @@ def main():
     report("macros in the south half", not north,
            f"highest macro top at {max(b[3] for b in boxes.values()):.3f} um, half height {half:.3f} um")
     band = max(b[3] for b in boxes.values()) - min(b[1] for b in boxes.values())
-    report("one macro band", band <= 84.0 + 0.01, f"band {band:.3f} um tall")
+    stack_gap = float(setting(settings, "macro_stack_gap"))
+    report("one macro band", band <= 84.0 + stack_gap + 0.01,
+           f"band {band:.3f} um tall, at most 84 um plus a {stack_gap} um stacking gap")
     channel = float(setting(settings, "macro_channel"))
     mirrored = sorted((b, n) for n, b in boxes.items() if macros[n]["orient"] == "FN")
     facing = 0
