@@ -55,3 +55,9 @@ synth: build/synth/lora_delta.v
 # it runs in the real build folder and reads the synthesis folder below it.
 equiv: build/synth/lora_delta.v
 	cd $(realpath build) && $(EQUIV_CMD) --config synth/lora_delta.equiv.yaml > synth/lora_delta.equiv.log 2>&1
+
+# Equivalence of the final netlist: the synthesized netlist against the RTL,
+# then the final netlist against it, register by register
+.PHONY: equiv-final
+equiv-final: build/synth/lora_delta.v
+	python3 tools/equiv_final.py
