@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all cts route finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -69,7 +69,11 @@ ROUTE_INPUTS := $(FLOW)/4_cts.odb flow/route.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
 $(FLOW)/5_route.odb: $(ROUTE_INPUTS) FORCE
 	$(call stage,route,$(ROUTE_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/route.tcl)
 
-FINISH_INPUTS := $(FLOW)/5_route.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW)/5_route.odb flow/eco.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(FLOW)/6_eco.odb: $(ECO_INPUTS) FORCE
+	$(call stage,eco,$(ECO_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/eco.tcl)
+
+FINISH_INPUTS := $(FLOW)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(FLOW_COMMON)
 $(FLOW)/lora_delta.gds: $(FINISH_INPUTS) FORCE
 	$(call stage,finish,$(FINISH_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
 
@@ -80,6 +84,7 @@ $(FLOW)/lora_delta_routed.png: $(ROUTED_PICTURE_INPUTS) FORCE
 
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
+eco: $(FLOW)/6_eco.odb
 finish: $(FLOW)/lora_delta.gds
 routed-picture: $(FLOW)/lora_delta_routed.png
 
@@ -101,13 +106,13 @@ check: $(FLOW)/3_place.odb
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8
 	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) place
+	$(MAKE) finish
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) equiv-final
 
 # Whole sign-off from what the flow has built so far
-signoff: place
+signoff: finish
 	$(SIGNOFF) run $(CONFIG)
 
 clean:

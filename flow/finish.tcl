@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 6_eco
 set final $build_dir/$design.final
 
 # Write the layout and the netlist without fill and taps

@@ -190,7 +190,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_top
 
 # Join each SRAM by M5 straps over its M4 supply pins
@@ -199,7 +199,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_stack -max_rows $stack_max_rows
 pdngen
 
 # Collect the free tracks of a pin layer, away from supply shapes on the given layers

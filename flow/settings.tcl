@@ -64,6 +64,9 @@ set mesh_spacing 3.8
 set mesh_pitch 10.8
 # Spread the via cuts, because the default arrays break V6 spacing and the M8 to M9 vias
 set cut_pitch_stack 0.078
+# Six cuts a stack keep the M6 and M7 pads under 640 nm tall and the V6 and
+# V7 arrays alike, so V7 keeps its M7 enclosure from the pad below.
+set stack_max_rows 6
 set cut_pitch_top 0.114
 # The platform gives M8 and M9 no resistance, which stops drop analysis
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}

@@ -18,6 +18,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set slew_margin 20
 set cap_margin 20
 
+# Repair on the routed layout, against extracted wires
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # Global routing
 # Capacity kept back on each layer, highest on M2 and M3, where pins are reached
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.20 M7 0.20}

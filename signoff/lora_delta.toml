@@ -168,11 +168,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into a two-flop reset synchronizer in its own domain and then used as a synchronous reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so the reset inputs reach only the first synchronizer stages, which shift like any other flop"
 
 [power]
 # Feed points are left to the block's M9 supply pins, which the accelerator's
