@@ -14,6 +14,10 @@ estimates, because those views are typical-only.
    "S1", "310a930", "synthesis", "+3 [1]_", "0", "not timed", "n/a", "n/a", "28,112 um2 with macros", "synthesis.rst"
    "P1", "before 6c02460", "placement", "+29.8", "0", "763 misses, worst -15.3", "none [2]_", "n/a", "64.7% of core", "placement.rst"
    "P2", "6c02460", "placement", "+33.2", "0", "521 misses, worst -17.2", "not run", "n/a", "64.6% of core", "placement.rst"
+   "R1", "before d1b9828", "detailed route", "n/a", "n/a", "n/a", "none", "14 router violations", "67% of core", "routing.rst"
+   "R2", "d1b9828", "sign-off", "+19.4 [3]_", "0", "+4.8 [3]_", "none", "0 router, 478 deck (grid vias)", "not kept", "routing.rst"
+   "R3", "2408665", "sign-off", "+36.3", "0", "+2.2 (all registers)", "none", "0 router, 0 deck", "92,391 cells", "routing.rst, signoff.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
+.. [3] The flow's own extraction after routing. The sign-off run passed slack on R2 in every mode and corner, but was stopped before it wrote its figures.

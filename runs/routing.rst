@@ -1,0 +1,70 @@
+First routed layouts
+====================
+
+Runs R1 to R3 take the placement through the clock trees, routing and the
+finished layout (``make finish``). R2 was the first layout that a whole
+sign-off run read. R3 answers what that run found.
+
+R1: a seam between stacked banks
+--------------------------------
+
+The router left 14 violations, all on M4 at y = 46.61 um, where the two
+bank macros of a column touched. The upper macro's ``rd_out[0]`` pin lies
+0.048 um above its edge, so a wire onto it always broke M4 spacing to the
+lower macro's blockage::
+
+    Violations left: 9 Metal Spacing on M4, 2 Lef58EolKeepOut on M4,
+    2 Lef58SpacingEndOfLine on M4, 1 Short on M4.
+
+No routing setting can cure that. R2 leaves a gap of 0.192 um (four M4
+tracks) between stacked macros, which keeps the band below the half height
+of the die (top at 88.80 um against 88.83 um).
+
+R2: the first whole sign-off
+----------------------------
+
+R2 routed with no violation. The whole sign-off run on it (commit
+d1b9828) passed lock, design, bench, coverage, mutants, size, structure,
+equiv, rtl, gatesim, placement, macros, grid, lvs, parasitics, corners,
+slack (setup and hold in both modes at SS, TT and FF), routing, power and
+ir (0.66% worst drop on VDD). It failed three checks::
+
+    fail slew/func/SS: 4 pins over; worst rebuffer2451/A 0.3614 ns (at most 0.32)
+    fail rule/M6.W.2: 434 of 'Max. vertical width of M6 : 640nm'
+    fail rule/V7.M7.EN.1: 44 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    fail other/rst_n: rst_n, ring_rst_n: matches no crossing
+
+The timing audits behind clocks, sdc, constrained and exceptions had not
+ended after 28 minutes, and the run was stopped to make room for R3, so
+those four checks were not judged on R2.
+
+The DRC faults were all in the grid's via stacks from the M5 straps to the
+M8 mesh. pdngen filled each crossing of a 0.12 um strap and a 1.6 um mesh
+line with up to twenty cuts, so the M6 pad was 1.5 um tall, and where a V7
+array had one row more than the V6 array below it, the extra V7 cut had no
+M7 enclosure. R3 limits every stack to six rows (``stack_max_rows``), which
+gives 0.42 um pads and V6 and V7 arrays of equal length. The slew misses
+were long nets whose extracted load exceeded the estimate that the repair
+after global routing used. R3 adds the ``eco`` stage, which repairs on the
+extracted routed wires with every other cell held in place, and routes the
+changed nets. The crossing entry for shift mode was removed: with scan_en
+high the reset synchroniser takes its scan input, so no crossing exists.
+
+R3
+--
+
+.. csv-table::
+   :header: "figure", "R2", "R3"
+   :widths: 50, 25, 25
+
+   "router violations", "0", "0"
+   "clock tree buffers on clk", "1,396", "see cts.log"
+   "setup WNS at SS after routing, flow's extraction (ps)", "+19.4", "+29.9"
+   "hold WNS at FF after routing, flow's extraction (ps)", "+4.8", "+8.5 after the eco stage"
+   "hold endpoints repaired by the eco stage", "no eco stage", "13"
+   "slew violations after routing", "4 (sign-off)", "0 (flow)"
+   "grid via stack rows", "up to 20", "6"
+   "wire length (um)", "1,333,540", "1,168,400"
+
+The R3 figures of the sign-off run stand in ``runs/signoff.csv`` and in the
+run table.
