@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -95,6 +95,16 @@ $(FLOW)/lora_delta.png: $(PICTURE_INPUTS) FORCE
 	  PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl)
 picture: $(FLOW)/lora_delta.png
 
+# Own measurements of the final layout
+CELLS_DEF ?= $(FLOW)/lora_delta.final.def
+measure-cells:
+	$(PYTHON) scripts/measure_cells.py --def $(CELLS_DEF)
+
+# Idle, partial and full-load power of the final layout, with bench activity
+measure-power: $(FLOW)/lora_delta.gds
+	$(PYTHON) scripts/measure_power.py --db $(FLOW)/lora_delta.final.odb --spef $(FLOW)/6_eco.spef \
+	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)"
+
 # Checks of the placed design
 early: $(FLOW)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW)/3_place.def
@@ -109,11 +119,18 @@ ci:
 	$(MAKE) finish
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) measure-cells
+	$(MAKE) xcheck
 	$(MAKE) equiv-final
 
 # Whole sign-off from what the flow has built so far
 signoff: finish
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) check
+	$(MAKE) measure-cells
+	$(MAKE) xcheck
+	$(MAKE) equiv-final
+	$(MAKE) measure-power
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt

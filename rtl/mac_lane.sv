@@ -596,12 +596,13 @@ module mac_lane #(
   end
 
   // Check operand stillness and the handshakes
+  // An unknown reset before the synchroniser fills counts as reset here.
   always_ff @(posedge clk) begin
-    assert (rst || $past(rst) || $past(issue) || ({operand_factor_even, operand_factor_odd, operand_element} === $past({operand_factor_even, operand_factor_odd, operand_element})))
+    assert (rst !== 1'b0 || $past(rst) || $past(issue) || ({operand_factor_even, operand_factor_odd, operand_element} === $past({operand_factor_even, operand_factor_odd, operand_element})))
       else $error("multiplier operands changed in a cycle without issue");
-    assert (rst || !start || !active)
+    assert (rst !== 1'b0 || !start || !active)
       else $error("start while the lane is busy");
-    assert (rst || !out_take || out_valid)
+    assert (rst !== 1'b0 || !out_take || out_valid)
       else $error("output register taken while empty");
   end
 

@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# Idle, partial and full-load power
+
+import argparse
+import concurrent.futures
+import glob
+import gzip
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+
+RUNS = ("idle", "partial", "workload")
+IDLE_LIMIT_PCT = 15.0
+PARTIAL_LIMIT_PCT = 40.0
+
+WINDOW = """\
+`timescale 1ns / 1ps
+module power_window;
+  real from_ns;
+  real to_ns;
+  string dump;
+
+  // Dump the window alone, then stop
+  initial begin
+    if ($value$plusargs("window_from_ns=%f", from_ns) && $value$plusargs("window_to_ns=%f", to_ns)
+        && $value$plusargs("dump=%s", dump)) begin
+      #(from_ns);
+      $dumpfile(dump);
+      $dumpvars(0, {top}.dut);
+      #(to_ns - from_ns);
+      $dumpflush;
+      $finish;
+    end
+  end
+endmodule
+
+bind {top} power_window window ();
+"""
+
+# Tracing the bench's own signals stops the simulator's build with an internal
+# error, so every line of the bench but the design's instance is left out, and
+# the bench's variables are kept public so that none is moved into a function.
+TRACE_CONFIG = """\
+`verilator_config
+public_flat_rw -module "{top}" -var "*"
+tracing_off -file "{bench}" -lines 1-{before}
+tracing_off -file "{bench}" -lines {after}-{last}
+tracing_off -file "model/*"
+tracing_off -file "*/power_window.sv"
+"""
+
+
+def stop(message):
+    print(f"FAIL {message}", flush=True)
+    print("power check FAILED", flush=True)
+    sys.exit(1)
+
+
+def run(command, log_path, environment=None):
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                env={**os.environ, **(environment or {})})
+    if result.returncode:
+        with open(log_path) as log:
+            print("".join(log.readlines()[-15:]), end="")
+        stop(f"{shlex.join(command[:3])} ... exited with {result.returncode}, see {log_path}")
+
+
+# Read pins, functions and state of the cells that the netlist uses
+def read_liberty(paths, wanted):
+    cells = {}
+    group = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+    attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        stack = []
+        cell = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                depth = line.count("{") - line.count("}")
+                match = group.match(line)
+                if match:
+                    kind, name = match.groups()
+                    if kind == "cell":
+                        cell = {"pins": {}, "state": None, "icg": None} if name in wanted else None
+                        if cell is not None:
+                            cells[name] = cell
+                    elif cell is not None and kind in ("ff", "latch"):
+                        cell["state"] = {"kind": kind, "vars": [v.strip() for v in name.split(",")]}
+                    stack.append((kind, name))
+                    depth -= 1
+                for _ in range(depth):
+                    stack.append(None)
+                for _ in range(-depth):
+                    stack.pop()
+                if match or depth or cell is None:
+                    continue
+                match = attribute.match(line)
+                if not match or not stack or not stack[-1]:
+                    continue
+                key, value = match.groups()
+                kind, name = stack[-1]
+                if kind == "pin" and key in ("direction", "function", "state_function"):
+                    cell["pins"].setdefault(name, {})[key] = value.strip()
+                elif kind in ("ff", "latch") and key in ("clocked_on", "next_state", "enable", "data_in"):
+                    cell["state"][key] = value.strip()
+                elif kind == "cell" and key == "clock_gating_integrated_cell":
+                    cell["icg"] = value.strip()
+    return cells
+
+
+def expression(text):
+    text = text.strip()
+    if text in ("0", "1"):
+        return f"1'b{text}"
+    if re.search(r"[A-Za-z0-9_)]\s+[A-Za-z_(!]", text):
+        raise ValueError(f"implicit AND in '{text}'")
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+# Write a zero-delay model of each cell
+def cell_model(name, cell):
+    pins = {p: d for p, d in cell["pins"].items() if d.get("direction") in ("input", "output")}
+    inputs = sorted(p for p, d in pins.items() if d["direction"] == "input")
+    outputs = sorted(p for p, d in pins.items() if d["direction"] == "output")
+    lines = [f"module {name} ({', '.join(inputs + outputs)});"]
+    lines += [f"  input {p};" for p in inputs] + [f"  output {p};" for p in outputs]
+    state = cell["state"]
+    if cell["icg"]:
+        if cell["icg"] != "latch_posedge_precontrol":
+            raise ValueError(f"clock gate style {cell['icg']}")
+        # The enable latch is open while CLK is low, so it is stable at the rising edge
+        lines += ["  reg IQ;", "  always_latch", "    if (!CLK)", "      IQ = ENA | SE;"]
+    elif state and state["kind"] == "ff":
+        clock = state["clocked_on"]
+        edge = "negedge" if clock.startswith("!") else "posedge"
+        lines += [f"  reg {state['vars'][0]};",
+                  f"  always @({edge} {clock.lstrip('!')})",
+                  f"    {state['vars'][0]} <= {expression(state['next_state'])};",
+                  f"  wire {state['vars'][1]} = ~{state['vars'][0]};"]
+    elif state and state["kind"] == "latch":
+        lines += [f"  reg {state['vars'][0]};", "  always_latch",
+                  f"    if ({expression(state['enable'])})",
+                  f"      {state['vars'][0]} = {expression(state['data_in'])};",
+                  f"  wire {state['vars'][1]} = ~{state['vars'][0]};"]
+    for pin in outputs:
+        function = pins[pin].get("function") or pins[pin].get("state_function")
+        if function is None:
+            raise ValueError(f"output {pin} has no function")
+        lines.append(f"  assign {pin} = {expression(function)};")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def bench_passed(lines):
+    lines = [line for line in lines if line.strip() and not line.startswith("- ")]
+    return bool(lines) and lines[-1] == "BENCH PASS" and not any(
+        "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line for line in lines)
+
+
+def simulate(commands, threads):
+    def one(job):
+        command, log_path = job
+        with open(log_path, "w") as log:
+            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        return log_path
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        return list(pool.map(one, commands))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", default="build/flow/lora_delta.final.odb")
+    parser.add_argument("--spef", help="extracted parasitics; wires are estimated from placement when not given")
+    parser.add_argument("--netlist", help="gate-level Verilog; written from the database when not given")
+    parser.add_argument("--router", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--limits", default="signoff/lora_delta.limits.toml")
+    parser.add_argument("--work", default="build/measure")
+    arguments = parser.parse_args()
+
+    work = arguments.work
+    os.makedirs(f"{work}/reports", exist_ok=True)
+    router = shlex.split(arguments.router)
+    threads = int(os.environ.get("MEASURE_THREADS", "3"))
+    database = arguments.db
+    if not os.path.isfile(database):
+        stop(f"missing database {database}")
+    spef = arguments.spef
+    if spef and not os.path.isfile(spef):
+        stop(f"missing parasitics {spef}")
+    wires = f"parasitics from {spef}" if spef else "no parasitics file, so pre-route wire estimates from placement"
+    print(f"database {database}, {wires}", flush=True)
+    with open(arguments.limits, "rb") as handle:
+        sram_mw = tomllib.load(handle)["power"]["macro_mw"]
+    with open("design.json") as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    period_ns = design["clocks"][0]["period_ns"]
+
+    # Write the netlist of the database
+    netlist = arguments.netlist
+    if netlist is None:
+        netlist = f"{work}/lora_delta.v"
+        print(f"writing {netlist} from {database}", flush=True)
+        run(router + ["scripts/measure_power.tcl"], f"{work}/netlist.log",
+            {"POWER_DB": database, "POWER_NETLIST": netlist})
+    if not os.path.isfile(netlist):
+        stop(f"missing netlist {netlist}")
+
+    # Model the cells from the typical Liberty views
+    with open(netlist) as handle:
+        text = handle.read()
+    masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M))
+    lib_dir = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/lib/NLDM"
+    libraries = sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*"))
+    print(f"modelling {len(masters)} cell types of {netlist} from {len(libraries)} typical Liberty files", flush=True)
+    cells = read_liberty(libraries, masters)
+    models = f"{work}/cells.v"
+    with open(models, "w") as handle:
+        # Give taps and other cells without signal pins an empty model
+        for name in sorted(masters - set(cells)):
+            if re.search(rf"^\s*{name}\s+\S+\s*\(\s*\.", text, re.M):
+                stop(f"no Liberty cell for {name}")
+            handle.write(f"module {name} ();\nendmodule\n")
+        for name in sorted(cells):
+            try:
+                handle.write(cell_model(name, cells[name]))
+            except ValueError as error:
+                stop(f"cannot model {name}: {error}")
+
+    # Trace the design alone, during the window that the bench prints
+    with open(f"{work}/power_window.sv", "w") as handle:
+        handle.write(WINDOW.format(top=bench["top"]))
+    bench_file = bench["files"][-1]
+    with open(bench_file) as handle:
+        lines = handle.read().splitlines()
+    first = next((n for n, line in enumerate(lines, 1) if re.match(rf"^\s*{design['top']}\s+dut\b", line)), None)
+    if first is None:
+        stop(f"no instance dut of {design['top']} in {bench_file}")
+    with open(f"{work}/trace.vlt", "w") as handle:
+        handle.write(TRACE_CONFIG.format(top=bench["top"], bench=bench_file, before=first - 1,
+                                         after=first + 1, last=len(lines)))
+
+    # Build the bench around the netlist, unless the last build is newer than its sources
+    # Verilator writes SAIF, which stays small. A VCD of the workload window
+    # would take many gigabytes.
+    sources = [f"{work}/trace.vlt", netlist, models] + sorted(glob.glob("tb/models/fakeram_*.v")) + \
+        bench["files"] + [f"{work}/power_window.sv"]
+    binary = f"{work}/obj/bench"
+    if os.path.isfile(binary) and all(os.path.getmtime(binary) > os.path.getmtime(f) for f in sources
+                                      if not f.startswith(work) or f == netlist):
+        print(f"keeping {binary}, which is newer than its sources", flush=True)
+    else:
+        print(f"building the bench on {netlist} in {work}/obj", flush=True)
+        started = time.monotonic()
+        run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace-saif",
+             "--trace-underscore", "--top-module", bench["top"], "-Mdir", f"{work}/obj", "-o", "bench",
+             "-j", str(threads), *sources], f"{work}/build.log")
+        print(f"built in {time.monotonic() - started:.0f} s", flush=True)
+
+    # Run each test once for its verdict and window
+    print(f"running {', '.join(RUNS)} on {netlist}", flush=True)
+    started = time.monotonic()
+    logs = simulate([([binary, f"+test={name}", f"+period_ns={period_ns}"], f"{work}/{name}.log") for name in RUNS],
+                    threads)
+    windows = {}
+    for name, log_path in zip(RUNS, logs):
+        with open(log_path) as handle:
+            lines = handle.read().splitlines()
+        figures = dict(re.findall(r"^FIGURE (\w+) ([\d.]+)$", "\n".join(lines), re.M))
+        if not bench_passed(lines):
+            stop(f"test={name} fails on {netlist}, see {log_path}")
+        if f"{name}_from_ns" not in figures or f"{name}_to_ns" not in figures:
+            stop(f"test={name} prints no window, see {log_path}")
+        windows[name] = (float(figures[f"{name}_from_ns"]), float(figures[f"{name}_to_ns"]))
+        print(f"PASS test={name} on {netlist}, window {windows[name][0]:.0f} to {windows[name][1]:.0f} ns", flush=True)
+
+    # Run each test again and dump its window
+    for name in RUNS:
+        if os.path.isfile(f"{work}/{name}.saif"):
+            os.remove(f"{work}/{name}.saif")
+    simulate([([binary, f"+test={name}", f"+period_ns={period_ns}", f"+window_from_ns={windows[name][0]}",
+                f"+window_to_ns={windows[name][1]}", f"+dump={work}/{name}.saif"], f"{work}/{name}.dump.log")
+              for name in RUNS], threads)
+    print(f"simulated in {time.monotonic() - started:.0f} s", flush=True)
+    for name in RUNS:
+        saif = f"{work}/{name}.saif"
+        if not os.path.isfile(saif):
+            stop(f"test={name} wrote no {saif}, see {work}/{name}.dump.log")
+        with open(saif) as handle:
+            text = handle.read()
+        # The dump counts toggles from its start but gives the whole run as its duration
+        span_ps = round((windows[name][1] - windows[name][0]) * 1000)
+        text = re.sub(r"\(DURATION \d+\)", f"(DURATION {span_ps})", text, count=1)
+        with open(saif, "w") as handle:
+            handle.write(text)
+        toggles = re.search(r"^\s*\(clk \(T0 \d+\) \(T1 \d+\) .*\(TC (\d+)\)\)$", text, re.M)
+        expected = 2 * span_ps / (period_ns * 1000)
+        if not toggles or abs(int(toggles.group(1)) / expected - 1) > 0.01:
+            stop(f"clk toggles {toggles.group(1) if toggles else 'missing'} in {saif}, expected {expected:.0f}")
+        print(f"{saif}: {span_ps / 1000:.0f} ns, {int(toggles.group(1)) // 2} clk cycles", flush=True)
+
+    # Analyse power on the database
+    reports = f"{work}/reports"
+    print(f"analysing power on {database}, log in {work}/power.log", flush=True)
+    run(router + ["scripts/measure_power.tcl"], f"{work}/power.log",
+        {"POWER_DB": database, "POWER_SPEF": spef or "", "POWER_SCOPE": f"{bench['top']}/dut", "POWER_REPORTS": reports,
+         "POWER_RUNS": " ".join(f"{name} {work}/{name}.saif" for name in RUNS)})
+    with open(f"{work}/power.log") as handle:
+        log = handle.read()
+    results = {}
+    for name in RUNS:
+        with open(f"{reports}/{name}.json") as handle:
+            groups = json.load(handle)
+        annotated = re.search(rf"run {name}:.*?\nsaif\s+(\d+)\nunannotated\s+(\d+)", log, re.S)
+        if not annotated:
+            stop(f"no activity annotation for {name} in {work}/power.log")
+        covered = 100 * int(annotated.group(1)) / (int(annotated.group(1)) + int(annotated.group(2)))
+        if covered < 95:
+            stop(f"activity of {name} from {work}/{name}.saif reaches only {covered:.1f}% of the pins")
+        sram = 0.0
+        with open(f"{reports}/{name}.sram") as handle:
+            for line in handle:
+                instance, master, density = line.split()
+                sram += sram_mw[master] * float(density) * period_ns * 1e-9 / 2
+        cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
+        results[name] = {"cells": cell_mw, "clock": 1000 * groups["Clock"]["total"], "sram": sram,
+                         "view": 1000 * groups["Macro"]["total"], "covered": covered}
+
+    # Report the runs and judge the ratios
+    stage = "routed" if spef else "pre-route"
+    print(f"power in mW at TT from {database} ({stage}), activity from {work}/RUN.saif", flush=True)
+    print(f"{'run':10} {'window ns':>15} {'annotated':>10} {'cells':>8} {'clock':>8} {'SRAM est':>9} "
+          f"{'SRAM view':>10} {'total est':>10}")
+    for name in RUNS:
+        result = results[name]
+        window = f"{windows[name][0]:.0f}-{windows[name][1]:.0f}"
+        print(f"{name:10} {window:>15} {result['covered']:9.1f}% {result['cells']:8.2f} {result['clock']:8.2f} "
+              f"{result['sram']:9.2f} {result['view']:10.2f} {result['cells'] + result['sram']:10.2f}", flush=True)
+    print("Standard cells include the clock network. SRAM power is an estimate, the full-rate figures of the "
+          "limits scaled by each macro's accesses per cycle, because the fakeram views are typical only. "
+          "The views' own figure is shown beside it and left out of the total.", flush=True)
+    failures = []
+    full = results["workload"]["cells"]
+    for name, limit in (("idle", IDLE_LIMIT_PCT), ("partial", PARTIAL_LIMIT_PCT)):
+        share = 100 * results[name]["cells"] / full
+        passed = share <= limit
+        print(f"{'PASS' if passed else 'FAIL'} {name} power: standard cells {results[name]['cells']:.2f} mW is "
+              f"{share:.1f}% of full load {full:.2f} mW (limit {limit:.0f}%), {stage}, {database}", flush=True)
+        if not passed:
+            failures.append(name)
+    print("power check " + ("FAILED: " + ", ".join(failures) if failures else "passed"), flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
