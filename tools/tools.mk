@@ -61,3 +61,11 @@ equiv: build/synth/lora_delta.v
 .PHONY: equiv-final
 equiv-final: build/synth/lora_delta.v
 	python3 tools/equiv_final.py
+
+# Four-state run: no control output is unknown after reset
+.PHONY: xcheck
+xcheck:
+	@mkdir -p build/xcheck
+	$(SIM_CMD) --top reset_xcheck_tb --timescale 1ns/1ps $(RTL_FILES) tb/models/*.v tests/cases/reset_xcheck_tb.sv > build/xcheck/run.log 2>&1 || (tail -20 build/xcheck/run.log; exit 1)
+	@grep -q "RESET XCHECK PASS" build/xcheck/run.log || (tail -20 build/xcheck/run.log; exit 1)
+	@tail -1 build/xcheck/run.log
