@@ -485,6 +485,13 @@ At 1.6:1 the core is about 270.5 x 169.1 um. These figures are estimates. The
 outline is fixed from the measured standard-cell area of the synthesis at RTL
 freeze, and the limits then carry it.
 
+The floorplan of run P2 measures the synthesized netlist instead: 13,326 um²
+of standard cells after scan replacement, 221 um² of taps and 16,854 um² of
+macros, 30,401 um² in all, so the core at 62 % is 49,034 um², or 280.3 x 175.0
+um, and the die with its margins is 284.6 x 177.7 um (1.602:1). The flop count
+(23,406) is above the estimate, which makes the core wider than the macro band
+needs.
+
 The macro band also sets a lower bound on the width: six pairs of 41.4 um, two
 through-bus strips and five gaps of about 2 um come to about 267 um. If the
 measured cell area turns out much smaller, the band must be rearranged before the
