@@ -43,7 +43,7 @@ static drop is 1.21% on VDD and 1.18% on VSS, against 3%.
 
 The timing audits behind ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` run one openroad session a mode and corner on one thread,
-and had not ended after about 25 minutes when this record was written, so
+and had not ended after about 55 minutes, when the run was stopped, so
 those four checks and ``goals`` and ``record`` have no verdict on R3 yet,
 and ``runs/signoff.csv`` was not written. The early run of CI
 (``make early``) passes ``sdc``, ``constrained`` and ``exceptions`` on the
