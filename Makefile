@@ -121,6 +121,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) measure-cells
 	$(MAKE) xcheck
+	$(MAKE) scan-shift
 	$(MAKE) equiv-final
 
 # Whole sign-off from what the flow has built so far
@@ -129,9 +130,10 @@ signoff: finish
 	$(MAKE) check
 	$(MAKE) measure-cells
 	$(MAKE) xcheck
+	$(MAKE) scan-shift
 	$(MAKE) equiv-final
 	$(MAKE) measure-power
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt
-	rm -rf build/bench
+	rm -rf build/bench build/scan
