@@ -7,6 +7,9 @@ through it and recomputing its budgets. Every finding below comes with the case
 that fails. The plan was then fixed as the table says, and the specification and
 the interface document describe the fixed design. Rows R17 to R23 were found while
 the plan was turned into the specification and were reviewed in the same way.
+Rows R24 to R27 come from a second reading of the plan against the
+requirements, made after the design was built, and each was then run as a
+directed test on the design. R28 was found while writing the test of R25.
 
 The covering runs are testbench runs (``test=NAME``), the model check, and the
 flow and sign-off runs recorded in runs/.
@@ -184,3 +187,56 @@ flow and sign-off runs recorded in runs/.
      - The host waits 32 ring cycles after the invalidation before it trusts
        the count. The fix of R21 also keeps such a token on its old rank.
      - ``test=lifecycle``, ``test=ring_crossing``
+   * - R24
+     - Eight lanes run eight counted tokens of slot 0 and eight more wait in
+       the buffer. The host writes the entry invalid. If readiness needed a
+       valid entry, the waiting eight would never start, the count would stop
+       at 8 and the host would wait for zero forever.
+     - serious
+     - Already handled. A counted token stays eligible while its image is
+       valid, whatever its entry, and the image stays while the count is not
+       zero. The sixteen tokens finish on the old image, rank and scale.
+     - ``test=lifecycle``
+   * - R25
+     - After a core reset the table is reloaded and a token of slot 0 arrives
+       before beat 0 of its image. If beat 0 waited for a zero count, the
+       token would wait for the image and the image for the token, and images
+       of other slots queued behind it would wait too.
+     - serious
+     - Already handled by the fix of R3: beat 0 is taken while the slot has no
+       valid image. Since R28 such a token is not counted at all. The same
+       holds for a token sent between a zero count and the first beat of a
+       refill, whose entry is invalid.
+     - ``test=core_reset``, ``test=lifecycle``
+   * - R26
+     - The host writes the entry invalid, sees a zero count and reads the
+       image bit, which still shows the old image because only beat 0 of the
+       refill cleared it. It writes the new entry valid before beat 0 arrives,
+       and tokens run on the old factors with the new rank and scale, while the
+       feeder refuses the new image.
+     - serious
+     - Fixed. The image is dropped in the first cycle in which the entry is
+       invalid and the count is zero, and the status shows it dropped from that
+       cycle. A slot written valid early waits for its new image.
+     - ``test=lifecycle``
+   * - R27
+     - A ring reset alone clears the ring copy of the table. If the core copy
+       kept its entries, a host that streams a new image is refused by the
+       feeder, and writing the entry invalid again sends nothing. A transfer
+       in flight could also be cleared while the core samples it.
+     - serious
+     - Already handled. Every ring reset sends the reset table to the core,
+       and the word that crosses is not reset (R22). With the fix of R26 each
+       image is then dropped once its count is zero, so the host reloads every
+       slot after a ring reset.
+     - ``test=ring_reset``, crossing assertions of ``make bench-internal``
+   * - R28
+     - After a core reset, tokens that arrive for a valid entry before its
+       image were counted and then waited for the image. A host that writes
+       that entry invalid to change the adapter waits for a zero count that
+       never comes.
+     - serious
+     - Fixed. A token is counted on arrival only when its slot is ready
+       (entry and image valid), and otherwise when it starts. A token that
+       waits for an image is never counted.
+     - ``test=core_reset``

@@ -282,24 +282,31 @@ Using a slot
 ------------
 
 A token is bound to its slot when its beat 7 is written. The slot's reference
-count covers the token until its last block has been scaled. The token is counted
-at once if the slot's entry is valid then, and otherwise when it starts. A slot is
-ready when its entry is valid and its image is valid. A token starts only when its
+count covers the token until its last block has been scaled. A slot is ready
+when its entry is valid and its image is valid. The token is counted at once if
+its slot is ready then, and otherwise when it starts. A token starts only when its
 slot has a valid image and the token is counted or its slot is ready, so a token
 sent for an invalid entry waits, reserves no lane and lets tokens of other slots
 pass. Each token takes the rank and scale of its slot when it starts.
+
+An image belongs to one validation of its entry. The image is dropped, and
+``IMAGE[s]`` reads 0, as soon as the entry is invalid in the core and the count
+is zero, so every validation of an entry needs a new image, even of the same
+adapter.
 
 Program a slot for the first time, or change its adapter, in this order:
 
 #. Write ``SLOT_CTRL`` of the slot to 0.
 #. Wait 32 ``ring_clk`` cycles, then read ``REFCOUNT`` of the slot until it is 0.
    Tokens counted before step 1 finish on the old image in the meantime.
-#. Stream the 128 beats of the new image on the feeder port.
+#. Stream the 128 beats of the new image on the feeder port. ``IMAGE[s]`` reads 1
+   once its last words are written.
 #. Write ``SLOT_ID``, ``SLOT_RANK`` and ``SLOT_SCALE``. A refused write is retried.
 #. Write ``SLOT_CTRL`` to 1 after the last beat has been accepted.
 
 Tokens of the slot sent after step 1 wait and run on the new image with the new
-rank and scale. Without the wait in step 2 a read can return a count taken before
+rank and scale. If step 5 comes before the image is complete, the slot waits for
+the image, and no token runs on the old one. Without the wait in step 2 a read can return a count taken before
 the core saw step 1.
 
 Where requests meet
@@ -351,11 +358,12 @@ Seen at                             Core reset alone                            
 =================================== ============================================= ==============================================
 ``act_tready``, ``feed_tready``     Low during reset                              Not affected
 ``delta_tvalid``                    Low during reset, blocks in flight are lost   Not affected
-Tokens and images                   Every token in the unit is lost and every     Not affected. Counted tokens keep their rank
-                                    image becomes invalid                         and scale. Waiting uncounted tokens wait
-                                                                                  until their entry is written valid again.
-Slot table                          Core copy cleared and reloaded from the       Registers return to their reset values, so
-                                    ring copy, which is kept                      every entry becomes invalid
+Tokens and images                   Every token in the unit is lost and every     Counted tokens finish on their image, rank and
+                                    image becomes invalid                         scale. Each image is then dropped. Uncounted
+                                                                                  tokens wait for a new image and entry.
+Slot table                          Core copy cleared and reloaded from the       Registers return to their reset values, and
+                                    ring copy, which is kept                      the core copy follows, so every entry becomes
+                                                                                  invalid
 Ring frames                         Forwarded and executed. Status registers      Bytes arriving during reset are neither
                                     show the snapshot from before the reset       forwarded nor executed. ``ring_out_valid``
                                     until the first one after it                  is low.
@@ -369,12 +377,14 @@ the first cycle after the reset ends, and the port expects beat 0 of an image.
 ``ring_clk`` cycles after the reset ends (or after the ring reset ends, if that is
 later), and the port expects beat 0 of a token. Before sending tokens you can
 reload the images at once: beat 0 is accepted because no image is valid. Tokens
-sent before their image is complete wait for it.
+sent before their image is complete wait for it and are not counted, so you can
+also change a slot's adapter first with the sequence of section Using a slot.
 
 After a ring reset the first byte certain to be taken is sampled at the fifth
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Program every slot again
-with the sequence of section Using a slot. Images in the core are still valid,
-so step 3 can be left out for a slot whose adapter has not changed.
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The reset table reaches
+the core, so every entry becomes invalid there too, and each image is dropped
+once its counted tokens have finished. Program every slot again with the whole
+sequence of section Using a slot, image included.
 
 When both resets are asserted together the unit starts from the reset values of
 both domains. The order in which they are released is free, and ``act_tready``

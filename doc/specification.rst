@@ -234,27 +234,39 @@ Slot life cycle
 A slot is ready when its entry is valid in the core copy of the table and its
 image is valid. Each slot has a 6-bit reference count of the tokens bound to it:
 
-* +1 when a token becomes complete while its slot's entry is valid (the token is
-  then counted),
+* +1 when a token becomes complete while its slot is ready (the token is then
+  counted),
 * +1 when an uncounted token starts,
 * -1 when a lane reports that a token's last block has been written.
 
-A token that arrives while its entry is invalid is counted only when it starts,
-which needs a ready slot. A token sent between the invalidation of an entry and the
-refill therefore cannot hold the refill back. Tokens counted before the
-invalidation still run, on the old image, and the feeder cannot overwrite that
-image while the count is not zero.
+A token that arrives while its slot is not ready is counted only when it starts,
+which needs a ready slot. A token sent between the invalidation of an entry and
+the refill, or after a core reset before its image, therefore cannot hold a
+refill or an invalidation back, and a counted token always has a valid image.
+Tokens counted before the invalidation still run, on the old image, and the
+feeder cannot overwrite that image while the count is not zero.
 
 Field writes to a slot (``SLOT_ID``, ``SLOT_RANK``, ``SLOT_SCALE``) are refused while
 its entry is valid or its count is not zero. No token waiting for the old image can
 then latch the new rank or scale.
 
+A slot's image is dropped (its valid bit cleared) in the first cycle in which its
+entry is invalid in the core copy and its count is zero. An image therefore belongs
+to one validation of its entry. A host that writes the entry valid again before
+the new image has arrived gets a slot that waits for that image, and tokens can
+never run on the old factors with the new rank and scale. The status snapshot
+shows the image invalid from the cycle of the drop, so a read of ``REFCOUNT`` equal
+to 0 is never followed by a read of ``IMAGE`` taken before the drop. An image
+whose refill completes while its entry is invalid and its count is zero is kept
+until the entry is next written invalid and the count is zero.
+
 The feeder takes beat 0 of a refill of slot s when the slot's image is not valid,
 or when its entry is invalid and its count is zero. Beat 0 clears the image valid
-bit, and the words of beat 127 set it. A slot whose image is not valid has no
+bit, and the words of beat 127 set it. If the words of beat 127 complete in the
+cycle of a drop, the new image is kept. A slot whose image is not valid has no
 running token, because every refill starts with no running token and nothing
 starts until the image is complete. The first condition lets you reload images
-after a core reset while tokens of those slots are already waiting and counted.
+after a core reset while the table is already valid and tokens wait.
 
 The core keeps the last rank and scale sent for each slot apart from the ones in
 use, and moves them into use in any cycle in which the slot's count is zero. In
@@ -345,9 +357,14 @@ affected. The through bus has no reset and keeps its two-cycle latency.
 A ring reset alone returns the ring copy of the table to its reset values (every
 entry invalid, rank 16, scale 0, every lane enabled), clears the framing and
 ``FLAGS``, and zeroes the ring's copy of the core status until the next snapshot.
-The changed table is then sent to the core. Running and counted tokens finish,
-and tokens that arrive later wait until you validate their entries again. Ring
-bytes that arrive during the reset are neither executed nor forwarded.
+The changed table is then sent to the core, so that the two copies agree after
+every ring reset. Running and counted tokens finish on their image, rank and
+scale. Each slot's image is then dropped as its count reaches zero, and tokens
+that arrive later wait until you load a new image and validate the entry again.
+The word that carries the table across is not reset and changes only while no
+transfer is in flight, so a ring reset in any cycle of a transfer gives the core
+either the old table or the new one. Ring bytes that arrive during the reset are
+neither executed nor forwarded.
 
 When both resets are asserted the unit returns to its power-on state apart from the
 SRAM contents and the through-bus data. Either reset may be released first.

@@ -10,7 +10,9 @@ module feeder (
   input  logic [8:0]       feed_tuser,
   input  logic [3:0]       slot_ready,
   input  logic [3:0]       count_zero,
+  input  logic [3:0]       entry_valid,
   output logic [3:0]       image_valid,
+  output logic [3:0]       image_status,
   output logic [7:0]       feed_dropped,
   output logic [15:0]      wr_valid,
   output logic [8*16-1:0]  wr_addr,
@@ -39,6 +41,9 @@ module feeder (
   logic [3:0]   image_end;
   logic [3:0]   image_done;
   logic [3:0]   finishing;
+  logic [3:0]   released;
+  logic [3:0]   released_q;
+  logic [3:0]   release_image;
 
   // Capture the port beat
   assign accept = feed_tvalid & feed_tready;
@@ -107,6 +112,23 @@ module feeder (
       feed_dropped <= feed_dropped + 8'd1;
   end
 
+  // Drop an image when its entry is invalid and its last token has finished
+  // An entry written valid again before the next refill would otherwise run
+  // new tokens on the old factors. A refill that completes in the same cycle
+  // keeps its image.
+  assign released = ~entry_valid & count_zero;
+  assign release_image = released & ~released_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      released_q <= 4'hF;
+    else
+      released_q <= released;
+  end
+
+  // Hide a dropped image from the status in the cycle of the drop
+  assign image_status = image_valid & ~release_image;
+
   // Track image valid per slot
   for (genvar s = 0; s < 4; s++) begin : slot
     assign image_start[s] = move & (port_slot == s) & (port_beat == 7'd0);
@@ -114,18 +136,23 @@ module feeder (
     assign image_done[s] = finishing[s] & group_free[s / 2];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst)
         finishing[s] <= 1'b0;
-        image_valid[s] <= 1'b0;
-      end else if (image_start[s]) begin
+      else if (image_start[s] || image_done[s])
         finishing[s] <= 1'b0;
-        image_valid[s] <= 1'b0;
-      end else if (image_done[s]) begin
-        finishing[s] <= 1'b0;
-        image_valid[s] <= 1'b1;
-      end else if (image_end[s]) begin
+      else if (image_end[s])
         finishing[s] <= 1'b1;
-      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        image_valid[s] <= 1'b0;
+      else if (image_start[s])
+        image_valid[s] <= 1'b0;
+      else if (image_done[s])
+        image_valid[s] <= 1'b1;
+      else if (release_image[s])
+        image_valid[s] <= 1'b0;
     end
   end
 

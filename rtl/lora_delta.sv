@@ -133,6 +133,7 @@ module lora_delta #(
   logic             table_loaded;
   logic [23:0]      refcount;
   logic [3:0]       image_valid;
+  logic [3:0]       image_status;
   logic [7:0]       act_dropped;
   logic [7:0]       feed_dropped;
 
@@ -159,7 +160,7 @@ module lora_delta #(
     .lane_enable(lane_enable),
     .table_loaded(table_loaded),
     .refcount(refcount),
-    .image_valid(image_valid),
+    .image_valid(image_status),
     .act_dropped(act_dropped),
     .feed_dropped(feed_dropped)
   );
@@ -226,7 +227,9 @@ module lora_delta #(
     .feed_tuser(feed_tuser),
     .slot_ready(slot_ready),
     .count_zero(count_zero),
+    .entry_valid(entry_valid),
     .image_valid(image_valid),
+    .image_status(image_status),
     .feed_dropped(feed_dropped),
     .wr_valid(wr_valid),
     .wr_addr(wr_addr),

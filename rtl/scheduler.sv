@@ -183,7 +183,7 @@ module scheduler #(
   // Append an arriving token behind the last one
   assign tail = ~{1'b0, queue_valid} & {queue_valid, 1'b1};
   assign insert_here = tok_valid ? (pick ? tail[DEPTH:1] : tail[DEPTH-1:0]) : '0;
-  assign arrive_counted = entry_valid[tok_slot];
+  assign arrive_counted = entry_valid[tok_slot] & image_valid[tok_slot];
   assign arrive_tile_end = tok_valid & tok_last & ~tok_decode;
 
   clock_gate queue_gate (
