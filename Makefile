@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all bench-internal measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -35,6 +35,10 @@ endef
 # Testbench
 bench:
 	$(PYTHON) scripts/bench.py
+
+# The same runs with the bench's checks inside the unit (table crossing)
+bench-internal:
+	BENCH_DEFINES=INTERNAL_CHECKS BENCH_BUILD=build/bench_internal $(PYTHON) scripts/bench.py
 
 # Reference model's own check
 model-check:
@@ -120,6 +124,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) measure-cells
+	$(MAKE) bench-internal
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 	$(MAKE) equiv-final
@@ -136,4 +141,4 @@ signoff: finish
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt
-	rm -rf build/bench build/scan
+	rm -rf build/bench build/bench_internal build/scan

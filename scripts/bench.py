@@ -13,8 +13,9 @@ def main():
     with open("design.json") as handle:
         design = json.load(handle)
     bench = design["bench"]
-    build = "build/bench"
+    build = os.environ.get("BENCH_BUILD", "build/bench")
     threads = os.environ.get("BENCH_THREADS", "4")
+    defines = os.environ.get("BENCH_DEFINES", "").split()
     period = design["clocks"][0]["period_ns"]
     sources = design["files"] + sorted(glob.glob("tb/models/*.v")) + bench["files"]
 
@@ -22,8 +23,10 @@ def main():
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", f"{build}/obj", "-o", "bench", "-j", threads]
     command += [f"+incdir+{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
+    command += [f"+define+{name}" for name in defines]
     command += sources
-    print(f"building {bench['top']} from {len(sources)} files", flush=True)
+    print(f"building {bench['top']} from {len(sources)} files"
+          + (f" with {', '.join(defines)}" if defines else ""), flush=True)
     os.makedirs(build, exist_ok=True)
     with open(f"{build}/build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
