@@ -572,14 +572,19 @@ branch, and the port registers are held within 30 ps of the mean arrival.
 Gating cells are placed with their flops. ``ring_clk`` has its own small tree in the
 south-west corner beside the ring logic.
 
-At least 92 % of flops sit behind clock gates: every lane stage, every
-accumulator pair, every through-bus slice of at most 64 flops, every SRAM (its
-clock is gated by its chip enable), the activation and feeder port registers and
-the holding registers. Only valid bits, counters, state machines and
-synchronisers stay ungated, estimated at about 1,200 of 19,000
-flops (94 % gated). An idle lane holds its operand registers, so its multiplier
-inputs do not toggle. The scheduler drives every lane and stage enable from a
-register one cycle ahead of its use, placed near the lane.
+Each lane has one clock gate ahead of all its registers and of its stage
+gates. It is open while the lane starts, runs or finishes a token, while any
+product, request or returned word is in flight, and while the output register is
+claimed or full, so an idle lane stops its whole branch of the tree. Behind it
+sit the gates of every lane stage and accumulator pair. Outside the lanes every
+through-bus slice of at most 64 flops, every SRAM (its clock is gated by its chip
+enable), the activation and feeder port registers, the holding registers and the
+wait counters have gates. Only valid bits, the arbiter's rotating priority and
+return pipeline, small state machines and synchronisers stay ungated, 317 of
+23,439 flops at synthesis (98.6 % gated, against at least 92 %). An idle lane
+holds its operand registers, so its multiplier inputs do not toggle. The
+scheduler drives every lane and stage enable from a register one cycle ahead of
+its use, placed near the lane.
 
 In shift mode the clock gates' test enable (``scan_en``) holds them open.
 
@@ -626,4 +631,4 @@ Run                 Activity                                 Target, standard-ce
 The lanes hold about 78 % of the cells, so two busy lanes of eight draw about
 20 % of full load in the lanes, and the clock tree trunk, scheduler, arbiter and
 banks must stay within the remaining 20 %. At idle only the ungated flops and the
-tree above the gates toggle.
+tree above the lane gates and the other gates toggle.

@@ -41,6 +41,7 @@ module act_buffer #(
   logic [1:0]         port_slot;
   logic               port_decode;
   logic               port_last;
+  logic               beat_clk;
   logic [2:0]         expect_beat;
   logic               beat_match;
   logic               drop;
@@ -115,8 +116,16 @@ module act_buffer #(
   assign token_begin = port_write & (port_beat == 3'd0);
   assign token_end = port_write & (port_beat == 3'd7);
 
+  // Clock the beat count and the drop count only with a beat in the port
+  clock_gate beat_gate (
+    .clk(clk),
+    .enable(port_valid | rst),
+    .scan_en(scan_en),
+    .gclk(beat_clk)
+  );
+
   // Drop to beat 0 on a mismatch and keep the entry for the next token
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (rst)
       expect_beat <= 3'd0;
     else if (drop)
@@ -125,7 +134,7 @@ module act_buffer #(
       expect_beat <= port_beat + 3'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (rst)
       act_dropped <= 8'd0;
     else if (drop && act_dropped != 8'hff)
@@ -217,29 +226,47 @@ module act_buffer #(
   assign pending = act_req_valid & ~act_grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_wait
-    logic waiting;
+    logic                 waiting;
+    logic                 wait_clk;
+    logic [WAIT_BITS-1:0] count;
+    logic                 urgent_q;
+    logic                 due_q;
 
     assign waiting = pending[lane] & ~select[lane];
 
-    always_ff @(posedge clk) begin
+    // Clock the count and its flags only around a request
+    // Both flags are set only together with a count above zero, so the
+    // count and the request cover every edge that clears them.
+    clock_gate wait_gate (
+      .clk(clk),
+      .enable(pending[lane] | (count != '0) | rst),
+      .scan_en(scan_en),
+      .gclk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
       if (rst)
-        wait_count[lane] <= '0;
+        count <= '0;
       else if (!waiting)
-        wait_count[lane] <= '0;
-      else if (wait_count[lane] != '1)
-        wait_count[lane] <= wait_count[lane] + 1'b1;
+        count <= '0;
+      else if (count != '1)
+        count <= count + 1'b1;
     end
 
     // Flags follow the count so the compare is off the select path
-    always_ff @(posedge clk) begin
+    always_ff @(posedge wait_clk) begin
       if (rst) begin
-        urgent[lane] <= 1'b0;
-        due[lane] <= 1'b0;
+        urgent_q <= 1'b0;
+        due_q <= 1'b0;
       end else begin
-        urgent[lane] <= waiting & due[lane];
-        due[lane] <= waiting & (wait_count[lane] >= WAIT_BITS'(WAIT_LIMIT - 2));
+        urgent_q <= waiting & due_q;
+        due_q <= waiting & (count >= WAIT_BITS'(WAIT_LIMIT - 2));
       end
     end
+
+    assign wait_count[lane] = count;
+    assign urgent[lane] = urgent_q;
+    assign due[lane] = due_q;
 
     always @(posedge clk) begin
       if (!rst) begin

@@ -97,6 +97,7 @@ module bank_arbiter #(
   logic [15:0]                  urgent;
   logic [15:0]                  write;
   logic [15:0][2:0]             wait_q;
+  logic [15:0]                  waiting;
   logic [3:0][LANES-1:0]        bus_lane;
   logic [3:0]                   bus_used;
   logic [3:0][3:0]              bus_bank;
@@ -221,12 +222,39 @@ module bank_arbiter #(
       if (rst) begin
         sram_ce[b] <= 1'b0;
         sram_we[b] <= 1'b0;
-        wait_q[b] <= 3'd0;
       end else begin
         sram_ce[b] <= read[b] | write[b];
         sram_we[b] <= write[b];
-        wait_q[b] <= (pending[b] & ~write[b]) ? wait_q[b] + 3'd1 : 3'd0;
       end
+    end
+
+    assign waiting[b] = pending[b] | (wait_q[b] != 3'd0);
+  end
+
+  // Count write waits, one gate per group of eight banks
+  // A feeder beat fills the holding registers of one group, so the other
+  // group's counts stay stopped during a refill.
+  for (genvar group = 0; group < 2; group++) begin : wait_group
+    logic wait_clk;
+
+    clock_gate wait_gate (
+      .clk(clk),
+      .enable((|waiting[8*group +: 8]) | rst),
+      .scan_en(scan_en),
+      .gclk(wait_clk)
+    );
+
+    for (genvar b = 8 * group; b < 8 * group + 8; b++) begin : wait_bank
+      logic [2:0] count;
+
+      always_ff @(posedge wait_clk) begin
+        if (rst)
+          count <= 3'd0;
+        else
+          count <= (pending[b] & ~write[b]) ? count + 3'd1 : 3'd0;
+      end
+
+      assign wait_q[b] = count;
     end
   end
 

@@ -42,6 +42,20 @@ module mac_lane #(
   input  logic             out_take
 );
 
+  // Lane clock
+  // Every register of the lane and its fetch engine runs on lane_clock, and
+  // the stage gates below sit behind it, so an idle lane stops its whole
+  // clock subtree.
+  logic lane_clock;
+  logic lane_enable;
+
+  clock_gate lane_gate (
+    .clk(clk),
+    .enable(lane_enable),
+    .scan_en(scan_en),
+    .gclk(lane_clock)
+  );
+
   // Token parameters
 
   logic             token_clock;
@@ -52,7 +66,7 @@ module mac_lane #(
   logic [LANES-1:0] group_mask;
 
   clock_gate token_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(start | rst),
     .scan_en(scan_en),
     .gclk(token_clock)
@@ -91,7 +105,7 @@ module mac_lane #(
   logic [1:0]   activation_count;
 
   lane_fetch fetch (
-    .clk(clk),
+    .clk(lane_clock),
     .rst(rst),
     .scan_en(scan_en),
     .start(start),
@@ -153,7 +167,7 @@ module mac_lane #(
   assign activation_pop = issue & activation_pop_step;
 
   // Step through the token
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (rst) begin
       active <= 1'b0;
       expand <= 1'b0;
@@ -220,7 +234,7 @@ module mac_lane #(
   assign ready_after_issue = ~last_step & (next_bubble | words_after_issue) & (next_expand ? hidden_next : activation_after_issue) & (~next_claim | out_free_next);
   assign ready_after_hold = active & (bubble | words_after_hold) & (expand ? hidden_next : activation_after_hold) & (~claim | out_free_next);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (rst | start) begin
       ready <= 1'b0;
     end else begin
@@ -245,7 +259,7 @@ module mac_lane #(
   assign operand_load = issue & ~bubble;
 
   clock_gate operand_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(operand_load | rst),
     .scan_en(scan_en),
     .gclk(operand_clock)
@@ -318,7 +332,7 @@ module mac_lane #(
   );
 
   clock_gate product_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(operand_valid | rst),
     .scan_en(scan_en),
     .gclk(product_clock)
@@ -367,7 +381,7 @@ module mac_lane #(
   assign operand_odd = product_first ? 32'd0 : accumulator_odd[product_pair];
 
   fp32_accumulate_adder even_adder (
-    .clk(clk),
+    .clk(lane_clock),
     .scan_en(scan_en),
     .align_enable(product_valid | rst),
     .add_enable(align_valid | rst),
@@ -382,7 +396,7 @@ module mac_lane #(
   );
 
   fp32_accumulate_adder odd_adder (
-    .clk(clk),
+    .clk(lane_clock),
     .scan_en(scan_en),
     .align_enable(product_valid | rst),
     .add_enable(align_valid | rst),
@@ -397,7 +411,7 @@ module mac_lane #(
   );
 
   clock_gate align_tag_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(product_valid | rst),
     .scan_en(scan_en),
     .gclk(align_tag_clock)
@@ -410,7 +424,7 @@ module mac_lane #(
   end
 
   clock_gate add_tag_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(align_valid | rst),
     .scan_en(scan_en),
     .gclk(add_tag_clock)
@@ -429,7 +443,7 @@ module mac_lane #(
     logic [31:0] odd_value;
 
     clock_gate pair_gate (
-      .clk(clk),
+      .clk(lane_clock),
       .enable((add_valid & (add_pair == pair)) | rst),
       .scan_en(scan_en),
       .gclk(pair_clock)
@@ -445,7 +459,7 @@ module mac_lane #(
   end
 
   // Stage valid bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (rst) begin
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
@@ -478,7 +492,7 @@ module mac_lane #(
   assign round_load = add_valid & add_last;
 
   clock_gate round_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable(round_load | rst),
     .scan_en(scan_en),
     .gclk(round_clock)
@@ -491,7 +505,7 @@ module mac_lane #(
     round_expand <= add_expand;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
@@ -523,7 +537,7 @@ module mac_lane #(
     logic [31:0] out_pair;
 
     clock_gate hidden_gate (
-      .clk(clk),
+      .clk(lane_clock),
       .enable((round_valid & ~round_expand & (round_pair == pair)) | rst),
       .scan_en(scan_en),
       .gclk(hidden_clock)
@@ -538,7 +552,7 @@ module mac_lane #(
     assign hidden[2 * pair + 1] = hidden_odd;
 
     clock_gate out_gate (
-      .clk(clk),
+      .clk(lane_clock),
       .enable((round_valid & round_expand & (round_pair == pair)) | rst),
       .scan_en(scan_en),
       .gclk(out_clock)
@@ -556,7 +570,7 @@ module mac_lane #(
   logic out_claim_clock;
 
   clock_gate out_claim_gate (
-    .clk(clk),
+    .clk(lane_clock),
     .enable((issue & claim) | rst),
     .scan_en(scan_en),
     .gclk(out_claim_clock)
@@ -579,7 +593,7 @@ module mac_lane #(
   assign out_complete = round_valid & round_expand & (round_pair == 3'd7);
 
   // Track h, the output register and the done pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (rst) begin
       hidden_ready <= 1'b0;
       out_busy <= 1'b0;
@@ -594,6 +608,14 @@ module mac_lane #(
       token_done <= out_complete & (out_block == 4'd15);
     end
   end
+
+  // Open the lane clock while any register can change
+  // Every term comes straight from a flop (start and the two return strobes
+  // are registered in their units), because the enable is set up against the
+  // early clock at the lane gate. Requests, returns, the output register and
+  // the done pulses are named even where a token in progress covers them, so
+  // that each of them clocks its own clearing edge.
+  assign lane_enable = rst | start | active | operand_valid | product_valid | align_valid | add_valid | round_valid | out_busy | out_valid | shrink_done | token_done | fac_req_valid | ret_valid | act_req_valid | act_rvalid;
 
   // Check operand stillness and the handshakes
   // An unknown reset before the synchroniser fills counts as reset here.

@@ -384,6 +384,7 @@ module scheduler #(
     logic [3:0] finishing;
     logic [3:0] finished;
     logic       use_clk;
+    logic       use_change;
     logic [4:0] rank_held;
     logic [3:0] scale_held;
 
@@ -416,9 +417,12 @@ module scheduler #(
     // Take new rank and scale only at a zero count
     // A ring reset sends rank 16 and scale 0 while counted tokens of the old
     // image may still wait, so those tokens keep the values they were sent for.
+    // The gate opens only when the core copy differs from the values in use.
+    assign use_change = (rank[5*s +: 5] != rank_held) | (scale[4*s +: 4] != scale_held);
+
     clock_gate use_gate (
       .clk(clk),
-      .enable(rst | count_zero[s]),
+      .enable(rst | (count_zero[s] & use_change)),
       .scan_en(scan_en),
       .gclk(use_clk)
     );
