@@ -502,12 +502,14 @@ At 1.6:1 the core is about 270.5 x 169.1 um. These figures are estimates. The
 outline is fixed from the measured standard-cell area of the synthesis at RTL
 freeze, and the limits then carry it.
 
-The floorplan of run P2 measures the synthesized netlist instead: 13,326 um²
-of standard cells after scan replacement, 221 um² of taps and 16,854 um² of
-macros, 30,401 um² in all, so the core at 62 % is 49,034 um², or 280.3 x 175.0
-um, and the die with its margins is 284.6 x 177.7 um (1.602:1). The flop count
-(23,406) is above the estimate, which makes the core wider than the macro band
-needs.
+The outline was frozen with the RTL, from the floorplan of run R4, which
+measures the synthesized netlist: 13,372 um² of standard cells after scan
+replacement, 222 um² of taps and 16,854 um² of macros, 30,448 um² in all. The
+core at 62 % is therefore 49,110 um². At 1.6:1 that is 649 rows of 0.27 um
+(175.23 um) by 5,190 sites of 0.054 um (280.26 um). Margins of 2.16 um east and
+west and 1.35 um north and south, themselves in the ratio 1.6:1, give a die of
+284.58 x 177.93 um (1.599:1). The flop count (23,443)
+is above the estimate, which makes the core wider than the macro band needs.
 
 The macro band also sets a lower bound on the width: six pairs of 41.4 um, two
 through-bus strips and five gaps of about 2 um come to about 267 um. If the

@@ -139,6 +139,13 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
 puts [format "starting utilisation %.2f%% (cells %.1f, taps %.1f, macros %.1f um2)" \
   [expr {100 * $utilisation}] $cell_area $tap_area $macro_area]
 
+# Hold the die to the frozen outline
+lassign $frozen_outline frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 0.0005 || abs($die_height - $frozen_height) > 0.0005} {
+  error [format "die %.3f x %.3f um is not the frozen outline %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+
 # Fix the macros and keep a halo around each
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat [dict values $act_macros] [dict values $bank_macros]] {

@@ -246,6 +246,9 @@ def main():
     die_height = (die[3] - die[1]) / units
     aspect = die_width / die_height
     report("outline", abs(aspect / 1.6 - 1) <= 0.01, f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.4f}:1")
+    frozen = [float(value) for value in setting(settings, "frozen_outline")]
+    report("frozen outline", abs(die_width - frozen[0]) < 0.0005 and abs(die_height - frozen[1]) < 0.0005,
+           f"die {die_width:.3f} x {die_height:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
 
     # Macros
     macros = {n: c for n, c in design["components"].items()
