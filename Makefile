@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all bench-internal measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all runs-picture bench-internal measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -99,6 +99,10 @@ $(FLOW)/lora_delta.png: $(PICTURE_INPUTS) FORCE
 	  PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl)
 picture: $(FLOW)/lora_delta.png
 
+# The small copy of the placed picture that the README shows
+runs-picture: $(FLOW)/lora_delta.png
+	convert $< -resize 640x -colors 64 runs/lora_delta_placed.png
+
 # Own measurements of the final layout
 CELLS_DEF ?= $(FLOW)/lora_delta.final.def
 measure-cells:
@@ -128,6 +132,7 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 	$(MAKE) equiv-final
+	$(MAKE) measure-power
 
 # Whole sign-off from what the flow has built so far
 signoff: finish

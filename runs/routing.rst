@@ -68,3 +68,36 @@ R3
 
 The R3 figures of the sign-off run stand in ``runs/signoff.csv`` and in the
 run table.
+
+R4
+--
+
+Run R4 (commit f53f4c5) is the first layout of the frozen RTL. It carries the
+lane-level clock gates and the slot life-cycle fixes of review rows R26 and
+R28, with the flow unchanged from R3. The extra gate level makes every lane
+gate's output the root of its own tree, so the tree builder placed 1,691
+buffers against R3's 1,372. The tree still meets the plan at both corners, as
+the clock tree stage reports::
+
+    ss: mean arrival 345.1 ps, SRAM clocks 49.6 to 60.5 ps early, port registers within 8.8 ps
+    ff: mean arrival 232.5 ps, SRAM clocks 29.7 to 43.6 ps early, port registers within 8.2 ps
+
+Global routing ended with 3,187 gcell edges above the capacity as reduced by
+the layer adjustments, by 3,614 tracks in all, and none above the real track
+count ("all have free tracks"). Detailed routing on M1 to M7 ended with no
+violation.
+
+.. csv-table::
+   :header: "figure", "R3", "R4"
+   :widths: 50, 25, 25
+
+   "placed standard cells", "82,577", "82,827"
+   "standard cells after routing (taps and fill not counted)", "92,391", "96,761"
+   "clock tree buffers", "1,372", "1,691"
+   "hold cells inserted after the tree", "see cts.log", "9,715"
+   "router violations", "0", "0"
+   "setup WNS at SS after routing, flow's extraction (ps)", "+29.9", "+52.5"
+   "hold WNS at FF after the eco stage, flow's extraction (ps)", "+8.5", "+3.0"
+   "wire length (um)", "1,168,400", "1,241,074"
+
+The sign-off figures of R4 stand in ``runs/signoff.csv`` and ``runs/signoff.rst``.
