@@ -3,6 +3,8 @@
 SYNTH_CMD := gatesyn
 PNR_CMD := laypnr
 SIM_CMD := poppy sim
+# The simulator's Verilator-compatible build, which writes SAIF for power
+SIM_VERILATE_CMD := poppy verilate
 EQUIV_CMD := eqcheck
 
 # Thread counts are pinned so that runs repeat exactly
