@@ -111,7 +111,7 @@ measure-cells:
 # Idle, partial and full-load power of the final layout, with bench activity
 measure-power: $(FLOW)/lora_delta.gds
 	$(PYTHON) scripts/measure_power.py --db $(FLOW)/lora_delta.final.odb --spef $(FLOW)/6_eco.spef \
-	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)"
+	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
 
 # Checks of the placed design
 early: $(FLOW)/3_place.odb
