@@ -17,7 +17,7 @@ estimates, because those views are typical-only.
    "R1", "before d1b9828", "detailed route", "n/a", "n/a", "n/a", "none", "14 router violations", "67% of core", "routing.rst"
    "R2", "d1b9828", "sign-off", "+19.4 [3]_", "0", "+4.8 [3]_", "none", "0 router, 478 deck (grid vias)", "not kept", "routing.rst"
    "R3", "2408665", "sign-off", "+36.3", "0", "+2.2 (all registers)", "none", "0 router, 0 deck", "92,391 cells", "routing.rst, signoff.rst"
-   "R4", "f53f4c5", "sign-off", "see signoff.rst", "0", "see signoff.rst", "none [4]_", "0 router", "96,761 cells", "routing.rst, power.rst, scan.rst, signoff.rst"
+   "R4", "f53f4c5", "sign-off", "+54.2", "0", "+2.2 (all registers)", "none [4]_", "0 router", "96,761 cells", "routing.rst, power.rst, scan.rst, signoff.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
