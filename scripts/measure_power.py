@@ -176,6 +176,67 @@ def simulate(commands, threads):
         return list(pool.map(one, commands))
 
 
+# Sum the breakdown of a run by one or two of its columns
+def read_breakdown(path):
+    table = []
+    with open(path) as handle:
+        header = handle.readline().strip().split(",")
+        if header != ["run", "unit", "kind", "vt", "cells", "internal_w", "switching_w", "leakage_w"]:
+            stop(f"unexpected header in {path}")
+        for line in handle:
+            fields = line.strip().split(",")
+            if len(fields) != len(header):
+                stop(f"unparsed line in {path}: {line.strip()}")
+            run, unit, kind, vt, cells, internal, switching, leakage = fields
+            table.append({"unit": unit, "kind": kind, "vt": vt, "cells": int(cells),
+                          "internal": 1000 * float(internal), "switching": 1000 * float(switching),
+                          "leakage": 1000 * float(leakage)})
+    return table
+
+
+def total(rows, **match):
+    return sum(r["internal"] + r["switching"] + r["leakage"] for r in rows
+               if all(r[key] == value for key, value in match.items()))
+
+
+def print_breakdown(breakdown, cells):
+    units = sorted({r["unit"] for rows in breakdown.values() for r in rows},
+                   key=lambda unit: -total(breakdown["workload"], unit=unit))
+    kinds = sorted({r["kind"] for rows in breakdown.values() for r in rows},
+                   key=lambda kind: -total(breakdown["workload"], kind=kind))
+    print("standard-cell power by unit, mW")
+    print(f"{'unit':16} " + " ".join(f"{name:>9}" for name in RUNS))
+    for unit in units:
+        print(f"{unit:16} " + " ".join(f"{total(breakdown[name], unit=unit):9.3f}" for name in RUNS))
+    print("standard-cell power by kind, mW (clock free-running: ahead of every clock gate)")
+    print(f"{'kind':20} {'cells':>7} " + " ".join(f"{name:>9}" for name in RUNS))
+    for kind in kinds:
+        count = sum(r["cells"] for r in breakdown["idle"] if r["kind"] == kind)
+        print(f"{kind:20} {count:7d} " + " ".join(f"{total(breakdown[name], kind=kind):9.3f}" for name in RUNS))
+    for vt in ("LVT", "SLVT"):
+        print(f"{vt + ' cells':28} " + " ".join(f"{total(breakdown[name], vt=vt):9.3f}" for name in RUNS))
+    print(f"{'leakage':28} " + " ".join(
+        f"{sum(r['leakage'] for r in breakdown[name]):9.3f}" for name in RUNS))
+    for name in RUNS:
+        summed = sum(total(breakdown[name], unit=unit) for unit in units)
+        if abs(summed - cells[name]) > 0.01 * cells[name]:
+            stop(f"breakdown of {name} sums to {summed:.3f} mW against {cells[name]:.3f} mW")
+
+    # Split partial load into the fixed part and the busy lanes
+    busy = [f"lane[{lane}].unit" for lane in (0, 1)]
+    lanes = sorted({unit for unit in units if unit.startswith("lane[")})
+    idle = breakdown["idle"]
+    traffic = total(breakdown["partial"], unit="thru") - total(idle, unit="thru")
+    fixed = cells["idle"] + traffic
+    decode = (cells["partial"] - fixed) / len(busy)
+    full = (cells["workload"] - cells["idle"] - (total(breakdown["workload"], unit="thru") - total(idle, unit="thru"))) \
+        / len(lanes)
+    print(f"fixed part {fixed:.2f} mW (idle {cells['idle']:.2f} and through-bus traffic {traffic:.2f}), "
+          f"a decode lane {decode:.2f} mW with its share of the common units "
+          f"({sum(total(breakdown['partial'], unit=unit) - total(idle, unit=unit) for unit in busy) / len(busy):.2f} in the lane), "
+          f"a full-load lane {full:.2f} mW", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default="build/flow/lora_delta.final.odb")
@@ -320,6 +381,7 @@ def main():
     with open(f"{work}/power.log") as handle:
         log = handle.read()
     results = {}
+    breakdowns = {}
     for name in RUNS:
         with open(f"{reports}/{name}.json") as handle:
             groups = json.load(handle)
@@ -337,6 +399,10 @@ def main():
         cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
         results[name] = {"cells": cell_mw, "clock": 1000 * groups["Clock"]["total"], "sram": sram,
                          "view": 1000 * groups["Macro"]["total"], "covered": covered}
+        breakdown_path = f"{reports}/{name}.units.csv"
+        if not os.path.isfile(breakdown_path):
+            stop(f"missing breakdown {breakdown_path}")
+        breakdowns[name] = read_breakdown(breakdown_path)
 
     # Report the runs and judge the ratios
     stage = "routed" if spef else "pre-route"
@@ -351,6 +417,11 @@ def main():
     print("Standard cells include the clock network. SRAM power is an estimate, the full-rate figures of the "
           "limits scaled by each macro's accesses per cycle, because the fakeram views are typical only. "
           "The views' own figure is shown beside it and left out of the total.", flush=True)
+    print_breakdown(breakdowns, {name: results[name]["cells"] for name in RUNS})
+    with_sram = {name: results[name]["cells"] + results[name]["sram"] for name in RUNS}
+    for name in ("idle", "partial"):
+        print(f"{name} with the SRAM estimate: {with_sram[name]:.2f} mW is "
+              f"{100 * with_sram[name] / with_sram['workload']:.1f}% of {with_sram['workload']:.2f} mW (estimate)")
     failures = []
     full = results["workload"]["cells"]
     for name, limit in (("idle", IDLE_LIMIT_PCT), ("partial", PARTIAL_LIMIT_PCT)):

@@ -33,6 +33,11 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Class the cells by unit and kind
+source [file join [file dirname [info script]] power_breakdown.tcl]
+set classes [power_classes]
+puts "classed [dict size $classes] cells"
+
 # Report each run
 set report_dir $::env(POWER_REPORTS)
 set macros [get_cells -filter "ref_name =~ fakeram*"]
@@ -43,6 +48,7 @@ foreach {run saif} $::env(POWER_RUNS) {
   report_power
   report_power -format json > $report_dir/$run.json
   report_power -instances [get_cells -filter "ref_name !~ fakeram*"] -highest_power_instances 20
+  power_breakdown $classes $run $report_dir/$run.units.csv
 
   # Record the clock activity of each SRAM, which counts its accesses
   set sram_file [open $report_dir/$run.sram w]
