@@ -19,6 +19,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Take out the fill first, since a locked filler cell stays in its sites
+remove_fillers
+
 # Keep every cell in place but those the repair adds or resizes
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -29,7 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair slew, load and fanout, then hold
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 unset_dont_use $hold_cells
