@@ -32,6 +32,9 @@ define stage
 	fi
 endef
 
+# Hand-off views
+include flow/handoff.mk
+
 # Testbench
 bench:
 	$(PYTHON) scripts/bench.py
@@ -120,30 +123,109 @@ early: $(FLOW)/3_place.odb
 check: $(FLOW)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/2_scan.def --placed $(FLOW)/3_place.def
 
-# What CI runs, in this order
+# Continuous integration
+# Steps run side by side, each at a fixed thread count, with its own log in
+# build/ci and a line in build/ci/times.txt. A failed step fails the run, and
+# the steps that need it are listed as not run.
+CI_STEP := scripts/ci_step.sh
+
+# Threads beside the flow's 8, about 15 in all
+CI_SIGNOFF_THREADS := 4
+CI_EARLY_THREADS := 2
+CI_BENCH_THREADS := 2
+
+CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
+            early check measure-cells scan-shift equiv-final measure-power
+CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
+
+# make -n still runs each line that calls make, so a dry run skips the record
+CI_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
+
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8
-	$(MAKE) synth
-	$(MAKE) finish
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) measure-cells
-	$(MAKE) bench-internal
-	$(MAKE) xcheck
-	$(MAKE) scan-shift
-	$(MAKE) equiv-final
-	$(MAKE) measure-power
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@start=$$(date +%s); \
+	status=0; \
+	$(MAKE) -k -j $(words $(CI_STEPS)) --no-print-directory ci-steps || status=$$?; \
+	if [ -z "$(CI_DRY_RUN)" ]; then \
+	  for step in $(CI_STEPS); do \
+	    if ! grep -q "^$$step " build/ci/times.txt 2>/dev/null; then \
+	      echo "$$step: not run, a step that it needs failed"; \
+	      printf $(CI_TIMES_FORMAT) $$step - - - "not run" >> build/ci/times.txt; \
+	    fi; \
+	  done; \
+	  echo "CI steps took $$(( $$(date +%s) - start )) s"; \
+	  cat build/ci/times.txt; \
+	fi; \
+	exit $$status
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+# Sign-off checks of the sources
+ci-signoff:
+	@$(CI_STEP) signoff $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(CI_SIGNOFF_THREADS) --out build/ci/signoff
+
+# Own checks of the sources
+ci-bench-internal:
+	@$(CI_STEP) bench-internal env BENCH_THREADS=$(CI_BENCH_THREADS) $(MAKE) bench-internal
+
+ci-xcheck:
+	@$(CI_STEP) xcheck $(MAKE) xcheck
+
+ci-model-check:
+	@$(CI_STEP) model-check $(MAKE) model-check
+
+# Synthesis and layout, one stage after another
+ci-synth:
+	@$(CI_STEP) synth $(MAKE) synth
+
+ci-place: ci-synth
+	@$(CI_STEP) place $(MAKE) place
+
+# A step after a flow stage takes its database as built (-o), so that no
+# stage runs again while other steps read its output.
+ci-finish: ci-place
+	@$(CI_STEP) finish $(MAKE) -o $(FLOW)/3_place.odb finish
+
+# Checks of the placed design, beside the clock tree and routing
+ci-early: ci-place
+	@$(CI_STEP) early $(SIGNOFF) run $(CONFIG) --early $(FLOW)/3_place.def \
+	  -j $(CI_EARLY_THREADS) --out build/ci/early
+
+ci-check: ci-place
+	@$(CI_STEP) check $(MAKE) -o $(FLOW)/3_place.odb check
+
+# Checks of the finished layout
+ci-measure-cells: ci-finish
+	@$(CI_STEP) measure-cells $(MAKE) measure-cells
+
+ci-scan-shift: ci-finish
+	@$(CI_STEP) scan-shift $(MAKE) scan-shift
+
+ci-equiv-final: ci-finish
+	@$(CI_STEP) equiv-final $(MAKE) -o $(NETLIST) equiv-final
+
+ci-measure-power: ci-finish
+	@$(CI_STEP) measure-power $(MAKE) -o $(FLOW)/lora_delta.gds measure-power
 
 # Whole sign-off from what the flow has built so far
+# The hand-off views are built first, since sign-off holds the committed
+# copies to them. SIGNOFF_FLAGS=--record writes the run table.
+SIGNOFF_FLAGS ?=
+RUN ?= unnamed
 signoff: finish
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) measure-power
+	$(MAKE) handoff HANDOFF_RUN=$(RUN)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) check
 	$(MAKE) measure-cells
 	$(MAKE) xcheck
 	$(MAKE) scan-shift
 	$(MAKE) equiv-final
-	$(MAKE) measure-power
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt
-	rm -rf build/bench build/bench_internal build/scan
+	rm -rf build/bench build/bench_internal build/scan build/handoff

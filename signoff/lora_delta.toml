@@ -178,3 +178,16 @@ reason = "asynchronous resets, each into a two-flop reset synchronizer in its ow
 what = "unread_input"
 names = ["feed_tlast"]
 reason = "the beat index in feed_tuser marks the last beat of an image (beat 127), so TLAST only frames the stream for the fabric"
+
+# Hand-off views, built by make handoff from the final database
+[[rebuilt]]
+committed = "handoff/lora_delta.lef"
+built = "build/handoff/lora_delta.lef"
+
+[[rebuilt]]
+committed = "handoff/lora_delta_*.lib"
+built = "build/handoff/lora_delta_*.lib"
+
+[[rebuilt]]
+committed = "handoff/lora_delta_*.sdc"
+built = "build/handoff/lora_delta_*.sdc"

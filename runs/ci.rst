@@ -1,0 +1,172 @@
+Continuous integration
+======================
+
+CI is ``.ci/run``. It checks that every tool and kit folder is installed and
+then calls ``make ci``, which must pass within 170 minutes. Since the RTL
+freeze the sign-off step of CI also judges coverage, so it now runs
+``signoff run signoff/lora_delta.toml --only lock,design,bench,coverage,mutants``.
+The other steps are those of the serial CI before it, and the reference
+model's own check joins them.
+
+How ``make ci`` runs
+--------------------
+
+Every step is a make target with explicit prerequisites, and ``make ci`` runs
+them with ``make -k -j``, so that a step starts as soon as what it reads
+exists. Each step runs through ``scripts/ci_step.sh``, which writes the step's
+output to ``build/ci/STEP.log`` and adds a line with its start, end, duration
+and result to ``build/ci/times.txt``. When a step passes, its log is printed.
+When it fails, the last 40 lines of its log are printed. Make goes on with
+every step that does not need the failed one, the steps that need it are
+listed as not run, and CI fails. At the end ``make ci`` prints
+``build/ci/times.txt``, from which you can copy the times into this record.
+``make -n ci`` prints the commands of every step and writes no record.
+
+.. csv-table::
+   :header: "step", "what it runs", "starts after", "threads"
+   :widths: 14, 50, 14, 10
+
+   "signoff", "sign-off of the sources (lock, design, bench, coverage and mutants) into ``build/ci/signoff``", "at once", "4"
+   "bench-internal", "the testbench with the checks inside the unit", "at once", "2"
+   "xcheck", "the four-state reset run", "at once", "1"
+   "model-check", "the reference model's directed check", "at once", "1"
+   "synth", "synthesis", "at once", "4"
+   "place", "floorplan, scan replacement and placement", "synth", "8"
+   "finish", "clock trees, routing, repair, final database and GDS", "place", "8"
+   "early", "``signoff run --early`` on the placed DEF, into ``build/ci/early``", "place", "2"
+   "check", "floorplan and scan targets of the placed design", "place", "1"
+   "measure-cells", "SLVT share and clock gating of the final layout", "finish", "1"
+   "scan-shift", "shift through all 16 chains of the final netlist", "finish", "2"
+   "equiv-final", "equivalence of the final netlist with the RTL", "finish", "4"
+   "measure-power", "idle, partial and full-load power of the final layout", "finish", "3"
+
+The flow runs as one chain (synth, place, finish), so no stage runs twice or
+beside itself. A step that reads a database of the flow calls make with
+``-o`` on that database, so it never starts a stage again. The thread counts
+are fixed in the Makefile (``CI_SIGNOFF_THREADS``, ``CI_EARLY_THREADS``,
+``CI_BENCH_THREADS``) beside those of the flow and the scripts, so that CI
+takes about 15 threads at any time. Note that measure-power computes its
+power reports through the router at the flow's 8 threads, for about the last
+15 seconds of the step.
+
+Cost of each step
+-----------------
+
+The figures come from three sources:
+
+* The serial column is the last CI run of the serial structure, on commit
+  01910c1, which took 20 min 6 s in all. Its log gives the flow stages and
+  the sign-off times, and the times of the files in its build folder give
+  the other steps.
+* The whole column is the whole sign-off run on R4 at ``-j 10`` (the record
+  of the whole sign-off runs, section Run R4).
+* The measured column holds runs made for this structure on the working tree
+  after commit 01910c1, each with its own output folder. The sign-off step
+  ran at ``-j 4``, and for its last 200 seconds a flow run at 8 threads went
+  on beside it. That flow run, in a copy of the project, gives the flow
+  figures. The other steps ran alone, on the layout of that flow run.
+
+Sign-off gives for each check the time at which it ended, counted from the
+start of its run, because its checks run side by side.
+
+.. csv-table::
+   :header: "step", "serial (s)", "whole (s)", "measured (s)", "threads in the measured run"
+   :widths: 16, 14, 14, 14, 18
+
+   "signoff", "228 at ``-j 8``, without coverage", "", "477 at ``-j 4``, with coverage", "4"
+   "  design ended at", "6", "93", "45 [1]_", ""
+   "  bench ended at", "33", "75", "109", ""
+   "  coverage ended at", "not run", "161", "115", ""
+   "  mutants ended at", "227", "1,068", "475", ""
+   "synth", "22", "", "26", "4"
+   "place", "30", "", "35", "8"
+   "finish", "160", "", "201", "8"
+   "early", "184 at all 15 cores", "", "444 at ``-j 2``", "2"
+   "check", "68 together with measure-cells and bench-internal", "", "6", "1"
+   "measure-cells", "", "", "5", "1"
+   "bench-internal", "", "", "63 to 73", "2"
+   "xcheck", "under 3", "", "under 1", "1"
+   "model-check", "not in CI", "", "20 to 33", "1"
+   "scan-shift", "about 8", "", "7", "2"
+   "equiv-final", "25", "", "24", "4"
+   "measure-power", "476", "", "not run", "3"
+
+.. [1] The step read and exported the layout that the folder already held,
+   which took 26 s. A clean CI checkout has no layout when the step starts.
+
+The sign-off step reports 99.88% of lines and 99.07% of branches covered
+(limit 90% each), and the benches catch 28 of 30 mutants (93.3%) and 19 of
+20 in control logic (95%). The three survivors are those that the record
+of mutants explains. The bench figures are those of the whole run on R4 (``mac_util_pct`` 95.2,
+``tile_cycles`` 8,377)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  bench        16 of 16 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  mutants      2 of 2 items passed, 475 s
+    SIGNOFF PARTIAL lora_delta (not signed off): 5 passed; ...
+
+Expected wall time
+------------------
+
+The longest chain is synth, place, finish and measure-power, about
+26 + 35 + 201 + 476 = 738 s. The sign-off step ends at about 477 s and the
+early run at about 61 + 444 = 505 s, both inside that chain. CI should
+therefore take about 12 to 13 minutes, against 20 min 6 s for the serial run
+without coverage.
+
+.. csv-table::
+   :header: "from (s)", "to (s)", "steps side by side", "threads"
+   :widths: 10, 10, 60, 10
+
+   "0", "26", "signoff, synth, bench-internal, model-check, xcheck", "12"
+   "26", "61", "signoff, place, bench-internal, model-check (to about 33 s)", "14 to 15"
+   "61", "262", "signoff, finish, early, check, bench-internal (to about 73 s)", "15 to 16"
+   "262", "290", "signoff, early, measure-power, equiv-final, scan-shift, measure-cells", "16"
+   "290", "505", "signoff (to about 477 s), early, measure-power", "9"
+   "505", "738", "measure-power", "3, then 8 for its last 15 s"
+
+First clean run
+---------------
+
+This table holds the times of the first clean CI run of this structure,
+copied from its ``build/ci/times.txt``. It has not run yet.
+
+.. csv-table::
+   :header: "step", "start", "end", "seconds", "result"
+   :widths: 20, 20, 20, 15, 15
+
+   "signoff", "not yet run", "", "", ""
+   "bench-internal", "not yet run", "", "", ""
+   "xcheck", "not yet run", "", "", ""
+   "model-check", "not yet run", "", "", ""
+   "synth", "not yet run", "", "", ""
+   "place", "not yet run", "", "", ""
+   "finish", "not yet run", "", "", ""
+   "early", "not yet run", "", "", ""
+   "check", "not yet run", "", "", ""
+   "measure-cells", "not yet run", "", "", ""
+   "scan-shift", "not yet run", "", "", ""
+   "equiv-final", "not yet run", "", "", ""
+   "measure-power", "not yet run", "", "", ""
+   "all of ``make ci``", "not yet run", "", "", ""
+
+What was not run
+----------------
+
+The whole parallel CI has not run. Its structure was tried with ``make -n
+ci``, and through ``.ci/run`` with stand-in steps that only wait. These
+showed the order of the steps, the times file, a failed step's tail, the
+steps listed as not run after a failed placement or finish, and the exit
+status of CI. The real xcheck, model-check and bench-internal
+steps also ran through ``scripts/ci_step.sh``. measure-power did not run for
+this record, so its figure is that of the serial run. The flow figures come
+from one flow run beside the sign-off step, and the early run is timed on
+that run's placed design.
+
+If you run ``make ci`` in a folder that already holds a layout, the sign-off
+step reads the old ``build/flow/lora_delta.final.def`` at its start, while
+the finish step may later rewrite it. The step judges the sources, and its
+design check gave the same 14 items with and without a layout. A clean
+checkout has no layout at the start.
