@@ -474,6 +474,12 @@ not cover the SRAM's 50 ps hold (55 ps with the derate, estimate) at its inputs.
 Each SRAM input therefore gets one or two delay cells in its channel, and hold at
 the fast corner is checked from the floorplan stage on.
 
+The clock tree is built to this lead, and in run R4 the clock tree stage gives
+49.6 to 60.5 ps at SS. The routed layout of run R4 gives 41.0 to 60.1 ps
+(mean 53.7 ps) at SS and 29.0 to 39.7 ps at FF. The read path still meets setup
+in the sign-off of run R4, where the worst setup slack at SS over the whole
+design is +54.2 ps.
+
 Floorplan
 ---------
 
@@ -551,20 +557,22 @@ route on M2 to M5. The SRAMs block M1 to M4, so the bus passes over them.
 Pins
 ~~~~
 
-================ ====== ======= ======== =========================================
-Edge             Layer  Pins    Spacing  Signals
-================ ====== ======= ======== =========================================
-West             M6     1,025   165 nm   ``thru_in_*``, evenly over the full height
-East             M6     1,025   165 nm   ``thru_out_*``, bit i at the height of
-                                         input bit i
-North, west half M5     529     256 nm   ``act_*``
-North, east half M5     271     499 nm   ``delta_*``
-South            M5     524     317 nm   ``feed_*``, under the bank pairs
-South, west end  M5     55      grouped  ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
-================ ====== ======= ======== =========================================
+================ ====== ======= ============ =========================================
+Edge             Layer  Pins    Spacing      Signals
+================ ====== ======= ============ =========================================
+West             M6     1,025   64 or 128 nm ``thru_in_*``, rising with the bit index
+East             M6     1,025   64 or 128 nm ``thru_out_*``, bit i at the height of
+                                             input bit i
+North, west half M5     529     256 nm       ``act_*``
+North, east half M5     271     499 nm       ``delta_*``
+South            M5     524     317 nm       ``feed_*``, under the bank pairs
+South, west end  M5     55      grouped      ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
+================ ====== ======= ============ =========================================
 
-M4 may take through-bus pins where the M6 spacing needs relief. The M9 power
-straps are the block's supply pins.
+In run R4 every through-bus pin is on M6, and bit i stands at the same height on
+the west and east edges. Neighbouring pins are 64 or 128 nm apart, with a gap of
+about 2.1 um at each M8 supply strap. The M9 power straps are the block's supply
+pins.
 
 Clocking and clock gating
 -------------------------
@@ -583,7 +591,9 @@ through-bus slice of at most 64 flops, every SRAM (its clock is gated by its chi
 enable), the activation and feeder port registers, the holding registers and the
 wait counters have gates. Only valid bits, the arbiter's rotating priority and
 return pipeline, small state machines and synchronisers stay ungated, 317 of
-23,439 flops at synthesis (98.6 % gated, against at least 92 %). An idle lane
+23,439 flops in the synthesized netlist of run R4 (98.6 % gated, against at
+least 92 %). The routed database of run R4, after scan replacement, has 321
+ungated flops of 23,443, also 98.6 % gated. An idle lane
 holds its operand registers, so its multiplier inputs do not toggle. The
 scheduler drives every lane and stage enable from a register one cycle ahead of
 its use, placed near the lane.
@@ -595,10 +605,16 @@ Scan
 
 Full scan with synchronous reset. Flops are replaced by scan flops after the
 floorplan and stitched by location after the first global placement into 16
-chains: chains 0 to 14 hold the core flops, balanced within one flop (about 1,260
-each), and chain 15 holds the ring-domain flops, so no chain crosses a clock
-domain. ``scan_en`` has its own buffer tree. A shift of the longest chain takes
-about 12.6 us at 100 MHz.
+chains: chains 0 to 14 hold the core flops, balanced within one flop, and chain
+15 holds the ring-domain flops, so no chain crosses a clock domain. In run R4 the
+core chains hold 1,549 or 1,550 flops and chain 15 holds 205, so a load of the
+longest chain takes 1,550 shifts, 15.5 us at 100 MHz.
+
+``scan_en`` has its own buffer tree. Sign-off does not time ``scan_en``,
+because both of its modes hold it constant. The layout flow times it with
+``scan_en`` free, and in run R4 its tree takes 499 ps from the pin to the
+farthest clock gate, with setup slack of +142.1 ps at SS and hold slack of +17.3
+ps at FF.
 
 Power
 -----
@@ -611,9 +627,18 @@ whose M9 straps are the block's supply pins. M6 and M7 carry only via stacks, so
 their tracks stay free for the through bus. The SRAMs are joined by M5 straps
 over their M4 supply pins. Static IR drop must stay within 3 % of the supply on
 each rail, judged with 3 mW per 256x64 and 5 mW per 256x128 SRAM at full rate
-(68 mW for all twenty, an estimate from their typical-only views) added to the
-cells' own power. The block is fed over its M9 pins, which the accelerator's grid
-continues. The 3 % is this block's own limit.
+(68 mW for all twenty) added to the cells' own power. Sign-off's power check
+on run R4 reports 76.7 mW for the macros, because it adds the 8.7 mW that the
+SRAMs' own Liberty views give, and both SRAM figures are estimates.
+
+The block is fed over its M9 pins, which the accelerator's grid continues. The
+block is placed 32 times in the accelerator, and the drop in the chip grid and
+the drop inside the block add. The 3 % per rail is therefore the limit for the
+sum of the block's drop and the chip grid's drop at the block's supply pins.
+Sign-off holds the block's own drop, found with ideal supplies at its M9 pins,
+to the same 3 %. Run R4 gives 0.99 % on VDD and 1.19 % on VSS inside the block
+(estimates, because they rest on the SRAM figures), which leaves the chip grid
+2.01 % and 1.81 % (14.1 and 12.7 mV of 0.7 V).
 
 Targets
 ~~~~~~~
