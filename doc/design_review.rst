@@ -10,6 +10,10 @@ the plan was turned into the specification and were reviewed in the same way.
 Rows R24 to R27 come from a second reading of the plan against the
 requirements, made after the design was built, and each was then run as a
 directed test on the design. R28 was found while writing the test of R25.
+R29 to R31 record changes made after the first routed layout, from its power
+breakdown and from the mutant check. R32 to R35 come from a review of those
+clock-gating changes by a reviewer who read only the requirements and the
+specification.
 
 The covering runs are testbench runs (``test=NAME``), the model check, and the
 flow and sign-off runs recorded in runs/.
@@ -240,3 +244,84 @@ flow and sign-off runs recorded in runs/.
        (entry and image valid), and otherwise when it starts. A token that
        waits for an image is never counted.
      - ``test=core_reset``
+   * - R29
+     - In the ``partial`` run (two decode lanes busy, the through bus valid in
+       25% of cycles) standard-cell power is 17.02 mW, 44.5% of the 38.27 mW
+       full load, against at most 40%. The power breakdown of the routed
+       layout shows 321 flops outside every clock gate. They cost
+       about 0.5 mW in each run, and the free-running trunk of the tree must
+       reach them.
+     - serious
+     - The control registers of the arbiter, scheduler, feeder, activation
+       buffer and collector are put behind one clock gate per unit, open
+       during reset, while a request is pending and while a register of the
+       unit is nonzero or has a changed input. Every enable term comes from
+       flops through a few gates, or from a port handshake. The arbiter's
+       28-bit lane order becomes a three-bit
+       phase, the only state that must count every cycle. 26 flops stay
+       ungated (the phase, synchronisers, crossing handshakes, ring framing
+       and two through-bus valid bits). The port behaviour is unchanged.
+     - every testbench run, ``make equiv``, ``make measure-power``
+   * - R30
+     - The FP32 adder keeps a branch for a rounding carry while the sum's top
+       bit is set, which needs a sum of at least 0xFFFFFF0. One operand is
+       always a product with a 12-bit significand, so the largest sum is
+       0xFFF7FF8. The branch is dead, its mutant (``exponent_above_two[7]``)
+       survives, and its line is the only one that coverage does not reach.
+     - minor
+     - The branch is removed, so that offset takes the exponent plus one
+       whatever the carry. The result is unchanged for every reachable input.
+     - ``test=numerics``, sign-off coverage and mutants
+   * - R31
+     - The four return buses reach every lane. An idle lane's fetch unit
+       selects one of them and feeds it to the inputs of its word entries,
+       so in the ``partial`` run the entry inputs and the select logic of the
+       six idle lanes follow the busy lanes' reads (about 0.1 mW a lane in
+       the breakdown of the routed layout).
+     - minor
+     - Each lane passes the selected return word only with its own
+       ``ret_valid``, so the entry inputs of a lane stay at zero while it
+       takes no word. An entry loads only with ``ret_valid``, so the stored
+       words are unchanged.
+     - every testbench run, ``make measure-power``
+   * - R32
+     - The through-bus slice gates and the activation and feeder port gates
+       take their enables from input ports (``thru_in_valid``,
+       ``act_tvalid``, ``feed_tvalid``), which arrive 417 or 333 ps after the
+       mean clock. Placed with the other trunk gates at the centre, such a
+       gate leaves about 300 ps for 270 to 450 um of wire out and back, and
+       the tree stage cannot repair a path whose ends are fixed.
+     - serious
+     - Measured, then dropped with the grouping itself. With port-enabled
+       gates left beside their flops and the others held at the centre, the
+       tree builder padded the short trunk to balance the long branches
+       behind the grouped gates, so the free-running trunk cost as much as
+       before (1.36 against 1.37 mW) and partial load rose from 41.1 to
+       41.8%. Every gate is placed with its flops, as before the change.
+     - power record, attempt 1; setup at SS on every gate enable at sign-off
+   * - R33
+     - A unit gate is open while a register of its unit is nonzero. Once
+       images and the slot table are loaded some registers stay nonzero, so
+       those gates stay open in idle, and the statement that only the trunk
+       and the ungated flops toggle in idle does not hold exactly.
+     - minor
+     - No change. The ``idle`` run (images and table loaded) measures the
+       units behind these gates at 0.04 to 0.08 mW each, against 2 mW for
+       the block. An enable built from the registers' own load conditions
+       would close them, at the cost of a deeper enable path.
+     - ``make measure-power``, ``test=idle``
+   * - R34
+     - With a ``LANES`` that is not a power of two the arbiter's phase could
+       either wrap at the power of two, naming no lane in some phases, or be
+       read modulo ``LANES``, favouring some lanes.
+     - minor
+     - The phase counts from 0 to ``LANES`` - 1 and wraps, and lane i has
+       rank (i - k) mod ``LANES`` after k cycles. The specification says so.
+     - every testbench run at ``LANES`` = 8, whose port traces equal those
+       of the design before the change; no other lane count is simulated
+   * - R35
+     - The specification gave flop counts from different stages and clock
+       figures from a tree built before the gates were grouped.
+     - minor
+     - The figures are taken from the final run and name it.
+     - run record of the final run

@@ -579,8 +579,8 @@ Clocking and clock gating
 
 One ``clk`` tree is built from the core centre. The SRAM clock pins sit on an early
 branch, and the port registers are held within 30 ps of the mean arrival.
-Gating cells are placed with their flops. ``ring_clk`` has its own small tree in the
-south-west corner beside the ring logic.
+Gating cells are placed with their flops. ``ring_clk`` has its own small tree in
+the south-west corner beside the ring logic.
 
 Each lane has one clock gate ahead of all its registers and of its stage
 gates. It is open while the lane starts, runs or finishes a token, while any
@@ -589,14 +589,19 @@ claimed or full, so an idle lane stops its whole branch of the tree. Behind it
 sit the gates of every lane stage and accumulator pair. Outside the lanes every
 through-bus slice of at most 64 flops, every SRAM (its clock is gated by its chip
 enable), the activation and feeder port registers, the holding registers and the
-wait counters have gates. Only valid bits, the arbiter's rotating priority and
-return pipeline, small state machines and synchronisers stay ungated, 317 of
-23,439 flops in the synthesized netlist of run R4 (98.6 % gated, against at
-least 92 %). The routed database of run R4, after scan replacement, has 321
-ungated flops of 23,443, also 98.6 % gated. An idle lane
-holds its operand registers, so its multiplier inputs do not toggle. The
-scheduler drives every lane and stage enable from a register one cycle ahead of
-its use, placed near the lane.
+wait counters have gates. The control registers of the arbiter, the scheduler,
+the feeder, the activation buffer and the collector sit behind one gate per unit,
+which is open during reset, while a request is pending and while a register of
+the unit is nonzero or has a changed input. The arbiter's rotating lane order is
+held as a phase of ceil(log2 ``LANES``) bits that counts from 0 to ``LANES`` - 1
+every cycle and wraps. After k cycles from reset lane i has rank
+(i - k) mod ``LANES``, 0 being the highest. Only that
+phase, the crossing's handshake and synchroniser flops, the reset synchronisers,
+the ring framing and the two through-bus valid bits stay ungated, 26 of 23,418
+flops at synthesis (99.9 % gated, against at least 92 %). An idle lane holds its
+operand registers, so its multiplier inputs do not toggle. The scheduler drives
+every lane and stage enable from a register one cycle ahead of its use, placed
+near the lane.
 
 In shift mode the clock gates' test enable (``scan_en``) holds them open.
 

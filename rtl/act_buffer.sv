@@ -80,10 +80,27 @@ module act_buffer #(
   logic [1:0]         read_macro;
   logic [1:0]         return_macro;
   logic [127:0]       bank_rdata [4];
+  logic [3:0]         bank_ce;
+  logic [3:0]         bank_we;
+  logic               control_enable;
+  logic               control_clk;
 
   // Port register
   assign act_tready = ready_reg & ~rst;
   assign accept = act_tvalid & act_tready;
+
+  // Gate the control registers
+  // With no beat offered or held, an entry in hand, no token being reported,
+  // no lane request or read in flight and no change of the table state, every
+  // register below keeps its value.
+  assign control_enable = rst | accept | port_valid | ~have_entry | report_stage | tok_valid | reserve | (ready_reg != table_loaded) | (|act_req_valid) | (|act_grant) | (|act_rvalid) | (|bank_ce) | (|bank_we) | (|read_macro) | (|return_macro);
+
+  clock_gate control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
 
   clock_gate port_gate (
     .clk(clk),
@@ -101,7 +118,7 @@ module act_buffer #(
     port_last <= act_tlast;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       port_valid <= 1'b0;
     else
@@ -175,7 +192,7 @@ module act_buffer #(
       cur_entry <= free_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       have_entry <= 1'b0;
     else
@@ -212,7 +229,7 @@ module act_buffer #(
     tok_last <= port_last;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       report_stage <= 1'b0;
       tok_valid <= 1'b0;
@@ -297,7 +314,7 @@ module act_buffer #(
   assign lane_read = |select;
   assign reserve_next = |(pending & ~select & due);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       rotate_mask <= '0;
     else if (lane_read)
@@ -315,7 +332,7 @@ module act_buffer #(
   end
 
   // Port ready one cycle ahead
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       reserve <= 1'b0;
       ready_reg <= 1'b0;
@@ -337,7 +354,7 @@ module act_buffer #(
 
     assign read_here = lane_read & (read_word[1:0] == m);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         sram_ce <= 1'b0;
         sram_we <= 1'b0;
@@ -346,6 +363,9 @@ module act_buffer #(
         sram_we <= port_write;
       end
     end
+
+    assign bank_ce[m] = sram_ce;
+    assign bank_we[m] = sram_we;
 
     clock_gate addr_gate (
       .clk(clk),
@@ -381,7 +401,7 @@ module act_buffer #(
   end
 
   // Read return
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       act_grant <= '0;
       act_rvalid <= '0;
@@ -391,7 +411,7 @@ module act_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     read_macro <= read_word[1:0];
     return_macro <= read_macro;
   end

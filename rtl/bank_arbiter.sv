@@ -22,8 +22,9 @@ module bank_arbiter #(
 );
 
   localparam int PAIRS = LANES * (LANES - 1) / 2;
+  localparam int PHASE_BITS = $clog2(LANES);
 
-  // Locate the pair (first, second), first < second, in the order register
+  // Locate the pair (first, second), first < second, in the pair vectors
   function automatic int pair_index(input int first, input int second);
     return first * LANES - first * (first + 1) / 2 + second - first - 1;
   endfunction
@@ -68,8 +69,7 @@ module bank_arbiter #(
     return level3[0] + level3[1];
   endfunction
 
-  logic [PAIRS-1:0]             order_q;
-  logic [PAIRS-1:0]             order_next;
+  logic [PHASE_BITS-1:0]        order_phase;
   logic [LANES-1:0][LANES-1:0]  above;
   logic [LANES-1:0]             live;
   logic [PAIRS-1:0]             pair_bank;
@@ -103,32 +103,33 @@ module bank_arbiter #(
   logic [3:0][3:0]              bus_bank;
   logic [3:0]                   bus_used_q;
   logic [3:0][3:0]              bus_bank_q;
+  logic                         control_enable;
+  logic                         control_clk;
 
   // Rotate the lane order every cycle
+  // After k cycles from reset lane i ranks at (i - k) mod LANES, so only the
+  // phase k mod LANES is stored, and it stays ungated because it counts every
+  // cycle. Lane second ranks above lane first (first < second) unless the
+  // phase lies in (first, second].
+  always_ff @(posedge clk) begin
+    if (rst || order_phase == PHASE_BITS'(LANES - 1))
+      order_phase <= '0;
+    else
+      order_phase <= order_phase + 1'b1;
+  end
+
   for (genvar second = 1; second < LANES; second++) begin : order_row
     for (genvar first = 0; first < second; first++) begin : order_column
-      localparam int INDEX = pair_index(first, second);
+      logic wrapped;
 
-      if (first == 0) begin : wrap
-        assign order_next[INDEX] = ~order_q[pair_index(second - 1, LANES - 1)];
-      end else begin : shift
-        assign order_next[INDEX] = order_q[pair_index(first - 1, second - 1)];
-      end
-
-      assign above[second][first] = order_q[INDEX];
-      assign above[first][second] = ~order_q[INDEX];
+      assign wrapped = (order_phase > PHASE_BITS'(first)) & (order_phase <= PHASE_BITS'(second));
+      assign above[second][first] = ~wrapped;
+      assign above[first][second] = wrapped;
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : order_diagonal
     assign above[lane][lane] = 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      order_q <= '1;
-    else
-      order_q <= order_next;
   end
 
   // Ignore a request in the cycle after its grant
@@ -218,7 +219,7 @@ module bank_arbiter #(
 
     assign sram_addr[8*b +: 8] = address_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         sram_ce[b] <= 1'b0;
         sram_we[b] <= 1'b0;
@@ -275,8 +276,20 @@ module bank_arbiter #(
     end
   end
 
+  // Gate the grant pipeline and the SRAM strobes
+  // Each of these registers loads zero or holds while no lane asks and no
+  // write is held, so the enable is the requests and the registers' own bits.
+  assign control_enable = rst | (|fac_req_valid) | (|wr_valid) | (|fac_grant) | (|grant_bus_q) | (|ret_valid) | (|ret_sel) | (|bus_used_q) | (|sram_ce) | (|sram_we);
+
+  clock_gate control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
   // Delay grants, return selects and bus selects to the read cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       fac_grant <= '0;
       grant_bus_q <= '0;

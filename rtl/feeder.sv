@@ -44,6 +44,8 @@ module feeder (
   logic [3:0]   released;
   logic [3:0]   released_q;
   logic [3:0]   release_image;
+  logic         control_enable;
+  logic         control_clk;
 
   // Capture the port beat
   assign accept = feed_tvalid & feed_tready;
@@ -78,8 +80,20 @@ module feeder (
   assign drop = port_full & ~beat_match;
   assign port_full_next = port_full ? ~(move | drop) : accept;
 
+  // Gate the control registers
+  // With the port empty and ready, no write held, no image finishing and no
+  // change in the release condition, every register below keeps its value.
+  assign control_enable = rst | accept | port_full | ~feed_tready | (|finishing) | (|hold_valid) | (released != released_q);
+
+  clock_gate control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
   // Track the port register state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       port_full <= 1'b0;
       feed_tready <= 1'b0;
@@ -90,7 +104,7 @@ module feeder (
   end
 
   // Track the expected beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       in_image <= 1'b0;
       expect_slot <= 2'd0;
@@ -105,7 +119,7 @@ module feeder (
   end
 
   // Count dropped beats
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       feed_dropped <= 8'd0;
     else if (drop && feed_dropped != 8'hff)
@@ -119,7 +133,7 @@ module feeder (
   assign released = ~entry_valid & count_zero;
   assign release_image = released & ~released_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       released_q <= 4'hF;
     else
@@ -135,7 +149,7 @@ module feeder (
     assign image_end[s] = move & (port_slot == s) & (port_beat == 7'd127);
     assign image_done[s] = finishing[s] & group_free[s / 2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst)
         finishing[s] <= 1'b0;
       else if (image_start[s] || image_done[s])
@@ -144,7 +158,7 @@ module feeder (
         finishing[s] <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst)
         image_valid[s] <= 1'b0;
       else if (image_start[s])
@@ -188,7 +202,7 @@ module feeder (
     assign wr_data[64*b +: 64] = data_q;
     assign wr_addr[8*b +: 8] = addr_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst)
         hold_valid[b] <= 1'b0;
       else if (load[GROUP])

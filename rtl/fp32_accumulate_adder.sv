@@ -157,7 +157,6 @@ module fp32_accumulate_adder (
   logic        cancel;
   logic [9:0]  exponent_below;
   logic [9:0]  exponent_above;
-  logic [9:0]  exponent_above_two;
   logic [9:0]  far_exponent;
   logic [9:0]  result_exponent;
   logic [22:0] result_fraction;
@@ -192,16 +191,14 @@ module fp32_accumulate_adder (
   // Prepare every exponent the rounding can produce
   assign exponent_below = add_exponent - 10'd1;
   assign exponent_above = add_exponent + 10'd1;
-  assign exponent_above_two = add_exponent + 10'd2;
 
+  // A carry at offset 2 needs a sum of at least 0xFFFFFF0, which a 12-bit product significand never reaches.
   always_comb begin
     case ({far_offset, far_carry})
       3'b000: far_exponent = exponent_below;
       3'b001: far_exponent = add_exponent;
       3'b010: far_exponent = add_exponent;
-      3'b011: far_exponent = exponent_above;
-      3'b100: far_exponent = exponent_above;
-      default: far_exponent = exponent_above_two;
+      default: far_exponent = exponent_above;
     endcase
   end
 

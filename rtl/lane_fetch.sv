@@ -143,7 +143,10 @@ module lane_fetch (
     end
   end
 
-  assign returned_word = ret_data[64 * ret_sel +: 64];
+  // Pass the return bus only with this lane's own word
+  // The four return buses reach every lane, so without this the entry
+  // inputs of an idle lane follow the other lanes' reads.
+  assign returned_word = ret_data[64 * ret_sel +: 64] & {64{ret_valid}};
 
   for (genvar index = 0; index < 4; index++) begin : word_entries
     logic        entry_clock;

@@ -31,6 +31,7 @@ module out_collector #(
   logic [255:0]     take_data;
   logic [7:0]       take_tag;
   logic [3:0]       take_block;
+  logic             control_clk;
 
   // Round robin over full lane registers
   assign rotated = out_valid & rotate_mask;
@@ -49,7 +50,15 @@ module out_collector #(
   assign take = port_open & (|out_valid);
   assign out_take = port_open ? select : '0;
 
-  always_ff @(posedge clk) begin
+  // Gate the priority and the port valid
+  clock_gate control_gate (
+    .clk(clk),
+    .enable(rst | (|out_valid) | port_valid),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (rst)
       rotate_mask <= '0;
     else if (take)
@@ -82,7 +91,7 @@ module out_collector #(
     delta_tlast <= take_block == 4'd15;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst)
       port_valid <= 1'b0;
     else if (port_open)

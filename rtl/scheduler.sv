@@ -96,12 +96,28 @@ module scheduler #(
   logic [1:0]          done_slot [LANES];
   logic [31:0]         freed;
   logic                free_clk;
+  logic [3:0]          finished_any;
+  logic                control_enable;
+  logic                control_clk;
+
+  // Gate the control registers
+  // A pick needs a queued token and an enabled idle lane, and those flops
+  // stand in for the pick, which is too deep for a gate enable. The other
+  // terms are registers that clear themselves and slot inputs that changed.
+  assign control_enable = rst | ((|queue_valid) & (|(lane_enable & ~busy))) | (|held) | (|start) | (|token_done) | begin_pending | finish_pending | (|begin_slot) | (|finished_any) | (ready_counted != image_valid) | (ready_uncounted != (image_valid & entry_valid));
+
+  clock_gate control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .scan_en(scan_en),
+    .gclk(control_clk)
+  );
 
   // Slot state one cycle late
   // Eligibility reads these copies to keep the slot inputs off the pick path.
   // A slot counts as ready to the feeder while either copy shows it ready, so
   // no refill can start under a pick made from the late copy.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       ready_counted <= 4'd0;
       ready_uncounted <= 4'd0;
@@ -241,7 +257,7 @@ module scheduler #(
   // pick starts every held lane together.
   assign fire = (|held) & ~pick;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       held <= '0;
       held_prefill <= '0;
@@ -260,7 +276,7 @@ module scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (pick_prefill && !round_prefill)
       round_slot <= pick_slot;
   end
@@ -325,7 +341,7 @@ module scheduler #(
     assign pop_active = token_done[lane] & ~older_open;
     assign done_slot[lane] = older_open ? older_slot : active_slot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         active_open <= 1'b0;
         older_open <= 1'b0;
@@ -364,7 +380,7 @@ module scheduler #(
   // Count picks and finished tokens one cycle late
   // A pick of an uncounted token keeps count_zero low until it is counted.
   // A finished token only delays a zero.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       begin_pending <= 1'b0;
       finish_pending <= 1'b0;
@@ -374,7 +390,7 @@ module scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     begin_slot <= pick_slot;
   end
 
@@ -397,12 +413,14 @@ module scheduler #(
         finishing += 4'(token_done[lane] & (done_slot[lane] == s));
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst)
         finished <= 4'd0;
       else
         finished <= finishing;
     end
+
+    assign finished_any[s] = |finished;
 
     always_ff @(posedge count_clk) begin
       if (rst)
