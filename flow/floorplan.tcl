@@ -124,11 +124,18 @@ proc build_floorplan {core_area} {
 }
 
 # Size the core twice, the second time with the measured tap density
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-lassign [build_floorplan $core_area] core_width core_height tap_area
-set tap_density [expr {$tap_area / ($core_width * $core_height)}]
-tapcell_ripup
-set core_area [expr {($cell_area + $macro_area) / ($target_utilisation - $tap_density)}]
+# Once the outline is frozen the core takes the frozen size, and the starting
+# utilisation that it gives is reported and checked instead.
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline frozen_width frozen_height
+  set core_area [expr {($frozen_width - 2 * $core_margin_x) * ($frozen_height - 2 * $core_margin_y)}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
+  lassign [build_floorplan $core_area] core_width core_height tap_area
+  set tap_density [expr {$tap_area / ($core_width * $core_height)}]
+  tapcell_ripup
+  set core_area [expr {($cell_area + $macro_area) / ($target_utilisation - $tap_density)}]
+}
 lassign [build_floorplan $core_area] core_width core_height tap_area
 set utilisation [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 set die [$block getDieArea]

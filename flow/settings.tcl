@@ -37,8 +37,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN*}
 set sram_pattern {\.bank\\?\[(\d+)\\?\]\.sram\.macro$}
 set target_utilisation 0.62
 set aspect_ratio 1.6
-# Outline frozen with the RTL (die width and height in um); the floorplan
-# stops if the sizing above gives another
+# Outline frozen with the RTL (die width and height in um). The floorplan
+# sizes the core from it in place of the utilisation above, and stops if its
+# rows and sites do not give it exactly.
 set frozen_outline {284.580 177.930}
 set row_height 0.270
 set site_width 0.054

@@ -19,8 +19,9 @@ set slew_margin 20
 set cap_margin 20
 
 # Repair on the routed layout, against extracted wires
-set eco_slew_margin 10
-set eco_cap_margin 10
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_rounds 4
 
 # Global routing
 # Capacity kept back on each layer, highest on M2 and M3, where pins are reached
