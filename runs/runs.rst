@@ -18,8 +18,13 @@ estimates, because those views are typical-only.
    "R2", "d1b9828", "sign-off", "+19.4 [3]_", "0", "+4.8 [3]_", "none", "0 router, 478 deck (grid vias)", "not kept", "routing.rst"
    "R3", "2408665", "sign-off", "+36.3", "0", "+2.2 (all registers)", "none", "0 router, 0 deck", "92,391 cells", "routing.rst, signoff.rst"
    "R4", "f53f4c5", "sign-off", "+54.2", "0", "+2.2 (all registers)", "none [4]_", "0 router", "96,761 cells", "routing.rst, power.rst, scan.rst, signoff.rst"
+   "T1 to T3", "before 93bc697", "clock tree", "n/a", "0", "n/a", "n/a", "n/a", "R4's placement", "power.rst, attempts 1 and 2"
+   "T4, T5", "before 93bc697", "detailed route", "+3.7 (T5) [5]_", "0", "+8.1 [5]_", "none", "0 router, 4 slew misses in T4", "R4's placement", "power.rst, attempt 2"
+   "T6 to T9", "before 0219f39", "detailed route", "+1.0 (T6) [5]_", "0 (T9: -228)", "+7.5 to +7.9 [5]_", "none", "0 router; slew misses in T6, T8, T9", "not kept", "power.rst, attempts 1 and 3"
+   "R5", "0219f39", "detailed route", "+18.9 [5]_", "0", "+7.6 [5]_", "none", "0 router, 0 slew", "see signoff.rst", "power.rst, signoff.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
 .. [3] The flow's own extraction after routing. The sign-off run passed slack on R2 in every mode and corner, but was stopped before it wrote its figures.
 .. [4] Over the capacity as reduced by the layer adjustments on 3,187 gcell edges, none over the real track count.
+.. [5] The flow's own extraction after the repair on the routed layout, worst over all registers.
