@@ -11,14 +11,16 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R4 (commit f53f4c5), the first layout of the
-frozen RTL, and every table names its run. "R4 sign-off" is the report of the
-whole sign-off run on that layout, and "R4 power" is its power measurement (the
-run record Power of the routed layout). "R4 layout" is a query on its routed
-database with the extracted parasitics and the block's own SDC, made one
-corner at a time, whose timing agrees with the sign-off figures to within
-2 ps. The unit is not signed off yet, because partial-load power misses its target (see
-Open items and estimates).
+The figures below come from run R5 (commit 77eae7b), the layout of the frozen
+outline after the RTL change of the design review, rows R29 to R35, and every
+table names its run. "R5 sign-off" is the report of sign-off's placement,
+electrical, timing and IR-drop checks on that layout, and "R5 power" is its
+power measurement (the run record Power of the routed layout, section Best
+layout). "R5 layout" is a query on its routed database with the extracted
+parasitics and the block's own SDC, made one corner at a time, whose timing
+agrees with the sign-off figures to within 1 ps on the paths that both report.
+The unit is not signed off yet, because partial-load power misses its target
+(see Open items and estimates).
 
 Outline and placement
 ---------------------
@@ -27,20 +29,21 @@ Outline and placement
    :header: "item", "value", "run"
    :widths: 28, 52, 20
 
-   "die", "284.58 x 177.93 um (1.599:1), 50,635 um²", "R4 sign-off"
-   "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R4 sign-off"
-   "core margins", "2.16 um west and east, 1.35 um north and south", "R4 layout"
-   "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R4 layout"
-   "standard cells", "96,761 after routing, taps and fill not counted", "R4 sign-off"
-   "signal layers", "M2 to M7", "R4 sign-off"
-   "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R4 layout"
+   "die", "284.58 x 177.93 um (1.599:1), 50,635 um²", "R5 sign-off"
+   "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R5 sign-off"
+   "core margins", "2.16 um west and east, 1.35 um north and south", "R5 layout"
+   "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R5 layout"
+   "standard cells", "100,927 after routing, taps and fill not counted", "R5 sign-off"
+   "signal layers", "M2 to M7", "R5 layout"
+   "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R5 layout"
 
-The outline is frozen with the RTL, and the flow stops if its sizing gives
-another. The specification, section Outline, derives it from the measured
-cell area at 62 % starting utilisation and 1.6:1.
+The outline is frozen with the RTL. The specification, section Outline,
+derives it from the measured cell area at 62 % starting utilisation and 1.6:1.
+The floorplan takes the frozen outline as it is and checks the starting
+utilisation that it gives (61.9 % in run R5).
 
 Place every instance in R0, with its north edge towards the matrix engine. The
-block was laid out and signed off in that orientation, with the through bus
+block was laid out and timed in that orientation, with the through bus
 entering on the west edge and leaving on the east edge. Units that abut in a
 row must share one orientation, because the through-bus pin heights are
 measured from the south edge. MY would put the bus input on the east edge, and
@@ -56,7 +59,7 @@ All 3,429 signal pins sit on the die edge. The north and south pins are
 0.024 x 0.084 um shapes on M5, and the west and east pins are 0.070 x 0.032 um
 shapes on M6. Positions run from the south-west corner.
 
-.. csv-table:: Pin sides, run R4 layout
+.. csv-table:: Pin sides, run R5 layout
    :header: "edge", "layer", "pins", "position along the edge (um)", "signals"
    :widths: 16, 8, 8, 22, 46
 
@@ -84,14 +87,14 @@ reset of the unit, and a row of units adds two cycles per unit. The neighbour
 relies on this latency, and no stage may be added to it.
 
 Bit i of ``thru_out`` leaves the east edge at exactly the height at which bit i
-of ``thru_in`` enters the west edge, which holds for all 1,025 pairs of the R4
+of ``thru_in`` enters the west edge, which holds for all 1,025 pairs of the R5
 layout. Abutted units therefore connect pin to pin with no wire. The heights
 rise with the bit index, and every pin is centred on an M6 track (offset
 0.016 um, pitch 0.064 um). Neighbouring pins are 0.064 or 0.128 um apart, with
 a gap of about 2.1 um at each horizontal M8 supply strap. The engine at the west
 end of a row must present its bus at these heights on M6, or be routed to them.
 
-.. csv-table:: Through-bus pin heights above the south edge, run R4 layout
+.. csv-table:: Through-bus pin heights above the south edge, run R5 layout
    :header: "bit", "height (um)"
    :widths: 50, 50
 
@@ -110,23 +113,25 @@ from its own mean register clock arrival, and keeps its own clock uncertainty.
 Across an abutment the west unit's output margin and the east unit's input
 margin add up. The east unit's mean clock arrival may therefore lag the west
 unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS.
+The sums are the same under the hand-off SDC, although its split between the
+two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R4 layout
+.. csv-table:: Through-bus margins across an abutment, run R5 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+164.3 ps", "+93.5 ps", "257.8 ps"
-   "hold at FF", "+39.3 ps", "+9.6 ps", "48.9 ps"
+   "setup at SS", "+157.1 ps", "+98.4 ps", "255.5 ps"
+   "hold at FF", "+40.8 ps", "+17.9 ps", "58.7 ps"
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, run R4 layout
+.. csv-table:: Clock inputs, run R5 layout
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
-   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,649 buffers from the core centre"
-   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "42 buffers in the south-west corner"
+   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,736 buffers from the core centre"
+   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "34 buffers beside the ring logic in the west half"
 
 Both clocks carry 25 ps setup and 8 ps hold uncertainty. The insertion delays
 below run from the clock pin, driven by a BUFx2 as the SDC assumes, to the
@@ -136,18 +141,19 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R4 layout
+.. csv-table:: Insertion delay of ``clk``, run R5 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "319.9 / 331.3 / 355.8", "35.9", "271.2 / 277.6 / 290.3", "53.7 (41.0 to 60.1)"
-   "TT, 0.7 V, 25 °C", "252.1 / 259.9 / 281.6", "29.5", "213.8 / 218.2 / 227.0", "41.7 (32.9 to 46.1)"
-   "FF, 0.77 V, 0 °C", "213.8 / 222.1 / 241.6", "27.8", "182.4 / 186.4 / 193.1", "35.7 (29.0 to 39.7)"
+   "SS, 0.63 V, 100 °C", "335.3 / 346.0 / 379.8", "44.5", "281.2 / 296.3 / 309.1", "49.8 (36.9 to 64.8)"
+   "TT, 0.7 V, 25 °C", "264.0 / 272.5 / 299.9", "35.9", "222.3 / 233.1 / 244.2", "39.4 (28.3 to 50.2)"
+   "FF, 0.77 V, 0 °C", "224.6 / 233.5 / 257.1", "32.5", "190.8 / 199.3 / 209.5", "34.2 (23.9 to 42.7)"
 
-The register figures cover 23,238 flops and the SRAM figures the 20 macros. The
-sign-off run gives mean arrivals of 331.7, 260.9 and 223.5 ps at SS, TT and
-FF, and holds every one of the 3,416 port registers within 16.7 ps of the mean
-at SS (at most 41.7 ps).
+The register figures cover 23,213 flops and the SRAM figures the 20 macros.
+Every one of the 3,419 port registers of ``clk`` is within 27.6 ps of the
+mean at SS, 21.3 ps at TT and 17.7 ps at FF, inside the specification's 30 ps
+(sign-off allows 41.7 ps). The clock tree stage, on wires estimated from the
+placement, gives 8.1 ps at SS.
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -155,13 +161,13 @@ table, and two handshakes with two-flop synchronisers carry the table to the
 core and the status back. Keep ``ring_clk`` running whenever the core leaves
 reset, because ``act_tready`` stays low until the table has crossed.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R4 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R5 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "139.0 / 142.4 / 145.7", "6.7"
-   "TT", "109.5 / 111.8 / 114.1", "4.6"
-   "FF", "93.6 / 95.4 / 97.3", "3.7"
+   "SS", "136.7 / 140.0 / 142.6", "5.9"
+   "TT", "106.7 / 109.7 / 111.9", "5.2"
+   "FF", "90.5 / 93.5 / 95.7", "5.1"
 
 Port timing
 -----------
@@ -172,26 +178,26 @@ chip's clock tree so that this mean lines up with the clock at the registers
 on the other side of each interface. Every input was driven by a BUFx2 and
 every output loaded with 5 fF. Keep the chip's drivers and loads near these,
 or time the ports with the Liberty views. The table gives the unit's own
-margin at each interface, the worst setup at SS and the worst hold at FF, with
-a minimum delay of zero outside the unit.
+margin at each interface under the block's own SDC, the worst setup at SS and
+the worst hold at FF, with a minimum delay of zero outside the unit.
 
-.. csv-table:: Port margins, run R4 layout
+.. csv-table:: Port margins, run R5 layout
    :header: "ports", "budget outside the unit", "setup slack at SS", "hold slack at FF"
    :widths: 34, 22, 22, 22
 
-   "``act_*`` inputs", "333 ps", "+138.1 ps", "+13.6 ps"
-   "``act_tready``", "333 ps", "+196.4 ps", "+90.5 ps"
-   "``delta_tready``", "333 ps", "+93.2 ps", "+41.7 ps"
-   "``delta_*`` outputs", "333 ps", "+161.7 ps", "+48.2 ps"
-   "``feed_*`` inputs", "458 ps", "+56.1 ps", "+23.7 ps"
-   "``feed_tready``", "458 ps", "+147.5 ps", "+75.1 ps"
-   "``thru_in_*``", "417 ps", "+93.5 ps", "+9.6 ps"
-   "``thru_out_*``", "417 ps", "+164.3 ps", "+39.3 ps"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,081.0 ps", "+7.5 ps"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,466.4 ps", "+66.1 ps"
+   "``act_*`` inputs", "333 ps", "+84.1 ps", "+18.0 ps"
+   "``act_tready``", "333 ps", "+159.7 ps", "+98.8 ps"
+   "``delta_tready``", "333 ps", "+76.9 ps", "+40.0 ps"
+   "``delta_*`` outputs", "333 ps", "+169.2 ps", "+45.1 ps"
+   "``feed_*`` inputs", "458 ps", "+39.5 ps", "+15.3 ps"
+   "``feed_tready``", "458 ps", "+135.3 ps", "+76.0 ps"
+   "``thru_in_*``", "417 ps", "+98.4 ps", "+17.9 ps"
+   "``thru_out_*``", "417 ps", "+157.1 ps", "+40.8 ps"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,071.7 ps", "+30.7 ps"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,487.0 ps", "+60.1 ps"
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (73.6 ps together at FF) bound the ``ring_clk``
+of ``ring_out`` and ``ring_in`` (90.8 ps together at FF) bound the ``ring_clk``
 skew between two consecutive units on the ring.
 
 Resets
@@ -227,7 +233,7 @@ of horizontal M8 and vertical M9 straps. M6 and M7 carry only via stacks. The
 M9 straps are the supply pins, and the accelerator's grid must connect to every
 one of them.
 
-.. csv-table:: Supply grid, run R4 layout
+.. csv-table:: Supply grid, run R5 layout
    :header: "layer", "width (um)", "pitch per net (um)", "position"
    :widths: 14, 14, 18, 54
 
@@ -255,10 +261,10 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "3.23", "0.00", "3.23", "4.6", "R4 power"
-   "partial load", "17.02", "1.94", "18.96", "27.1", "R4 power"
-   "full load (workload)", "38.27", "5.74", "44.01", "62.9", "R4 power"
-   "IR-drop load, SRAMs at full rate", "35.8", "76.7", "112.6", "160.8", "R4 sign-off"
+   "idle", "2.65", "0.00", "2.65", "3.8", "R5 power"
+   "partial load", "15.83", "1.94", "17.77", "25.4", "R5 power"
+   "full load (workload)", "37.63", "5.74", "43.37", "62.0", "R5 power"
+   "IR-drop load, SRAMs at full rate", "35.2", "76.7", "111.9", "159.8", "R5 sign-off"
 
 IR drop
 ~~~~~~~
@@ -273,11 +279,11 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "6.94 mV (0.99 %)", "14.06 mV (2.01 %)", "160.65, 46.44", "R4 sign-off"
-   "VSS", "8.32 mV (1.19 %)", "12.68 mV (1.81 %)", "160.76, 51.57", "R4 sign-off"
+   "VDD", "7.54 mV (1.08 %)", "13.46 mV (1.92 %)", "160.76, 65.34", "R5 sign-off"
+   "VSS", "7.62 mV (1.09 %)", "13.38 mV (1.91 %)", "160.76, 65.07", "R5 sign-off"
 
-Both worst points lie in a channel in the middle of the SRAM band. The drop rests on the
-SRAM power estimate and is an estimate too.
+Both worst points lie at one clock buffer in a channel in the middle of the
+SRAM band. The drop rests on the SRAM power estimate and is an estimate too.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -299,9 +305,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "3.23", "2.43", "8.4 %", "at most 15 %, met", "R4 power"
-   "partial load", "17.02", "5.25", "44.5 %", "at most 40 %, missed", "R4 power"
-   "full load", "38.27", "11.80", "100 %", "reference", "R4 power"
+   "idle", "2.65", "2.34", "7.0 %", "at most 15 %, met", "R5 power"
+   "partial load", "15.83", "5.11", "42.1 %", "at most 40 %, missed", "R5 power"
+   "full load", "37.63", "12.00", "100 %", "reference", "R5 power"
 
 Scan
 ----
@@ -312,17 +318,17 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, run R4 layout
+.. csv-table:: Scan chains, run R5 layout
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
-   "0 to 3, 5 to 8, 10 to 13", "``clk``", "1,549", "inverted"
-   "4, 9, 14", "``clk``", "1,550", "true"
+   "0, 2, 4, 6, 8, 10, 12", "``clk``", "1,547", "inverted"
+   "1, 3, 5, 7, 9, 11, 13, 14", "``clk``", "1,548", "true"
    "15", "``ring_clk``", "205", "inverted"
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. The clock
 gates take ``scan_en`` as their test enable, which holds them open. Loading the
-longest chain takes 1,550 shifts, 15.5 us. The shift constraints give each side
+longest chain takes 1,548 shifts, 15.5 us. The shift constraints give each side
 of a chain end 4 ns of the 10 ns period, which leaves 2 ns for the wire where
 two blocks' chains join directly. In functional mode the chain
 ends carry 417 ps on ``clk`` (chains 0 to 14) and 2.25 ns on ``ring_clk``
@@ -330,48 +336,78 @@ ends carry 417 ps on ``clk`` (chains 0 to 14) and 2.25 ns on ``ring_clk``
 
 Each mode holds ``scan_en`` constant, and the mode constraints therefore do
 not time its changes. The layout times it as a one-cycle path of ``clk`` at 833 ps, changing
-at the registers' mean clock arrival. Its buffer tree takes 499 ps at SS from
-the pin to the farthest clock gate. If you switch ``scan_en`` with
+at the registers' mean clock arrival. Its buffer tree takes 602 ps at SS from
+the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R4 layout
+.. csv-table:: ``scan_en`` timing, run R5 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+142.1 ps", "a through-bus stage 2 clock gate"
-   "hold at SS", "+47.9 ps", "a through-bus stage 1 flop"
-   "hold at FF", "+17.3 ps", "a through-bus stage 1 flop"
+   "setup at SS", "+126.3 ps", "a feeder holding-register flop"
+   "hold at SS", "+47.6 ps", "the first flop of the core reset synchroniser"
+   "hold at FF", "+26.8 ps", "the first flop of the core reset synchroniser"
 
-A shift simulation on the final netlist of R4 passes all 16 chains (the run
-record Scan shift simulation). Capture is not simulated.
+A shift simulation on the final netlist of R4 passed all 16 chains (the run
+record Scan shift simulation). It has not been repeated on the chains of R5.
+Capture is not simulated.
 
 Timing model and views
 ----------------------
 
 ``make handoff`` builds the hand-off views of the routed layout into
-``build/handoff``. The Liberty, LEF and SDC files are also kept in the
-repository under ``handoff/``, where you can take them without running the
-flow. The views are being written now, and this section describes what they
-will contain.
+``build/handoff``, reads each one back as integration will, and lists them
+with their hashes, the run and the commit in ``manifest.json``. The views of
+run R5 are built and pass the read-back. The LEF, Liberty and SDC files are
+also kept in the repository under ``handoff/``, where you can take them
+without running the flow.
 
-.. csv-table:: Hand-off views (planned)
-   :header: "view", "contents"
-   :widths: 25, 75
+.. csv-table:: Hand-off views, run R5
+   :header: "view", "files", "contents"
+   :widths: 18, 30, 52
 
-   "Liberty, one for each of SS, TT and FF", "Port arcs against ``clk`` and ``ring_clk``: setup and hold at every synchronous input, clock to output at every output, and the capacitance of every pin. Internal paths are left out."
-   "LEF", "The outline, every signal pin on its edge and layer as in section Pins, the M9 supply pins, and the block's layers as obstructions"
-   "SDC, ``func`` and ``shift``", "The unit's constraints for each mode, as signed off"
-   "netlist", "The final netlist of the routed layout"
-   "SPEF", "The extracted parasitics of the routed layout"
-   "GDS", "The routed layout with its cells. The SRAMs are the kit's abstract views and have no geometry."
+   "GDS", "``lora_delta.gds``", "The routed layout with the standard-cell layouts merged in. The SRAMs are the kit's abstract views and have no geometry."
+   "LEF", "``lora_delta.lef``", "The die as the outline, every signal pin as in section Pins, the 26 VDD and 26 VSS straps on M9 as supply pins, and M1 to M9 blocked over the whole die"
+   "Liberty", "``lora_delta_ss.lib``, ``_tt.lib``, ``_ff.lib``", "Functional mode with ``scan_en`` at 0: setup and hold at every synchronous input, clock to output at every output, the minimum period of each clock and the capacitance of every pin. Internal paths and power are left out."
+   "netlist", "``lora_delta.v``, ``lora_delta_physical.v``", "The final netlist without taps and fill, and the same with every cell and the supply connections"
+   "SPEF", "``lora_delta_ss.spef``, ``_tt.spef``, ``_ff.spef``", "The flow's extraction of the final layout, one copy named for each corner"
+   "SDC", "``lora_delta_func.sdc``, ``lora_delta_shift.sdc``", "The unit's constraints for each mode, standalone"
+   "power reports", "``power/``", "Idle, partial-load and full-load power of section Power, with the SRAM estimates"
 
 The Liberty corners are those of sign-off: SS at 0.63 V and 100 °C, TT at
-0.7 V and 25 °C, FF at 0.77 V and 0 °C. One set of RC rules serves the slow and
-the fast corner. The clock-to-output and setup arcs include the insertion delay
-of section Clocks, and you time the ports from the ``clk`` and ``ring_clk`` pins.
-The internal paths are signed off inside the unit (setup +54.2 ps at SS, hold
-+2.2 ps at FF, R4 sign-off).
+0.7 V and 25 °C, FF at 0.77 V and 0 °C. One set of RC rules serves every
+corner. The setup, hold and clock-to-output times include the insertion delay
+of section Clocks, and you time the ports from the ``clk`` and ``ring_clk``
+pins. The setup and hold arcs include the block's own derates (5 %, and 10 %
+on the SRAM views), but the clock-to-output arcs carry no derate. Time the
+chip with the specification's 5 % derates on cell delays, so that every arc
+counts them once. No arc includes clock uncertainty, which you add at the
+chip level, except the minimum period of ``clk``, which includes the block's
+25 ps (814.1 ps at SS, 637.7 ps at TT and 574.9 ps at FF). The early times of
+each output stand in a second arc group marked with an ``sdf_cond``, and a
+timer takes the larger group for setup and the smaller for hold. The read-back
+holds each model to the routed block on six port paths of ``clk`` and
+``ring_clk``, and the R5 models agree with it to within 0.6 ps.
+
+The internal paths are signed off inside the unit (setup +28.6 ps at SS, hold
++7.3 ps at FF, R5 sign-off). The models are written from the flow's own
+extraction, whose wires are slower than those of sign-off's extraction, so the
+minimum period of ``clk`` in the SS model leaves 18.9 ps of the 833 ps where
+sign-off finds 28.6 ps.
+
+The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
+``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
+count every port budget from the mean clock arrival at the registers, the
+midpoint of the early and late arrival. They hold that arrival as a figure for
+each corner, which matches the register mean of section Clocks to within
+0.1 ps. The block's own SDC, which the layout and sign-off use and which gives
+the margins of section Port timing, names a reference register instead, and
+the timer derates that register's arrival, late for the maximum delays and
+early for the minimum delays. The inputs therefore show more setup and hold
+slack under the hand-off SDC than in section Port timing, and the outputs
+less, by up to about 28 ps. The hand-off notes (Hand-off views, section
+Constraints) give the difference for each interface.
 
 The SRAM views of the kit are typical only, and every figure that rests on
 them is an estimate: SRAM timing inside the unit (derated by 10 % rather than
@@ -386,24 +422,29 @@ Work on the unit goes on. The table lists every open item and every figure
 that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
+The whole sign-off run on R5, with every check and the release bars, is kept
+in the run record Whole sign-off runs. The unit is not signed off while
+partial-load power misses its target, and that miss is listed with its figure
+among the pending items of the sign-off configuration.
+
 .. csv-table:: Open items and estimates
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "44.5 % of full load (at most 40 %)", "R4 power"
-   "sign-off", "not signed off while partial-load power is open", "SIGNOFF PASS, 28 checks pass and 6 do not apply", "R4 sign-off"
-   "hand-off views", "being written", "not built yet", "not run"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R4 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R4 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.99 % VDD, 1.19 % VSS", "R4 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R4"
-   "glitch power", "left out, zero-delay activity", "not measured", "R4 power"
-   "scan capture", "not simulated, shift passes", "16 of 16 chains shift", "R4"
-   "figures in this document", "to be updated from the final layout", "run R4, commit f53f4c5", "R4"
+   "partial-load power", "open, target missed", "42.1 % of full load (at most 40 %)", "R5 power"
+   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R5 sign-off"
+   "scan", "capture not simulated, shift simulated on R4 only", "16 of 16 chains shift on R4", "R4"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R5 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R5 power"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "1.08 % VDD, 1.09 % VSS", "R5 sign-off"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R5"
+   "glitch power", "left out, zero-delay activity", "not measured", "R5 power"
 
 Partial load misses because of what it shares with full load. The through bus
-carries the neighbour's traffic in both runs and draws about 4 mW in each, and
-with the clock tree above the gates it leaves too little room for two busy
-lanes. No change inside the unit has been found that meets the share while the
-through bus is busy. The run record Power of the routed layout, section Run R4,
-gives the breakdown.
+carries the neighbour's traffic in both runs and draws about 5.4 mW in each,
+and with the 2.07 mW clock trunk above the gates the fixed part of partial
+load comes to 8.07 mW. A decode lane adds 3.88 mW and a lane of the full load
+3.68 mW, so the share reaches 40 % only with a fixed part under about 5.5 mW.
+No change inside the unit has been found that meets the share while the
+through bus is busy. The run record Power of the routed layout, sections
+Three attempts and Best layout, gives the breakdown.

@@ -474,11 +474,11 @@ not cover the SRAM's 50 ps hold (55 ps with the derate, estimate) at its inputs.
 Each SRAM input therefore gets one or two delay cells in its channel, and hold at
 the fast corner is checked from the floorplan stage on.
 
-The clock tree is built to this lead, and in run R4 the clock tree stage gives
-49.6 to 60.5 ps at SS. The routed layout of run R4 gives 41.0 to 60.1 ps
-(mean 53.7 ps) at SS and 29.0 to 39.7 ps at FF. The read path still meets setup
-in the sign-off of run R4, where the worst setup slack at SS over the whole
-design is +54.2 ps.
+The clock tree is built to this lead, and in run R5 (commit 77eae7b) the clock
+tree stage gives 50.4 to 60.7 ps at SS. The routed layout of run R5 gives 36.9
+to 64.8 ps (mean 49.8 ps) at SS and 23.9 to 42.7 ps at FF. The read path still
+meets setup in the sign-off of run R5, where the worst setup slack at SS over
+the whole design is +28.6 ps, on a lane's adder path.
 
 Floorplan
 ---------
@@ -516,6 +516,11 @@ core at 62 % is therefore 49,110 um². At 1.6:1 that is 649 rows of 0.27 um
 west and 1.35 um north and south, themselves in the ratio 1.6:1, give a die of
 284.58 x 177.93 um (1.599:1). The flop count (23,443)
 is above the estimate, which makes the core wider than the macro band needs.
+
+The floorplan takes the frozen outline as it is and checks the starting
+utilisation that it gives. After the RTL change of run R5 it measures
+13,334 um² of standard cells after scan replacement (23,418 flops), 222 um² of
+taps and 16,854 um² of macros, 61.9 % of the core.
 
 The macro band also sets a lower bound on the width: six pairs of 41.4 um, two
 through-bus strips and five gaps of about 2 um come to about 267 um. If the
@@ -569,7 +574,7 @@ South            M5     524     317 nm       ``feed_*``, under the bank pairs
 South, west end  M5     55      grouped      ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
 ================ ====== ======= ============ =========================================
 
-In run R4 every through-bus pin is on M6, and bit i stands at the same height on
+In run R5 every through-bus pin is on M6, and bit i stands at the same height on
 the west and east edges. Neighbouring pins are 64 or 128 nm apart, with a gap of
 about 2.1 um at each M8 supply strap. The M9 power straps are the block's supply
 pins.
@@ -611,14 +616,14 @@ Scan
 Full scan with synchronous reset. Flops are replaced by scan flops after the
 floorplan and stitched by location after the first global placement into 16
 chains: chains 0 to 14 hold the core flops, balanced within one flop, and chain
-15 holds the ring-domain flops, so no chain crosses a clock domain. In run R4 the
-core chains hold 1,549 or 1,550 flops and chain 15 holds 205, so a load of the
-longest chain takes 1,550 shifts, 15.5 us at 100 MHz.
+15 holds the ring-domain flops, so no chain crosses a clock domain. In run R5 the
+core chains hold 1,547 or 1,548 flops and chain 15 holds 205, so a load of the
+longest chain takes 1,548 shifts, 15.5 us at 100 MHz.
 
 ``scan_en`` has its own buffer tree. Sign-off does not time ``scan_en``,
 because both of its modes hold it constant. The layout flow times it with
-``scan_en`` free, and in run R4 its tree takes 499 ps from the pin to the
-farthest clock gate, with setup slack of +142.1 ps at SS and hold slack of +17.3
+``scan_en`` free, and in run R5 its tree takes 602 ps from the pin to the
+slowest scan flop, with setup slack of +126.3 ps at SS and hold slack of +26.8
 ps at FF.
 
 Power
@@ -632,8 +637,8 @@ whose M9 straps are the block's supply pins. M6 and M7 carry only via stacks, so
 their tracks stay free for the through bus. The SRAMs are joined by M5 straps
 over their M4 supply pins. Static IR drop must stay within 3 % of the supply on
 each rail, judged with 3 mW per 256x64 and 5 mW per 256x128 SRAM at full rate
-(68 mW for all twenty) added to the cells' own power. Sign-off's power check
-on run R4 reports 76.7 mW for the macros, because it adds the 8.7 mW that the
+(68 mW for all twenty) added to the cells' own power. Sign-off's IR-drop check
+on run R5 counts 76.7 mW for the macros, because it adds the 8.7 mW that the
 SRAMs' own Liberty views give, and both SRAM figures are estimates.
 
 The block is fed over its M9 pins, which the accelerator's grid continues. The
@@ -641,9 +646,9 @@ block is placed 32 times in the accelerator, and the drop in the chip grid and
 the drop inside the block add. The 3 % per rail is therefore the limit for the
 sum of the block's drop and the chip grid's drop at the block's supply pins.
 Sign-off holds the block's own drop, found with ideal supplies at its M9 pins,
-to the same 3 %. Run R4 gives 0.99 % on VDD and 1.19 % on VSS inside the block
+to the same 3 %. Run R5 gives 1.08 % on VDD and 1.09 % on VSS inside the block
 (estimates, because they rest on the SRAM figures), which leaves the chip grid
-2.01 % and 1.81 % (14.1 and 12.7 mV of 0.7 V).
+1.92 % and 1.91 % (13.5 and 13.4 mV of 0.7 V).
 
 Targets
 ~~~~~~~

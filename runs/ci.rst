@@ -130,40 +130,46 @@ without coverage.
 First clean run
 ---------------
 
-This table holds the times of the first clean CI run of this structure,
-copied from its ``build/ci/times.txt``. It has not run yet.
+CI ran once in this structure on a clean clone of commit 2f803d1 (run R5's
+design), with an empty ``build/`` and an empty ``HOME``, through ``.ci/run``.
+It passed in 605 s (10 min 5 s) from the start of ``.ci/run`` to its end. The
+times come from its ``build/ci/times.txt``, in seconds from the start of
+``make ci``. The whole sign-off run of R5 was in its timing audits at the same
+time, which take one thread each (about four threads in all), so the machine
+was not quiet; the flow's final database was byte for byte the same as that
+of the separate R5 build.
 
 .. csv-table::
-   :header: "step", "start", "end", "seconds", "result"
-   :widths: 20, 20, 20, 15, 15
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 20, 15, 15, 15, 15
 
-   "signoff", "not yet run", "", "", ""
-   "bench-internal", "not yet run", "", "", ""
-   "xcheck", "not yet run", "", "", ""
-   "model-check", "not yet run", "", "", ""
-   "synth", "not yet run", "", "", ""
-   "place", "not yet run", "", "", ""
-   "finish", "not yet run", "", "", ""
-   "early", "not yet run", "", "", ""
-   "check", "not yet run", "", "", ""
-   "measure-cells", "not yet run", "", "", ""
-   "scan-shift", "not yet run", "", "", ""
-   "equiv-final", "not yet run", "", "", ""
-   "measure-power", "not yet run", "", "", ""
-   "all of ``make ci``", "not yet run", "", "", ""
+   "bench-internal", "0", "42", "42", "pass"
+   "model-check", "0", "6", "6", "pass"
+   "signoff", "0", "302", "302", "pass"
+   "synth", "0", "13", "13", "pass"
+   "xcheck", "0", "0", "0", "pass"
+   "place", "13", "41", "28", "pass"
+   "check", "41", "46", "5", "pass"
+   "early", "41", "381", "340", "pass"
+   "finish", "41", "227", "186", "pass"
+   "equiv-final", "227", "246", "19", "pass"
+   "measure-cells", "227", "233", "6", "pass"
+   "measure-power", "227", "604", "377", "pass"
+   "scan-shift", "227", "233", "6", "pass"
+   "all of ``make ci``", "0", "604", "604", "pass"
+
+The longest chain is synthesis, placement, the rest of the flow and the power
+measurement (13 + 28 + 186 + 377 s). The sign-off step with coverage (302 s)
+and the early check (340 s) end within it, so they add nothing to the wall
+time. CI's limit is 180 minutes and its aim 30 minutes.
 
 What was not run
 ----------------
 
-The whole parallel CI has not run. Its structure was tried with ``make -n
-ci``, and through ``.ci/run`` with stand-in steps that only wait. These
-showed the order of the steps, the times file, a failed step's tail, the
-steps listed as not run after a failed placement or finish, and the exit
-status of CI. The real xcheck, model-check and bench-internal
-steps also ran through ``scripts/ci_step.sh``. measure-power did not run for
-this record, so its figure is that of the serial run. The flow figures come
-from one flow run beside the sign-off step, and the early run is timed on
-that run's placed design.
+CI does not run the hand-off views or the whole sign-off, which ``make
+signoff`` runs outside CI. A failing step has not occurred in a real CI run;
+its handling (the tail of its log, the steps that need it listed as not run,
+and CI's exit status) was tried with stand-in steps through ``.ci/run``.
 
 If you run ``make ci`` in a folder that already holds a layout, the sign-off
 step reads the old ``build/flow/lora_delta.final.def`` at its start, while

@@ -38,3 +38,21 @@ worked out from the RTL:
 
 Coverage after the new tests is 99.9% of lines and 99.1% of branches. The
 twelve runs take 12 s together.
+
+Run R5
+------
+
+The RTL change of commit 93bc697 removed the adder branch that no operand
+reaches (design review row R30), so its survivor is gone. The whole sign-off
+run on R5 (commit 77eae7b) caught 29 of 30 (96.7%) and 19 of 20 (95%). The two
+survivors are the two left above, in the same logic:
+
+* ``bank_arbiter.sv``, bit 2 of ``own_leader & lead_grant`` stuck at 0 in the
+  grant of a lane: the lane asks again in the next cycle and its word buffer
+  absorbs the delay, as for the lane 5 case above.
+* ``mac_lane.sv``, reset value of ``hidden_ready``: unchanged reasoning.
+
+Coverage on R5 reaches every line. Two implicit else branches are not
+reached: a wait counter of the activation buffer held at its saturation value
+(``act_buffer.sv``, line 269), and the ring interface's position held in its
+wait state (``ring_if.sv``, line 41). Coverage is 100% of lines and 99.4% of branches (bar 90%).

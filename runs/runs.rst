@@ -21,7 +21,7 @@ estimates, because those views are typical-only.
    "T1 to T3", "before 93bc697", "clock tree", "n/a", "0", "n/a", "n/a", "n/a", "R4's placement", "power.rst, attempts 1 and 2"
    "T4, T5", "before 93bc697", "detailed route", "+3.7 (T5) [5]_", "0", "+8.1 [5]_", "none", "0 router, 4 slew misses in T4", "R4's placement", "power.rst, attempt 2"
    "T6 to T9", "before 0219f39", "detailed route", "+1.0 (T6) [5]_", "0 (T9: -228)", "+7.5 to +7.9 [5]_", "none", "0 router; slew misses in T6, T8, T9", "not kept", "power.rst, attempts 1 and 3"
-   "R5", "0219f39", "detailed route", "+18.9 [5]_", "0", "+7.6 [5]_", "none", "0 router, 0 slew", "see signoff.rst", "power.rst, signoff.rst"
+   "R5", "77eae7b", "sign-off", "+28.6", "0", "+7.3 (all registers)", "none", "0 router, 0 slew", "100,927 cells", "power.rst, signoff.rst, scan.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.

@@ -114,6 +114,29 @@ queue through eligibility, the oldest-candidate search and the compaction
 of the queue. By the layout estimate the worst of these meet 833 ps with
 1 to 3 ps to spare, so they are the first to watch after placement.
 
+Synthesis of R5
+---------------
+
+Run R5 synthesizes the RTL of commit 93bc697, which put the control registers
+of five units behind clock gates, held the arbiter's lane order as a phase,
+quieted the idle lanes' return-word inputs and removed the dead adder branch
+(design review rows R29 to R31). ``make synth`` gives:
+
+=========================================  ===========  ===========
+figure (LANES = 8)                         R4           R5
+=========================================  ===========  ===========
+standard cells                             70,839       70,689
+flops                                      23,443       23,418
+clock gates                                507          512
+flops outside every clock gate             317          26
+SLVT share of standard cells               11.9%        8.4%
+setup slack at 833 ps, ideal clocks        -89.6 ps     -89.6 ps
+equivalence with the RTL                   proved       proved
+=========================================  ===========  ===========
+
+The 25 fewer flops are the 28-bit lane order, now a three-bit phase. The
+outline stayed frozen, and the floorplan of R5 starts at 61.9% utilisation.
+
 Not checked
 -----------
 
