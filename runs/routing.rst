@@ -101,3 +101,38 @@ violation.
    "wire length (um)", "1,168,400", "1,241,074"
 
 The sign-off figures of R4 stand in ``runs/signoff.csv`` and ``runs/signoff.rst``.
+
+Run R5
+------
+
+Run R5 (commit 77eae7b) is the layout of the RTL change of design review rows
+R29 to R31, with the clock tree and routing steps of R4 and a new repair on
+the routed layout. The trials of the power record (T4 to T9) had shown that a
+repair which adds a buffer on a long wire over the SRAMs can leave the wire
+beyond it over the slew limit, because the router reaches buffers in the SRAM
+channels only by long detours. The repair on the routed layout therefore runs
+in rounds, each on a new extraction, with 20% slew and load margins, until a
+round finds nothing to mend (at most four). On R5 the first round mended hold
+(worst -6.1 ps at FF after routing, 3,396 hold buffers) and the second found
+no violation::
+
+    round 1: 0 slew and load violations, worst hold slack -6.1 ps
+    router violations after round 1: 0
+    round 2: 0 slew and load violations, worst hold slack 7.6 ps
+
+Global routing ended with 2,734 gcell edges above the adjusted capacity, by
+3,159 tracks, all with free tracks. The fill was also taken out before the
+placement was locked for the repair, which R4's single repair had not needed.
+
+.. csv-table::
+   :header: "figure", "R4", "R5"
+   :widths: 50, 25, 25
+
+   "placed standard cells", "82,827", "83,024"
+   "standard cells after routing (taps and fill not counted)", "96,761", "100,927"
+   "clock tree buffers", "1,691", "1,770"
+   "router violations", "0", "0"
+   "setup WNS at SS after the repair, flow's extraction (ps)", "+52.5", "+18.9"
+   "hold WNS at FF after the repair, flow's extraction (ps)", "+3.0", "+7.6"
+   "setup and hold WNS at sign-off (ps)", "+54.2, +2.2", "+28.6, +7.3"
+   "wire length, sign-off (um)", "1,241,074", "1,282,180"
