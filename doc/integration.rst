@@ -13,8 +13,8 @@ and the interface document gives the behaviour at every port.
 
 The figures below come from run R5 (commit 77eae7b), the layout of the frozen
 outline after the RTL change of the design review, rows R29 to R35, and every
-table names its run. "R5 sign-off" is the report of sign-off's placement,
-electrical, timing and IR-drop checks on that layout, and "R5 power" is its
+table names its run. "R5 sign-off" is the whole sign-off run with the
+release bars on that layout, and "R5 power" is its
 power measurement (the run record Power of the routed layout, section Best
 layout). "R5 layout" is a query on its routed database with the extracted
 parasitics and the block's own SDC, made one corner at a time, whose timing
@@ -418,12 +418,11 @@ layouts with the same outline and pins.
 Open items and estimates
 ------------------------
 
-Work on the unit goes on. The table lists every open item and every figure
-that is an estimate. When an item changes, update its row here and the figures
+The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R5, with every check and the release bars, is kept
-in the run record Whole sign-off runs. The unit is not signed off while
+The whole sign-off run on R5, with every check and the release bars, gives
+SIGNOFF PASS (the run record Whole sign-off runs, section Run R5). The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 
