@@ -36,7 +36,6 @@ The lock check was not applicable there because the clone has no lock folder
 beside it; ``signoff lock`` in the project folder gives ``LOCK PASS`` on the same
 files. The lines of the report, in the order the checks ended::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      6 of 6 items passed, 10 s
     PASS  size         2 of 2 items passed, 50 s

@@ -112,7 +112,7 @@ def convert(source, arrivals, target, model):
                 stop(f"{source} line {index}: unexpected line in the clock tree condition: {stripped}")
             continue
 
-        # Replace the helper with figures
+        # Replace the arrival lookup with figures
         if stripped == "source /opt/signoff/sdc.tcl":
             output.extend(corner_block(arrivals))
             continue
