@@ -29,11 +29,11 @@ foreach inst [$block getInsts] {
   if {[lindex [trace_back [[$inst findITerm CLK] getNet] 1] 1] ne $core_clock_port} continue
   lassign [trace_back [[$inst findITerm D] getNet]] kind name
   if {$kind eq "port" && $name ni $async_inputs} {
-    dict set port_registers [$inst getName] 1
+    dict set port_registers [$inst getName] input
   }
   set net [[$inst findITerm QN] getNet]
   if {$net ne "NULL" && [llength [trace_forward $net]]} {
-    dict set port_registers [$inst getName] 1
+    dict set port_registers [$inst getName] output
   }
 }
 puts "[llength $sram_clocks] SRAM clock pins, [dict size $port_registers] port registers"
@@ -44,12 +44,20 @@ puts "[llength $sram_clocks] SRAM clock pins, [dict size $port_registers] port r
 # balanced with the registers, and the read path loses its early start.
 set_clock_latency -$sram_clock_lead $sram_clocks
 
+# Ask for the through-bus input registers ahead of the mean arrival
+# The input's hold check then gets that time in place of delay cells, and the
+# trunk needs less padding to these registers. They stay inside the port window.
+set lead_pins [get_pins -of_objects [get_cells $input_lead_pattern] -filter "name == CLK"]
+set_clock_latency -$input_clock_lead $lead_pins
+puts "[llength $lead_pins] input registers asked for $input_clock_lead ps early"
+
 # Build the trees of clk and ring_clk from their ports
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   {*}$cts_options
 unset_clock_latency $sram_clocks
+unset_clock_latency $lead_pins
 report_cts
 
 # Check that each clock got a tree, since a small one can be left without
@@ -66,6 +74,61 @@ foreach port [list $core_clock_port $ring_clock_port] {
       -buffer_name ${port}_root -net_name ${port}_root
   }
 }
+
+# Size down the free-running clock buffers at the ends of the trunk
+# The tree builder gives each clock gate a trunk cell of its own, sized like
+# the trunk, but a few gate clock pins close by need little drive, and these
+# cells switch in every cycle of every load.
+proc free_running_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    set buffered 0
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} { incr buffered }
+    }
+    if {$buffered} {
+      lappend leaves {*}[free_running_leaves $out]
+    } else {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+set small_master [[ord::get_db] findMaster $clock_leaf_small]
+set resized 0
+foreach inst [free_running_leaves [[$block findBTerm $core_clock_port] getNet]] {
+  set out [[$inst findITerm Y] getNet]
+  set loads [expr {[llength [$out getITerms]] - 1}]
+  set box [$out getTermBBox]
+  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  if {$loads <= $clock_leaf_small_loads && $span <= $clock_leaf_small_span} {
+    $inst swapMaster $small_master
+    incr resized
+  }
+}
+puts "$resized free-running clock buffers sized down to $clock_leaf_small"
+
+# Size down the buffers behind the through-bus slice gates
+# Each drives about 30 stage registers beside its gate, which the smaller cell
+# serves well within the slew limit.
+set bus_master [[ord::get_db] findMaster $bus_clock_buffer]
+set resized 0
+foreach gate [get_cells $bus_gate_pattern] {
+  set net [[[$block findInst [get_full_name $gate]] findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $bus_master
+      incr resized
+    }
+  }
+}
+puts "$resized buffers behind the through-bus gates sized down to $bus_clock_buffer"
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
@@ -84,18 +147,25 @@ proc pin_arrival {pin scene} {
 foreach scene $corners {
   set mean [mean_clock_arrival $core_clock_port $scene]
   set leads [lmap pin $sram_clocks { expr {$mean - [pin_arrival $pin $scene]} }]
-  set offsets [lmap name [dict keys $port_registers] {
-    expr {abs([pin_arrival [get_pins $name/CLK] $scene] - $mean)}
-  }]
+  set offsets {input {} output {}}
+  dict for {name direction} $port_registers {
+    dict lappend offsets $direction [expr {[pin_arrival [get_pins $name/CLK] $scene] - $mean}]
+  }
+  set all [concat {*}[dict values $offsets]]
   puts [format "%s: mean arrival %.1f ps, SRAM clocks %.1f to %.1f ps early, port registers within %.1f ps" \
-    $scene $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::max {*}$offsets]]
+    $scene $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+    [tcl::mathfunc::max {*}[lmap offset $all { expr {abs($offset)} }]]]
+  dict for {direction list} $offsets {
+    puts [format "%s: %s registers %.1f to %.1f ps from the mean" $scene $direction \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
 }
 report_clock_skew
 
 # Repair setup, then hold with a margin for routing
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Legalise the new cells

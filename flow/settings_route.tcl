@@ -7,6 +7,20 @@ set clock_wire_layer M5
 set clock_skew_limit 30
 # The read path gets this much of early clock at the SRAMs, at the slow corner
 set sram_clock_lead 60
+# The through-bus input registers get this much early clock at the slow
+# corner, inside the port window
+set input_clock_lead 18
+set input_lead_pattern {thru.gen_slice*stage1_data* thru.stage1_valid*}
+
+# Free-running clock buffers at the trunk's ends with this many loads or
+# fewer, within this span in um, take the small cell
+set clock_leaf_small BUFx4f_ASAP7_75t_SL
+set clock_leaf_small_loads 4
+set clock_leaf_small_span 40
+
+# Buffers behind the through-bus slice gates
+set bus_gate_pattern {thru.gen_slice*_gate.icg}
+set bus_clock_buffer BUFx6f_ASAP7_75t_SL
 
 # Timing repair
 set setup_margin 0
@@ -15,8 +29,10 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Slew and load kept in hand at global routing for the detours of detailed routing
-set slew_margin 20
-set cap_margin 20
+# With 20% a few nets beside the SRAMs came out of detailed routing just over
+# the slew limit, and buffering them on the routed layout made new detours.
+set slew_margin 30
+set cap_margin 30
 
 # Repair on the routed layout, against extracted wires
 set eco_slew_margin 20
@@ -40,6 +56,7 @@ set empty_cells {fakeram.*}
 
 # Options of the router beyond OpenROAD's, which the tool layer gives
 set cts_options {}
+set hold_repair_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
