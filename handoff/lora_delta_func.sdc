@@ -35,8 +35,8 @@ set_load 5 [all_outputs]
 if {![info exists handoff_corner]} {
   set handoff_corner ss
 }
-set clk_arrival [dict get {ss 345.9 tt 272.4 ff 233.4} $handoff_corner]
-set ring_clk_arrival [dict get {ss 140.0 tt 109.7 ff 93.5} $handoff_corner]
+set clk_arrival [dict get {ss 356.7 tt 281.4 ff 241.6} $handoff_corner]
+set ring_clk_arrival [dict get {ss 140.6 tt 110.5 ff 94.4} $handoff_corner]
 
 # clk: activation in
 set act_inputs [get_ports {act_tvalid act_tdata[*] act_tuser[*] act_tlast}]

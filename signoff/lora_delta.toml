@@ -170,8 +170,11 @@ reason = "asynchronous resets, each into a two-flop reset synchronizer in its ow
 
 
 [power]
-# Feed points are left to the block's M9 supply pins, which the accelerator's
-# grid continues. Give the straps as sources here once the power grid is drawn.
+# No sources are named, so the check feeds each M9 supply pin over its whole
+# length. The straps are the block's only supply connection, the accelerator's
+# grid must join every one of them, and where its bumps fall is the chip's
+# choice. The chip's own drop is budgeted against what this check leaves of
+# the limit (integration notes, section Power).
 
 # Inputs that the design does not read
 [[allow]]
