@@ -50,7 +50,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   set_dont_use $hold_cells
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }

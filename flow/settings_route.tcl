@@ -38,6 +38,10 @@ set cap_margin 30
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_rounds 4
+# Sign-off's extraction gives the wires less capacitance than the router's,
+# so a delay cell on a port path is faster there. With 5 ps two input paths
+# missed hold at sign-off by 0.7 ps.
+set eco_hold_margin 10
 
 # Global routing
 # Capacity kept back on each layer, highest on M2 and M3, where pins are reached
