@@ -11,14 +11,13 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R5 (commit 77eae7b), the layout of the frozen
-outline after the RTL change of the design review, rows R29 to R35, and every
-table names its run. "R5 sign-off" is the whole sign-off run with the
-release bars on that layout, and "R5 power" is its
-power measurement (the run record Power of the routed layout, section Best
-layout). "R5 layout" is a query on its routed database with the extracted
-parasitics and the block's own SDC, made one corner at a time, whose timing
-agrees with the sign-off figures to within 1 ps on the paths that both report.
+The figures below come from run R6 (commit 736c6c8), the layout of release
+1.1, and every table names its run. R6 keeps the placement of release 1.0 and
+changes its clock tree and repairs for power. "R6 sign-off" is the whole
+sign-off run on that layout, and "R6 power" is its power measurement (the run
+record Power of the routed layout, section Run R6). "R6 layout" is a query on
+its routed database with the extracted parasitics and the block's own SDC,
+made one corner at a time.
 The unit is not signed off yet, because partial-load power misses its target
 (see Open items and estimates).
 
@@ -29,18 +28,18 @@ Outline and placement
    :header: "item", "value", "run"
    :widths: 28, 52, 20
 
-   "die", "284.58 x 177.93 um (1.599:1), 50,635 um²", "R5 sign-off"
-   "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R5 sign-off"
-   "core margins", "2.16 um west and east, 1.35 um north and south", "R5 layout"
-   "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R5 layout"
-   "standard cells", "100,927 after routing, taps and fill not counted", "R5 sign-off"
-   "signal layers", "M2 to M7", "R5 layout"
-   "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R5 layout"
+   "die", "284.58 x 177.93 um (1.599:1), 50,635 um²", "R6 sign-off"
+   "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
+   "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
+   "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
+   "standard cells", "96,448 after routing, taps and fill not counted", "R6 layout"
+   "signal layers", "M2 to M7", "R6 layout"
+   "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
 The outline is frozen with the RTL. The specification, section Outline,
 derives it from the measured cell area at 62 % starting utilisation and 1.6:1.
 The floorplan takes the frozen outline as it is and checks the starting
-utilisation that it gives (61.9 % in run R5).
+utilisation that it gives (61.9 % in runs R5 and R6).
 
 Place every instance in R0, with its north edge towards the matrix engine. The
 block was laid out and timed in that orientation, with the through bus
@@ -59,7 +58,7 @@ All 3,429 signal pins sit on the die edge. The north and south pins are
 0.024 x 0.084 um shapes on M5, and the west and east pins are 0.070 x 0.032 um
 shapes on M6. Positions run from the south-west corner.
 
-.. csv-table:: Pin sides, run R5 layout
+.. csv-table:: Pin sides, run R6 layout
    :header: "edge", "layer", "pins", "position along the edge (um)", "signals"
    :widths: 16, 8, 8, 22, 46
 
@@ -87,14 +86,14 @@ reset of the unit, and a row of units adds two cycles per unit. The neighbour
 relies on this latency, and no stage may be added to it.
 
 Bit i of ``thru_out`` leaves the east edge at exactly the height at which bit i
-of ``thru_in`` enters the west edge, which holds for all 1,025 pairs of the R5
+of ``thru_in`` enters the west edge, which holds for all 1,025 pairs of the R6
 layout. Abutted units therefore connect pin to pin with no wire. The heights
 rise with the bit index, and every pin is centred on an M6 track (offset
 0.016 um, pitch 0.064 um). Neighbouring pins are 0.064 or 0.128 um apart, with
 a gap of about 2.1 um at each horizontal M8 supply strap. The engine at the west
 end of a row must present its bus at these heights on M6, or be routed to them.
 
-.. csv-table:: Through-bus pin heights above the south edge, run R5 layout
+.. csv-table:: Through-bus pin heights above the south edge, run R6 layout
    :header: "bit", "height (um)"
    :widths: 50, 50
 
@@ -116,21 +115,21 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R5 layout
+.. csv-table:: Through-bus margins across an abutment, run R6 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+157.1 ps", "+98.4 ps", "255.5 ps"
-   "hold at FF", "+40.8 ps", "+17.9 ps", "58.7 ps"
+   "setup at SS", "+147.3 ps", "+113.8 ps", "261.1 ps"
+   "hold at FF", "+39.1 ps", "+7.1 ps", "46.2 ps"
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, run R5 layout
+.. csv-table:: Clock inputs, run R6 layout
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
-   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,736 buffers from the core centre"
+   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,728 buffers from the core centre"
    "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "34 buffers beside the ring logic in the west half"
 
 Both clocks carry 25 ps setup and 8 ps hold uncertainty. The insertion delays
@@ -141,19 +140,22 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R5 layout
+.. csv-table:: Insertion delay of ``clk``, run R6 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "335.3 / 346.0 / 379.8", "44.5", "281.2 / 296.3 / 309.1", "49.8 (36.9 to 64.8)"
-   "TT, 0.7 V, 25 °C", "264.0 / 272.5 / 299.9", "35.9", "222.3 / 233.1 / 244.2", "39.4 (28.3 to 50.2)"
-   "FF, 0.77 V, 0 °C", "224.6 / 233.5 / 257.1", "32.5", "190.8 / 199.3 / 209.5", "34.2 (23.9 to 42.7)"
+   "SS, 0.63 V, 100 °C", "330.9 / 356.8 / 382.0", "51.1", "289.1 / 297.4 / 303.4", "59.4 (53.4 to 67.7)"
+   "TT, 0.7 V, 25 °C", "260.9 / 281.4 / 300.3", "39.4", "227.9 / 234.1 / 239.8", "47.3 (41.6 to 53.5)"
+   "FF, 0.77 V, 0 °C", "223.6 / 241.7 / 257.4", "33.8", "195.2 / 200.5 / 206.9", "41.2 (34.8 to 46.4)"
 
 The register figures cover 23,213 flops and the SRAM figures the 20 macros.
-Every one of the 3,419 port registers of ``clk`` is within 27.6 ps of the
-mean at SS, 21.3 ps at TT and 17.7 ps at FF, inside the specification's 30 ps
-(sign-off allows 41.7 ps). The clock tree stage, on wires estimated from the
-placement, gives 8.1 ps at SS.
+The through bus's 1,025 stage 1 registers are clocked ahead of the mean on
+purpose, 8.4 to 25.9 ps at SS and 10.4 to 18.0 ps at FF, which gives their
+inputs' hold check that time in place of delay cells. Every one of the 3,419
+port registers of ``clk`` is within 25.9 ps of the mean at SS, 20.6 ps at TT
+and 18.0 ps at FF, inside the specification's 30 ps (sign-off allows 41.7 ps).
+The clock tree stage, on wires estimated from the placement, gives 21.8 ps at
+SS.
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -161,13 +163,13 @@ table, and two handshakes with two-flop synchronisers carry the table to the
 core and the status back. Keep ``ring_clk`` running whenever the core leaves
 reset, because ``act_tready`` stays low until the table has crossed.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R5 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R6 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "136.7 / 140.0 / 142.6", "5.9"
-   "TT", "106.7 / 109.7 / 111.9", "5.2"
-   "FF", "90.5 / 93.5 / 95.7", "5.1"
+   "SS", "137.4 / 140.6 / 143.2", "5.9"
+   "TT", "107.7 / 110.5 / 112.8", "5.1"
+   "FF", "91.7 / 94.4 / 96.7", "5.0"
 
 Port timing
 -----------
@@ -181,23 +183,29 @@ or time the ports with the Liberty views. The table gives the unit's own
 margin at each interface under the block's own SDC, the worst setup at SS and
 the worst hold at FF, with a minimum delay of zero outside the unit.
 
-.. csv-table:: Port margins, run R5 layout
+.. csv-table:: Port margins, run R6 layout
    :header: "ports", "budget outside the unit", "setup slack at SS", "hold slack at FF"
    :widths: 34, 22, 22, 22
 
-   "``act_*`` inputs", "333 ps", "+84.1 ps", "+18.0 ps"
-   "``act_tready``", "333 ps", "+159.7 ps", "+98.8 ps"
-   "``delta_tready``", "333 ps", "+76.9 ps", "+40.0 ps"
-   "``delta_*`` outputs", "333 ps", "+169.2 ps", "+45.1 ps"
-   "``feed_*`` inputs", "458 ps", "+39.5 ps", "+15.3 ps"
-   "``feed_tready``", "458 ps", "+135.3 ps", "+76.0 ps"
-   "``thru_in_*``", "417 ps", "+98.4 ps", "+17.9 ps"
-   "``thru_out_*``", "417 ps", "+157.1 ps", "+40.8 ps"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,071.7 ps", "+30.7 ps"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,487.0 ps", "+60.1 ps"
+   "``act_*`` inputs", "333 ps", "+97.3 ps", "+6.3 ps"
+   "``act_tready``", "333 ps", "+158.7 ps", "+100.4 ps"
+   "``delta_tready``", "333 ps", "+104.9 ps", "+37.5 ps"
+   "``delta_*`` outputs", "333 ps", "+153.5 ps", "+42.5 ps"
+   "``feed_*`` inputs", "458 ps", "+38.8 ps", "+6.4 ps"
+   "``feed_tready``", "458 ps", "+160.7 ps", "+55.4 ps"
+   "``thru_in_*``", "417 ps", "+113.8 ps", "+7.1 ps"
+   "``thru_out_*``", "417 ps", "+147.3 ps", "+39.1 ps"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,068.4 ps", "+29.5 ps"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,492.3 ps", "+61.2 ps"
+
+The inputs' hold margins are small on purpose. Since release 1.1 the layout
+pads an input path only until it meets hold by 10 ps on its own extraction,
+with zero delay outside the unit from the mean arrival, so an input's minimum
+budget of zero is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
+arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (90.8 ps together at FF) bound the ``ring_clk``
+of ``ring_out`` and ``ring_in`` (90.7 ps together at FF) bound the ``ring_clk``
 skew between two consecutive units on the ring.
 
 Resets
@@ -233,7 +241,7 @@ of horizontal M8 and vertical M9 straps. M6 and M7 carry only via stacks. The
 M9 straps are the supply pins, and the accelerator's grid must connect to every
 one of them.
 
-.. csv-table:: Supply grid, run R5 layout
+.. csv-table:: Supply grid, run R6 layout
    :header: "layer", "width (um)", "pitch per net (um)", "position"
    :widths: 14, 14, 18, 54
 
@@ -261,9 +269,9 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.65", "0.00", "2.65", "3.8", "R5 power"
-   "partial load", "15.83", "1.94", "17.77", "25.4", "R5 power"
-   "full load (workload)", "37.63", "5.74", "43.37", "62.0", "R5 power"
+   "idle", "2.32", "0.00", "2.32", "3.3", "R6 power"
+   "partial load", "15.33", "1.94", "17.27", "24.7", "R6 power"
+   "full load (workload)", "37.23", "5.74", "42.97", "61.4", "R6 power"
    "IR-drop load, SRAMs at full rate", "35.2", "76.7", "111.9", "159.8", "R5 sign-off"
 
 IR drop
@@ -305,9 +313,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.65", "2.34", "7.0 %", "at most 15 %, met", "R5 power"
-   "partial load", "15.83", "5.11", "42.1 %", "at most 40 %, missed", "R5 power"
-   "full load", "37.63", "12.00", "100 %", "reference", "R5 power"
+   "idle", "2.32", "1.97", "6.2 %", "at most 15 %, met", "R6 power"
+   "partial load", "15.33", "4.58", "41.2 %", "at most 40 %, missed", "R6 power"
+   "full load", "37.23", "11.50", "100 %", "reference", "R6 power"
 
 Scan
 ----
@@ -318,7 +326,7 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, run R5 layout
+.. csv-table:: Scan chains, run R6 layout
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
@@ -336,22 +344,21 @@ ends carry 417 ps on ``clk`` (chains 0 to 14) and 2.25 ns on ``ring_clk``
 
 Each mode holds ``scan_en`` constant, and the mode constraints therefore do
 not time its changes. The layout times it as a one-cycle path of ``clk`` at 833 ps, changing
-at the registers' mean clock arrival. Its buffer tree takes 602 ps at SS from
+at the registers' mean clock arrival. Its buffer tree takes 563 ps at SS from
 the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R5 layout
+.. csv-table:: ``scan_en`` timing, run R6 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+126.3 ps", "a feeder holding-register flop"
-   "hold at SS", "+47.6 ps", "the first flop of the core reset synchroniser"
-   "hold at FF", "+26.8 ps", "the first flop of the core reset synchroniser"
+   "setup at SS", "+131.4 ps", "an activation port register"
+   "hold at SS", "+45.0 ps", "an arbiter address register"
+   "hold at FF", "+24.3 ps", "an arbiter address register"
 
-A shift simulation on the final netlist of R4 passed all 16 chains (the run
-record Scan shift simulation). It has not been repeated on the chains of R5.
-Capture is not simulated.
+A shift simulation on the final netlist of R6 passed all 16 chains (the run
+record Scan shift simulation). Capture is not simulated.
 
 Timing model and views
 ----------------------
@@ -359,11 +366,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R5 are built and pass the read-back. The LEF, Liberty and SDC files are
+run R6 are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R5
+.. csv-table:: Hand-off views, run R6
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -384,11 +391,11 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (814.1 ps at SS, 637.7 ps at TT and 574.9 ps at FF). The early times of
+25 ps (816.4 ps at SS, 613.3 ps at TT and 558.5 ps at FF). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R5 models agree with it to within 0.6 ps.
+``ring_clk``, and the R6 models agree with it to within 0.8 ps.
 
 The internal paths are signed off inside the unit (setup +28.6 ps at SS, hold
 +7.3 ps at FF, R5 sign-off). The models are written from the flow's own
@@ -430,20 +437,22 @@ among the pending items of the sign-off configuration.
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "42.1 % of full load (at most 40 %)", "R5 power"
+   "partial-load power", "open, target missed", "41.2 % of full load (at most 40 %)", "R6 power"
    "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R5 sign-off"
-   "scan", "capture not simulated, shift simulated on R4 only", "16 of 16 chains shift on R4", "R4"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R5 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R5 power"
+   "scan", "capture not simulated", "16 of 16 chains shift on R6", "R6"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R6 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R6 power"
    "IR drop", "estimate, SRAMs at the full-rate figures", "1.08 % VDD, 1.09 % VSS", "R5 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R5"
-   "glitch power", "left out, zero-delay activity", "not measured", "R5 power"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R6"
+   "glitch power", "left out, zero-delay activity", "not measured", "R6 power"
 
 Partial load misses because of what it shares with full load. The through bus
-carries the neighbour's traffic in both runs and draws about 5.4 mW in each,
-and with the 2.07 mW clock trunk above the gates the fixed part of partial
-load comes to 8.07 mW. A decode lane adds 3.88 mW and a lane of the full load
-3.68 mW, so the share reaches 40 % only with a fixed part under about 5.5 mW.
-No change inside the unit has been found that meets the share while the
-through bus is busy. The run record Power of the routed layout, sections
-Three attempts and Best layout, gives the breakdown.
+carries the neighbour's traffic in both runs and draws about 5.3 mW in each,
+and with the 1.69 mW clock trunk above the gates the fixed part of partial
+load comes to 7.59 mW. A decode lane adds 3.87 mW and a lane of the full load
+3.69 mW, so the share reaches 40 % only with a fixed part under about 6.8 mW.
+Release 1.1 took 0.5 mW out of the fixed part, most of it in the clock trunk.
+The largest part left is the switching of the bus's 1,024 wires across the
+die (about 2.3 mW), which spacing the wires or rebuilding their repeaters did
+not lower. The run record Power of the routed layout, section Release 1.1,
+gives the breakdown and every lever that was tried.

@@ -443,8 +443,21 @@ Ports             Budget, in and out
 ================= ===============
 
 Every port register sits at its pins, and every port register's clock must arrive
-within 30 ps of the mean. Slow and fast corners use 5 % OCV, and the SRAMs, which
-have typical-only views, are derated by 10 %.
+within 30 ps of the mean at each corner. Sign-off allows 5 % of the period
+(41.7 ps), and the other 11.7 ps are kept for the spread that routing and the
+repair add. Slow and fast corners use 5 % OCV, and the SRAMs, which have
+typical-only views, are derated by 10 %.
+
+An input's hold check at FF asks for about 40 ps of path from the port when its
+register is clocked at the mean: the early derate on the reference register
+and the late derate on the capture clock (about 24 ps together), the 8 ps
+uncertainty, the library hold time and the flow's 5 ps margin. The through
+bus's stage 1 registers are therefore clocked 18 ps ahead of the mean at SS
+(about 14 ps at FF), which the window allows with the tree's spread of about
+8 ps. Their inputs then need one delay cell instead of two or three, and the
+trunk needs less padding to the west strip. Stage 2 and the other port
+registers stay at the mean, because a later stage 2 would take more padding
+on the trunk, which switches in every cycle.
 
 Bank read path
 ~~~~~~~~~~~~~~
@@ -474,9 +487,9 @@ not cover the SRAM's 50 ps hold (55 ps with the derate, estimate) at its inputs.
 Each SRAM input therefore gets one or two delay cells in its channel, and hold at
 the fast corner is checked from the floorplan stage on.
 
-The clock tree is built to this lead, and in run R5 (commit 77eae7b) the clock
-tree stage gives 50.4 to 60.7 ps at SS. The routed layout of run R5 gives 36.9
-to 64.8 ps (mean 49.8 ps) at SS and 23.9 to 42.7 ps at FF. The read path still
+The clock tree is built to this lead, and in run R6 (commit 736c6c8) the clock
+tree stage gives 51.2 to 64.7 ps at SS. The routed layout of run R6 gives 53.4
+to 67.7 ps (mean 59.4 ps) at SS and 34.8 to 46.4 ps at FF. The read path still
 meets setup in the sign-off of run R5, where the worst setup slack at SS over
 the whole design is +28.6 ps, on a lane's adder path.
 
@@ -574,7 +587,7 @@ South            M5     524     317 nm       ``feed_*``, under the bank pairs
 South, west end  M5     55      grouped      ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
 ================ ====== ======= ============ =========================================
 
-In run R5 every through-bus pin is on M6, and bit i stands at the same height on
+In run R6 every through-bus pin is on M6, and bit i stands at the same height on
 the west and east edges. Neighbouring pins are 64 or 128 nm apart, with a gap of
 about 2.1 um at each M8 supply strap. The M9 power straps are the block's supply
 pins.
@@ -583,9 +596,16 @@ Clocking and clock gating
 -------------------------
 
 One ``clk`` tree is built from the core centre. The SRAM clock pins sit on an early
-branch, and the port registers are held within 30 ps of the mean arrival.
-Gating cells are placed with their flops. ``ring_clk`` has its own small tree in
-the south-west corner beside the ring logic.
+branch, the through bus's stage 1 registers 18 ps ahead of the mean at SS, and
+the port registers are held within 30 ps of the mean arrival (see Timing
+budgets). Gating cells are placed with their flops. ``ring_clk`` has its own
+small tree in the south-west corner beside the ring logic.
+
+The free-running trunk is built with BUFx8 to BUFx16f cells and then sized
+down at its ends: a trunk buffer that drives four clock pins or fewer within
+40 um takes BUFx4f, and the buffers behind each through-bus slice gate, about
+30 stage registers each, take BUFx6f. The trunk and the bus's clocks draw the
+same in partial and full load, so their ends are kept small.
 
 Each lane has one clock gate ahead of all its registers and of its stage
 gates. It is open while the lane starts, runs or finishes a token, while any
@@ -616,14 +636,14 @@ Scan
 Full scan with synchronous reset. Flops are replaced by scan flops after the
 floorplan and stitched by location after the first global placement into 16
 chains: chains 0 to 14 hold the core flops, balanced within one flop, and chain
-15 holds the ring-domain flops, so no chain crosses a clock domain. In run R5 the
+15 holds the ring-domain flops, so no chain crosses a clock domain. In run R6 the
 core chains hold 1,547 or 1,548 flops and chain 15 holds 205, so a load of the
 longest chain takes 1,548 shifts, 15.5 us at 100 MHz.
 
 ``scan_en`` has its own buffer tree. Sign-off does not time ``scan_en``,
 because both of its modes hold it constant. The layout flow times it with
-``scan_en`` free, and in run R5 its tree takes 602 ps from the pin to the
-slowest scan flop, with setup slack of +126.3 ps at SS and hold slack of +26.8
+``scan_en`` free, and in run R6 its tree takes 563 ps from the pin to the
+slowest scan flop, with setup slack of +131.4 ps at SS and hold slack of +24.3
 ps at FF.
 
 Power

@@ -138,8 +138,8 @@ adder branch that no operand reaches (R30). This paid: the free-running trunk
 fell to 163 cells and 2.07 mW, the ungated flops to 0.04 mW, and idle to 2.65
 mW. The six idle lanes in ``partial`` fell from 1.12 to 0.57 mW together.
 
-Best layout
------------
+Best layout of release 1.0
+--------------------------
 
 R5 (attempt 3 with the clock steps of R4) is the layout that is kept: it
 closes without a slew violation after the first repair round, with its port
@@ -151,9 +151,154 @@ mW in R5: the through bus's 5.4 mW of traffic, which is the same in
 ``partial`` and ``workload`` and whose wires and stage flops are set by the
 1,024 bits that must cross the die, and the 2.07 mW trunk, which must reach
 the clock gates of every unit wherever their flops are. With a decode lane at
-3.88 and a full-load lane at 3.68 mW, 40% needs a fixed part under about 5.5
-mW. With the SRAM estimate included, partial load is 41.0% of full load (an
+3.88 and a full-load lane at 3.68 mW, 40% needs a fixed part under about 6.7
+mW (release 1.0 gave 5.5 mW here, an arithmetic slip). With the SRAM estimate included, partial load is 41.0% of full load (an
 estimate).
+
+Release 1.1: the part that partial and full load share
+--------------------------------------------------------
+
+Power taken out of a lane lowers full load four times as fast as partial
+load and raises the share, so release 1.1 went after the fixed part alone.
+With R5's lane costs 40% needs it lower by at least 1.3 mW:
+(15.83 - x) / (37.63 - x) <= 0.40 gives x >= 1.30 mW. Each lever was run on
+R5's placement through routing and the repair on the routed layout, and
+measured as above. The delay cells are the layout's HB cells, counted by the
+first driver that a walk back through buffers and delay cells meets. Runs X
+used four threads and runs F and R6 eight; at the clock-tree stage and
+after, both gave the same layout (F1 and F2 repeated X11 and X12 exactly, and
+F3 is R6 before its last change).
+
+.. csv-table:: Levers, routed, TT, mW
+   :header: "run", "change", "idle", "partial", "full load", "share", "delay cells", "from ``thru_in``", "only into scan inputs"
+   :widths: 6, 40, 7, 8, 8, 7, 8, 8, 9
+
+   "R5", "release 1.0", "2.65", "15.83", "37.63", "42.1%", "17,716", "3,060", "10,936"
+   "X2", "a: stage 1 registers asked for 18 ps early clock", "2.60", "15.73", "37.54", "41.9%", "20,654", "1,401", "14,664"
+   "X5", "X2 and c: 61 trunk-end buffers to BUFx4f", "2.34", "15.53", "37.43", "41.5%", "20,085", "1,433", "14,804"
+   "X6", "X5 and d: hold repair pads only ends that miss", "2.29", "15.33", "37.13", "41.3%", "8,673", "1,206", "5,025"
+   "X11", "X6 and c: 88 slice-branch buffers to BUFx6f", "2.31", "15.23", "37.13", "41.0%", "8,354", "1,018", "5,051"
+   "X12", "X11 and c: the rest of the trunk one size down", "2.13", "15.03", "36.83", "40.8%", "9,155", "1,137", "5,225"
+   "X7", "X11 with BUFx2 port buffers, placed anew", "2.04", "15.23", "36.83", "41.4%", "8,667", "1,618", "4,453"
+   "X8", "X11 with port buffers sized down after placement", "2.33", "15.53", "37.43", "41.5%", "8,830", "1,462", "5,081"
+   "F5", "X12 with R6's margin and setup repair on the routed layout", "2.15", "15.13", "36.93", "41.0%", "9,164", "1,137", "5,234"
+   "F3", "X11 with 30% of slew and load kept at global routing", "2.32", "15.33", "37.13", "41.3%", "7,867", "1,018", "4,651"
+   "R6", "F3 with hold padded to 10 ps on the routed layout", "2.32", "15.33", "37.23", "41.2%", "12,519", "1,019", "9,173"
+
+a. Early input registers. The port budgets count from the mean clock
+arrival, and an input's hold check then asks for about 40 ps of path at FF:
+the early derate on the reference register, the late derate on the capture
+clock, the 8 ps uncertainty, the library hold time and the 5 ps margin. The
+tree builder now builds 18 ps of early clock at SS into the 1,025 stage 1
+registers, as it already does for the SRAM clocks. The delay cells behind
+``thru_in`` fell from 3,060 to 1,401 (X2), and the trunk needs less padding
+to the west strip (2.07 to 1.98 mW), but the saving was only 0.1 mW, because
+a delay cell on the bus draws about 0.07 uW. The activation and feeder inputs
+were not given a lead, because their traffic differs between the runs and
+their delay cells draw under 0.1 mW. On the routed layouts, with the flow's
+extraction:
+
+.. csv-table:: Through bus before and after, ps
+   :header: "check", "R5", "R6"
+   :widths: 50, 12, 12
+
+   "stage 1 registers from the mean arrival, SS", "-7.0 to -0.9", "-25.9 to -8.4"
+   "stage 1 registers from the mean arrival, FF", "-6.7 to +1.9", "-18.1 to -10.4"
+   "stage 2 registers from the mean arrival, SS", "-8.9 to +2.5", "-5.2 to +15.9"
+   "stage 2 registers from the mean arrival, FF", "-5.4 to +3.1", "-5.7 to +10.3"
+   "``thru_in`` setup slack, SS", "+98.3", "+110.5"
+   "``thru_in`` hold slack, FF", "+19.7", "+11.2"
+   "stage 1 to stage 2 setup slack, SS", "+216.1", "+187.2"
+   "``thru_out`` setup slack, SS", "+129.1", "+117.0"
+   "``thru_out`` hold slack, FF", "+21.0", "+12.8"
+
+Every port register of R6 lies within 25.9 ps of the mean arrival at SS and
+18.1 ps at FF, inside the sign-off window of 41.7 ps and the specification's
+30 ps. The input hold slack fell because the repair no longer pads past the
+margin.
+
+b. Through-bus wires. In R6 each bit carries 61.3 fF over 316 um of wire
+(159 um of M6, 96 um of M4, the rest in the climbs to its three to five
+repeaters), and its switching is about 2.3 mW of the bus's 5.3 mW. Coupling
+to other nets is half of that capacitance in the extraction. Three
+tries to space the wires did not pay. A rule of double spacing on M4 and M6
+for all 4,229 bus nets (X1) overflowed global routing over 3% of the die and
+left -1,084 ps of setup there; on M6 alone with 95% of M6 offered (X1b),
+-573 ps. On every third bit (X1c) it routed, but the bits moved to M4 and
+kept 61.5 fF. Rebuilding each bit as one driver beside stage 1 and the bit's
+inverter halfway across (X10, 569 bits) kept 60.6 fF, and the repair put the
+buffers back (3.8 a bit) with slew misses of up to 567 ps. All four were
+stopped before power was measured. M6 holds 326 mm of wire, of which 156 mm
+is the bus, so spacing needs tracks that the other nets use.
+
+c. Clock. The free-running trunk gave every clock gate a BUFx8 to BUFx16f
+of its own. The 61 trunk ends that drive four clock pins or fewer within
+40 um now take BUFx4f, and the 88 buffers behind the 32 slice gates take
+BUFx6f. Together they saved about 0.4 mW (X2 to X5 and X6 to X11). Taking the
+rest of the trunk one size down (X12, F5) gave another 0.2 mW, but moved
+the output registers to 36.2 ps from the mean at SS, beyond the
+specification's 30 ps, and left setup at -6.3 ps, or +0.3 ps once the
+routed-layout repair also repaired setup (F5). It was not kept. Building the
+trunk in a second call of the tree builder with BUFx4f to BUFx8 (X9) made
+218 trunk buffers and 135.6 ps of skew, and lost the SRAM lead, so it was
+stopped at the clock-tree stage.
+
+d. Hold repair and port buffers. The routed-layout repair of R5 added 3,396
+delay cells in one round for two ends that missed, because the repair also
+padded ends that met the margin. Padding only the misses halved the delay
+cells (X6) and saved 0.2 mW, most of it outside the fixed part. BUFx2 port
+buffers in place of BUFx4 saved 0.07 mW on the bus's inputs, but placed anew
+(X7) the lane trees moved by 0.27 mW, and sized down after placement (X8)
+the bus's repeaters drew 0.16 mW more. Neither was kept.
+
+X11 was the best layout that closed timing, but its repair on the routed
+layout left six slew misses after four rounds (up to 426 ps, on nets
+beside bank 12 that the router took 340 um round for 38 um). Four nets had
+come out of detailed routing 1 to 11 ps over the limit, and each round's
+buffers made new detours. With 30% of slew and load kept at global routing
+instead of 20%, F3 ends its fourth round with none. The margin's extra
+buffers cost the 0.1 mW that X11 had gained.
+
+F3 then missed hold at sign-off on two input paths (``act_tdata[209]`` and
+``feed_tvalid``) by 0.7 ps. Sign-off's extraction gives the wires less
+capacitance than the router's, so a delay cell at a port is faster there, and
+with only the misses padded to 5 ps nothing was left for that difference. R6
+pads hold to 10 ps in the repair on the routed layout. A sign-off run of the
+slack check alone then passed with setup +22.7 ps and hold +2.1 ps. It took
+4,652 more delay cells, most of them on lane scan inputs, and moved the
+share by 0.1 point.
+
+Run R6
+------
+
+R6 (release 1.1) is X11 with the global-route margin and 10 ps of hold
+margin on the routed layout. The idle target is met and the partial-load
+target is missed:
+
+    PASS idle power: standard cells 2.32 mW is 6.2% of full load 37.23 mW (limit 15%), routed, build/flow/lora_delta.final.odb
+    FAIL partial power: standard cells 15.33 mW is 41.2% of full load 37.23 mW (limit 40%), routed, build/flow/lora_delta.final.odb
+
+.. csv-table:: R6 by unit, mW
+   :header: "unit", "idle", "partial", "workload"
+   :widths: 40, 10, 10, 10
+
+   "through bus (``thru``)", "0.06", "5.33", "5.46"
+   "lanes 0 and 1 (busy in ``partial``)", "0.07", "6.86", "6.68"
+   "lanes 2 to 7", "0.24", "0.60", "21.66"
+   "top level, the free-running clock trunk", "1.68", "1.69", "1.69"
+   "arbiter", "0.08", "0.53", "0.98"
+   "scheduler, feeder, activation buffer, collector, banks", "0.16", "0.27", "0.73"
+   "crossing, ring, slots, resets", "0.03", "0.03", "0.04"
+
+The fixed part is 7.59 mW (idle 2.32 and the bus's traffic 5.27), against
+8.07 in R5. A decode lane costs 3.87 mW with its share of the common units
+and a full-load lane 3.69 mW, so 40% needs a fixed part under about 6.8 mW,
+0.8 mW below R6's.
+What is left of it is the bus's wires (about 2.3 mW), its 2,048 stage
+registers (1.54 mW, clocked in the 25% of cycles that carry data), its port
+buffers, inverters, repeaters and slice clocks (about 1.5 mW), and the trunk (1.69 mW,
+155 cells), which must reach the gates of every unit. With the SRAM estimate
+included, partial load is 40.2% of full load (an estimate).
 
 Run R4
 ------

@@ -13,6 +13,15 @@ listed length, and inverted when that length is odd, because ASAP7's scan flop
 has only QN and every stage inverts once. Any unknown bit after the chain has
 filled, any wrong bit and any missing line of the log fail the check.
 
+On the final netlist of run R6 (commit 736c6c8) every chain passed in about 5
+seconds, with the chains of R5, whose placement R6 keeps::
+
+      23418 of 23418 flops take SE from scan_en
+      512 of 512 clock gates take SE from scan_en
+    chain  0 clk      length 1547 measured 1547 first known output at shift 1547, random 0/1612 wrong, complement 0/1612 wrong, flush 0/2 wrong, 0 unknown, inverted: PASS
+    chain 15 ring_clk length  205 measured  205 first known output at shift 205, random 0/1612 wrong, complement 0/1612 wrong, flush 0/1344 wrong, 0 unknown, inverted: PASS
+    scan shift PASS: 16 of 16 chains, 4772 shifts each
+
 On the final netlist of run R5 (commit 77eae7b), rebuilt in a clean checkout
 for the release, every chain passed in 6 seconds. The 15 core chains hold
 1,547 or 1,548 flops, and chain 15 holds the 205 ring flops::
