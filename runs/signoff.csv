@@ -8,17 +8,17 @@ lora_delta,bench_partial_to_ns,11350
 lora_delta,bench_tile_cycles,8377
 lora_delta,bench_workload_from_ns,3330
 lora_delta,bench_workload_to_ns,46300
-lora_delta,cell_area_um2,16103.4
+lora_delta,cell_area_um2,15805.9
 lora_delta,core_area_um2,49110
 lora_delta,die_area_um2,50635.3
 lora_delta,excepted_endpoints,400
 lora_delta,exceptions,14
-lora_delta,hold_slack_ns,0.007327
+lora_delta,hold_slack_ns,0.002142
 lora_delta,max_delays_ns,0.833
 lora_delta,period_ns,0.833
-lora_delta,power_mw,111.86
-lora_delta,setup_slack_ns,0.028551
+lora_delta,power_mw,111.404
+lora_delta,setup_slack_ns,0.022662
 lora_delta,synth_cells,70689
 lora_delta,tile_cycles_at_8_lanes,8377
-lora_delta,timed_endpoints,100886
-lora_delta,wire_length_um,1.28218e+06
+lora_delta,timed_endpoints,100796
+lora_delta,wire_length_um,1.27086e+06
