@@ -11,7 +11,7 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R6 (commit 736c6c8), the layout of release
+The figures below come from run R6 (commit a78775e), the layout of release
 1.1, and every table names its run. R6 keeps the placement of release 1.0 and
 changes its clock tree and repairs for power. "R6 sign-off" is the whole
 sign-off run on that layout, and "R6 power" is its power measurement (the run
@@ -272,7 +272,7 @@ power of its own view.
    "idle", "2.32", "0.00", "2.32", "3.3", "R6 power"
    "partial load", "15.33", "1.94", "17.27", "24.7", "R6 power"
    "full load (workload)", "37.23", "5.74", "42.97", "61.4", "R6 power"
-   "IR-drop load, SRAMs at full rate", "35.2", "76.7", "111.9", "159.8", "R5 sign-off"
+   "IR-drop load, SRAMs at full rate", "34.7", "76.7", "111.4", "159.1", "R6 sign-off"
 
 IR drop
 ~~~~~~~
@@ -287,8 +287,8 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "7.54 mV (1.08 %)", "13.46 mV (1.92 %)", "160.76, 65.34", "R5 sign-off"
-   "VSS", "7.62 mV (1.09 %)", "13.38 mV (1.91 %)", "160.76, 65.07", "R5 sign-off"
+   "VDD", "4.67 mV (0.67 %)", "16.33 mV (2.33 %)", "204.82, 82.62", "R6 sign-off"
+   "VSS", "5.14 mV (0.73 %)", "15.86 mV (2.27 %)", "204.82, 82.89", "R6 sign-off"
 
 Both worst points lie at one clock buffer in a channel in the middle of the
 SRAM band. The drop rests on the SRAM power estimate and is an estimate too.
@@ -397,11 +397,11 @@ timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
 ``ring_clk``, and the R6 models agree with it to within 0.8 ps.
 
-The internal paths are signed off inside the unit (setup +28.6 ps at SS, hold
-+7.3 ps at FF, R5 sign-off). The models are written from the flow's own
+The internal paths are signed off inside the unit (setup +22.7 ps at SS, hold
++2.1 ps at FF, R6 sign-off). The models are written from the flow's own
 extraction, whose wires are slower than those of sign-off's extraction, so the
-minimum period of ``clk`` in the SS model leaves 18.9 ps of the 833 ps where
-sign-off finds 28.6 ps.
+minimum period of ``clk`` in the SS model leaves 16.6 ps of the 833 ps where
+sign-off finds 22.7 ps.
 
 The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
@@ -428,8 +428,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R5, with every check and the release bars, gives
-SIGNOFF PASS (the run record Whole sign-off runs, section Run R5). The unit is not signed off while
+The whole sign-off run on R6 that wrote the record gives SIGNOFF PASS with
+every check (the run record Whole sign-off runs, section Run R6, which also
+gives the run with the release bars). The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 
@@ -438,11 +439,11 @@ among the pending items of the sign-off configuration.
    :widths: 30, 22, 32, 16
 
    "partial-load power", "open, target missed", "41.2 % of full load (at most 40 %)", "R6 power"
-   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R5 sign-off"
+   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R6 sign-off"
    "scan", "capture not simulated", "16 of 16 chains shift on R6", "R6"
    "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R6 sign-off"
    "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R6 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "1.08 % VDD, 1.09 % VSS", "R5 sign-off"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "0.67 % VDD, 0.73 % VSS", "R6 sign-off"
    "GDS", "SRAMs are abstract views", "no SRAM geometry", "R6"
    "glitch power", "left out, zero-delay activity", "not measured", "R6 power"
 

@@ -487,11 +487,11 @@ not cover the SRAM's 50 ps hold (55 ps with the derate, estimate) at its inputs.
 Each SRAM input therefore gets one or two delay cells in its channel, and hold at
 the fast corner is checked from the floorplan stage on.
 
-The clock tree is built to this lead, and in run R6 (commit 736c6c8) the clock
+The clock tree is built to this lead, and in run R6 (commit a78775e) the clock
 tree stage gives 51.2 to 64.7 ps at SS. The routed layout of run R6 gives 53.4
 to 67.7 ps (mean 59.4 ps) at SS and 34.8 to 46.4 ps at FF. The read path still
-meets setup in the sign-off of run R5, where the worst setup slack at SS over
-the whole design is +28.6 ps, on a lane's adder path.
+meets setup in the sign-off of run R6, where the worst setup slack at SS over
+the whole design is +22.7 ps, on a lane's adder path.
 
 Floorplan
 ---------
@@ -658,7 +658,7 @@ their tracks stay free for the through bus. The SRAMs are joined by M5 straps
 over their M4 supply pins. Static IR drop must stay within 3 % of the supply on
 each rail, judged with 3 mW per 256x64 and 5 mW per 256x128 SRAM at full rate
 (68 mW for all twenty) added to the cells' own power. Sign-off's IR-drop check
-on run R5 counts 76.7 mW for the macros, because it adds the 8.7 mW that the
+on run R6 counts 76.7 mW for the macros, because it adds the 8.7 mW that the
 SRAMs' own Liberty views give, and both SRAM figures are estimates.
 
 The block is fed over its M9 pins, which the accelerator's grid continues. The
@@ -666,9 +666,9 @@ block is placed 32 times in the accelerator, and the drop in the chip grid and
 the drop inside the block add. The 3 % per rail is therefore the limit for the
 sum of the block's drop and the chip grid's drop at the block's supply pins.
 Sign-off holds the block's own drop, found with ideal supplies at its M9 pins,
-to the same 3 %. Run R5 gives 1.08 % on VDD and 1.09 % on VSS inside the block
+to the same 3 %. Run R6 gives 0.67 % on VDD and 0.73 % on VSS inside the block
 (estimates, because they rest on the SRAM figures), which leaves the chip grid
-1.92 % and 1.91 % (13.5 and 13.4 mV of 0.7 V).
+2.33 % and 2.27 % (16.3 and 15.9 mV of 0.7 V).
 
 Targets
 ~~~~~~~

@@ -136,3 +136,40 @@ placement was locked for the repair, which R4's single repair had not needed.
    "hold WNS at FF after the repair, flow's extraction (ps)", "+3.0", "+7.6"
    "setup and hold WNS at sign-off (ps)", "+54.2, +2.2", "+28.6, +7.3"
    "wire length, sign-off (um)", "1,241,074", "1,282,180"
+
+Run R6
+------
+
+Run R6 (commit a78775e) keeps R5's placement and changes the clock tree and
+the repairs for power (``runs/power.rst``). Every hold repair now pads only
+the ends that miss the margin, and global routing keeps 30% of slew and load
+in hand instead of 20%. With 20% (run X11 of the power record) four nets
+beside the SRAMs came out of detailed routing 1 to 11 ps over the 320 ps slew
+limit, and each round of the repair on the routed layout buffered them into
+new detours (a 38 um connection routed over 340 um), so six misses of up to
+426 ps were left after four rounds. With 30% the rounds converge. The repair
+pads hold to 10 ps, because with 5 ps two input paths missed hold by 0.7 ps
+at sign-off, whose extraction makes delay cells faster (``runs/power.rst``)::
+
+    round 1: 4 slew and load violations, worst hold slack -4.5 ps
+    round 2: 4 slew and load violations, worst hold slack 9.9 ps
+    round 3: 2 slew and load violations, worst hold slack 10.0 ps
+    round 4: 0 slew and load violations, worst hold slack 10.0 ps
+
+Global routing ended with 2,758 gcell edges above the adjusted capacity, by
+3,182 tracks, all with free tracks.
+
+.. csv-table::
+   :header: "figure", "R5", "R6"
+   :widths: 50, 25, 25
+
+   "placed standard cells", "83,024", "83,024"
+   "standard cells after routing (taps and fill not counted)", "100,927", "96,448"
+   "of which delay cells", "17,716", "12,519"
+   "clock tree buffers", "1,770", "1,762"
+   "router violations", "0", "0"
+   "setup WNS at SS after the repair, flow's extraction (ps)", "+18.9", "+16.0"
+   "hold WNS after the repair, flow's extraction (ps)", "+7.6", "+10.0"
+   "setup and hold WNS at sign-off (ps)", "+28.6, +7.3", "+22.7, +2.1"
+   "wire length, sign-off (um)", "1,282,180", "1,270,900"
+

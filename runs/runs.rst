@@ -22,9 +22,12 @@ estimates, because those views are typical-only.
    "T4, T5", "before 93bc697", "detailed route", "+3.7 (T5) [5]_", "0", "+8.1 [5]_", "none", "0 router, 4 slew misses in T4", "R4's placement", "power.rst, attempt 2"
    "T6 to T9", "before 0219f39", "detailed route", "+1.0 (T6) [5]_", "0 (T9: -228)", "+7.5 to +7.9 [5]_", "none", "0 router; slew misses in T6, T8, T9", "not kept", "power.rst, attempts 1 and 3"
    "R5", "77eae7b", "sign-off", "+28.6", "0", "+7.3 (all registers)", "none", "0 router, 0 slew", "100,927 cells", "power.rst, signoff.rst, scan.rst"
+   "X1 to X12, F1 to F5", "before 736c6c8", "detailed route", "-6.3 to +29.5 [5]_", "0 where closed", "+4.8 to +5.1 [5]_", "none where routed", "0 router; slew misses in X10, X11, X12, F1, F2", "R5's placement", "power.rst, release 1.1"
+   "R6", "a78775e", "sign-off", "+22.7", "0", "+2.1 (all registers)", "none [6]_", "0 router, 0 slew", "96,448 cells", "power.rst, routing.rst, signoff.rst, scan.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
 .. [3] The flow's own extraction after routing. The sign-off run passed slack on R2 in every mode and corner, but was stopped before it wrote its figures.
 .. [4] Over the capacity as reduced by the layer adjustments on 3,187 gcell edges, none over the real track count.
 .. [5] The flow's own extraction after the repair on the routed layout, worst over all registers.
+.. [6] Over the adjusted capacity on 2,758 gcell edges, none over the real track count.

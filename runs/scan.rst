@@ -13,7 +13,7 @@ listed length, and inverted when that length is odd, because ASAP7's scan flop
 has only QN and every stage inverts once. Any unknown bit after the chain has
 filled, any wrong bit and any missing line of the log fail the check.
 
-On the final netlist of run R6 (commit 736c6c8) every chain passed in about 5
+On the final netlist of run R6 (commit a78775e) every chain passed in about 5
 seconds, with the chains of R5, whose placement R6 keeps::
 
       23418 of 23418 flops take SE from scan_en

@@ -1,11 +1,103 @@
 Whole sign-off runs
 ===================
 
-Four whole runs of ``signoff run signoff/lora_delta.toml`` were made, on the
-routed layouts R2 (commit d1b9828), R3 (commit 2408665), R4 (commit f53f4c5)
-and R5 (commit 77eae7b). The runs on R4 and R5 reached every check. The run on
-R4 was started with ``--record``, which wrote ``runs/signoff.csv``; the run on
-R5 applied the release bars.
+Whole runs of ``signoff run signoff/lora_delta.toml`` were made on the routed
+layouts R2 (commit d1b9828), R3 (commit 2408665), R4 (commit f53f4c5), R5
+(commit 77eae7b) and R6 (commit a78775e). The runs on R4 and later reached
+every check. The runs on R4 and R6 were started with ``--record``, which wrote
+``runs/signoff.csv``; the runs on R5 and R6 applied the release bars.
+
+Run R6, release 1.1
+-------------------
+
+Run R6 is the layout of release 1.1 (``runs/power.rst``, section Release 1.1).
+A first whole run with ``--record`` on its earlier state (F3 there, hold
+padded to 5 ps on the routed layout) was stopped after its slack check
+failed::
+
+    FAIL  slack        34 of 36 items passed, 477 s
+            fail hold/func/FF: -0.000696 ns (at least 0), act_tdata[209] to activation.port_data[209]$_DFF_P_/D; 2 of 49069 endpoints miss, by 0.000699 ns in all
+
+Sign-off's extraction gives the wires less capacitance than the router's, so
+the delay cell on that input is faster there. The repair on the routed
+layout now pads hold to 10 ps (commit f48735f), and the slack check alone
+(``--only slack``) then passed with setup +22.7 ps and hold +2.1 ps.
+
+The whole run with ``--record`` was made in the project folder on commit
+a78775e with ``signoff run signoff/lora_delta.toml --record -j 12``. It took
+6,663 s and wrote 23 figures::
+
+    SIGNOFF PASS lora_delta: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 7 s
+    PASS  size         2 of 2 items passed, 30 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  crossings    7 of 7 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  lvs          7 of 7 items passed, 317 s
+    PASS  rtl          6 of 6 items passed, 370 s
+    PASS  macros       11 of 11 items passed, 450 s
+    PASS  gatesim      24 of 24 items passed, 514 s
+    PASS  parasitics   3 of 3 items passed, 552 s
+    PASS  electrical   13 of 13 items passed, 553 s
+    PASS  slack        36 of 36 items passed, 554 s
+    PASS  corners      11 of 11 items passed, 554 s
+    PASS  power        4 of 4 items passed, 582 s
+    PASS  drc          3 of 3 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 759 s
+    PASS  ir           2 of 2 items passed, 759 s
+    PASS  routing      6 of 6 items passed, 778 s
+    PASS  exceptions   3 of 3 items passed, 6646 s
+    PASS  clocks       16 of 16 items passed, 6647 s
+    PASS  constrained  19 of 19 items passed, 6647 s
+    PASS  sdc          21 of 21 items passed, 6650 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+22.7 ps, a lane adder's distance register to its sum register"
+   "hold/func/FF", "+2.1 ps, ``act_tdata[215]`` to its port register"
+   "output_hold/func/FF", "+40.1 ps, a through-bus stage 2 flop to ``thru_out_data[847]``"
+   "setup/shift/SS", "+674.7 ps"
+   "port_skew/func/SS/clk", "25.2 ps (at most 41.7), a through-bus stage 1 register, 0 of 3,419 over"
+   "port_skew/func/FF/clk", "18.0 ps (at most 41.7)"
+   "slew/func/TT", "34.3 ps (at most 60) at the clock pins"
+   "drop/VDD, drop/VSS", "0.67% and 0.73% (at most 3%)"
+   "coverage", "100% of lines, 99.4% of branches"
+   "mutants", "29 of 30 (96.7%), control 19 of 20 (95%), the survivors of R5"
+   "rebuilt", "the committed abstract, three timing models and two constraint files equal the ones just built"
+
+A whole run with ``--release`` was started on the same layout in the clean
+clone described below, after the record was committed (commit feab722).
+
+The rest of ``make signoff`` passed on R6: ``make check``, ``measure-cells``
+(SLVT 12.4%, 99.9% of flops gated), ``xcheck``, ``scan-shift`` (16 of 16
+chains) and ``equiv-final``. A clean clone of commit a78775e with an empty
+``HOME`` rebuilt synthesis, the layout, the power measurement and the hand-off
+views in 585 s; its final DEF was byte for byte that of the project folder,
+and its built views equal the committed ones.
+
+The sign-off verdict does not cover the project's own measurements: the
+partial-load power target is missed at 41.2% (``runs/power.rst``) and stands
+in ``signoff/pending``, so the design is not signed off although the command
+passes.
 
 Run R5, release 1.0
 -------------------
