@@ -84,8 +84,18 @@ From its items:
    "mutants", "29 of 30 (96.7%), control 19 of 20 (95%), the survivors of R5"
    "rebuilt", "the committed abstract, three timing models and two constraint files equal the ones just built"
 
-A whole run with ``--release`` was started on the same layout in the clean
-clone described below, after the record was committed (commit feab722).
+The whole run with the release bars was then made on the same layout in the
+clean clone described below, after the record was committed (commit
+feab722), with ``signoff run signoff/lora_delta.toml --release -j 12`` and an
+empty ``HOME``. It took 7,314 s and compared all 25 recorded figures within
+2%::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lora_delta: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check ended as in the run above. The lock check was not
+applicable there because the clone has no lock folder beside it; the run in
+the project folder passed it.
 
 The rest of ``make signoff`` passed on R6: ``make check``, ``measure-cells``
 (SLVT 12.4%, 99.9% of flops gated), ``xcheck``, ``scan-shift`` (16 of 16
