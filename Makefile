@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all runs-picture bench-internal measure-cells measure-power cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all runs-picture bench-internal measure-cells measure-power vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -115,6 +115,30 @@ measure-cells:
 measure-power: $(FLOW)/lora_delta.gds
 	$(PYTHON) scripts/measure_power.py --db $(FLOW)/lora_delta.final.odb --spef $(FLOW)/6_eco.spef \
 	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
+
+# Power and timing of the final layout with groups of cells at another
+# threshold voltage, an estimate on its placement and wires (after measure-power)
+VT_DIR := build/vt_estimate
+VT_CASE_none :=
+VT_CASE_trunk_lvt := trunk:L
+VT_CASE_trunk_rvt := trunk:R
+VT_CASE_clock_lvt := trunk:L trunk_gates:L bus_clock:L
+VT_CASE_bus_registers_rvt := bus_registers:R
+VT_CASE_clock_registers_rvt := trunk:R trunk_gates:R bus_clock:R bus_registers:R
+VT_CASE_all_rvt := trunk:R trunk_gates:R bus_clock:R bus_registers:R bus_data:R
+VT_CASES := none trunk_lvt trunk_rvt clock_lvt bus_registers_rvt clock_registers_rvt all_rvt
+VT_ESTIMATE_ENV = ESTIMATE_DB=$(FLOW)/lora_delta.final.odb ESTIMATE_SPEF=$(FLOW)/6_eco.spef \
+  ESTIMATE_ACTIVITY=build/measure ESTIMATE_SCOPE=lora_delta_tb/dut ESTIMATE_RULES="$(VT_CASE_$*)"
+vt-estimate: $(foreach case,$(VT_CASES),$(VT_DIR)/$(case).power.log $(VT_DIR)/$(case).timing.log)
+	grep -h "^estimate" $(VT_DIR)/*.power.log
+$(VT_DIR)/%.power.log: scripts/vt_estimate_power.tcl scripts/vt_swap.tcl
+	mkdir -p $(VT_DIR)
+	$(VT_ESTIMATE_ENV) $(PNR_CMD) $(PNR_FLAGS) scripts/vt_estimate_power.tcl > $@.part 2>&1
+	mv $@.part $@
+$(VT_DIR)/%.timing.log: scripts/vt_estimate_timing.tcl scripts/vt_swap.tcl
+	mkdir -p $(VT_DIR)
+	$(VT_ESTIMATE_ENV) $(PNR_CMD) $(PNR_FLAGS) scripts/vt_estimate_timing.tcl > $@.part 2>&1
+	mv $@.part $@
 
 # Checks of the placed design
 early: $(FLOW)/3_place.odb
