@@ -268,6 +268,39 @@ slack check alone then passed with setup +22.7 ps and hold +2.1 ps. It took
 4,652 more delay cells, most of them on lane scan inputs, and moved the
 share by 0.1 point.
 
+e. Threshold voltage of the fixed part. The kit's SLVT cells draw about 1.6
+times the internal power of LVT cells of the same size, and RVT cells about
+0.8 times LVT, so the trunk (all SLVT) and the bus were estimated at other
+flavours. ``make vt-estimate`` swaps groups of cells of R6's final database in
+place, keeps the placement and the extracted wires of the eco stage, and
+reports power with the bench activity of ``make measure-power`` and timing with
+the flow's extraction. Nothing is placed, repaired or routed again, so these
+are estimates, runs V1 to V7 of commit fc73493 in the order of the table.
+The flow itself uses only LVT and SLVT cells.
+
+.. csv-table:: Vt swaps on R6, estimate, TT mW; setup at SS, hold at FF, ps
+   :header: "case", "idle", "partial", "full load", "share", "setup", "hold", "port registers from the mean, SS"
+   :widths: 34, 7, 8, 8, 7, 7, 7, 14
+
+   "none (R6 as built)", "2.33", "15.31", "37.22", "41.1%", "+16.0", "+10.0", "-25.9 to +20.8"
+   "trunk LVT", "2.14", "15.13", "37.04", "40.8%", "+16.0", "-4.4", "-16.0 to +36.8"
+   "trunk RVT", "2.08", "15.06", "36.98", "40.7%", "+15.5", "-62.1", "-1.9 to +87.3"
+   "trunk, trunk-fed gates and bus clock LVT", "2.07", "15.04", "36.94", "40.7%", "+16.0", "-6.4", "-13.3 to +38.9"
+   "bus stage registers RVT", "2.32", "15.24", "37.15", "41.0%", "+16.0", "+9.4", "-26.2 to +20.9"
+   "all of the above RVT", "1.97", "14.85", "36.75", "40.4%", "-47.5", "-55.1", "+1.9 to +79.5"
+   "and the bus's repeaters and port buffers RVT", "1.96", "14.70", "36.60", "40.2%", "-106.7", "-55.1", "+1.9 to +79.5"
+
+The estimate of R6 as built matches ``make measure-power`` (2.32, 15.33 and
+37.23 mW) to within 0.02 mW. Even with every cell of the fixed part at RVT,
+which breaks setup by 107 ps and moves the output registers 80 ps from the
+mean, the share stays at 40.2%, because the swaps take at most 0.61 mW off the
+fixed part and 40% needs about 0.8 mW. A slower trunk makes the output
+registers late against the mean (the same failure as X12), and hold at the
+input registers then needs more delay cells. The only swap that keeps timing
+is the bus's stage registers at RVT, worth 0.1 point. It would add a third
+cell library to the flow and the views and a new release for that, so it was
+not taken.
+
 Run R6
 ------
 

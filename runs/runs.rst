@@ -24,6 +24,7 @@ estimates, because those views are typical-only.
    "R5", "77eae7b", "sign-off", "+28.6", "0", "+7.3 (all registers)", "none", "0 router, 0 slew", "100,927 cells", "power.rst, signoff.rst, scan.rst"
    "X1 to X12, F1 to F5", "before 736c6c8", "detailed route", "-6.3 to +29.5 [5]_", "0 where closed", "+4.8 to +5.1 [5]_", "none where routed", "0 router; slew misses in X10, X11, X12, F1, F2", "R5's placement", "power.rst, release 1.1"
    "R6", "a78775e", "sign-off", "+22.7", "0", "+2.1 (all registers)", "none [6]_", "0 router, 0 slew", "96,448 cells", "power.rst, routing.rst, signoff.rst, scan.rst"
+   "V1 to V7", "fc73493", "Vt swaps on R6, estimate", "-106.7 to +16.0 [5]_", "n/a", "-62.1 to +10.0 [5]_", "n/a", "n/a", "R6 as built", "power.rst, release 1.1, e"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
