@@ -7,8 +7,12 @@ import subprocess
 import sys
 
 BUILD = os.path.realpath("build")
-WORK = os.path.join(BUILD, "equiv_final")
+# A layout other than the flow's own (the ECO's) names its netlist, a work
+# folder below build/ and the Liberty of the flavours that it adds
+NETLIST = os.environ.get("EQUIV_FINAL_NETLIST", os.path.join("build", "flow", "lora_delta.final.v"))
+WORK = os.path.join(BUILD, os.environ.get("EQUIV_FINAL_WORK", "equiv_final"))
 INPUTS = os.path.join(WORK, "in")
+EXTRA_LIBS = os.environ.get("EQUIV_FINAL_LIBS", "").split()
 
 
 def drop_output(text, port):
@@ -43,7 +47,7 @@ def main():
 
     # Strip the scan outputs, which only the layout drives
     sources = {"synth.v": os.path.join(BUILD, "synth", "lora_delta.v"),
-               "final.v": os.path.join(BUILD, "flow", "lora_delta.final.v")}
+               "final.v": os.path.realpath(NETLIST)}
     for name, path in sources.items():
         if not os.path.exists(path):
             sys.exit(f"equiv_final: {path} is missing")
@@ -68,12 +72,16 @@ def main():
         job = handle.read()
     job = re.sub(r"input_paths:\n(  - .*\n)+", "input_paths:\n  - ['in/synth.v']\n  - ['in/final.v']\n", job)
     job = job.replace("'synth/lib/", "'../synth/lib/")
+    for lib in EXTRA_LIBS:
+        if not os.path.isfile(lib):
+            sys.exit(f"equiv_final: {lib} is missing")
+        job = job.replace("liberty_files: [", f"liberty_files: ['{os.path.relpath(os.path.realpath(lib), WORK)}', ", 1)
     job = job.replace("mode: replace", "registers: paired")
     job = re.sub(r"(golden_x|hints): .*\n", "", job)
     job = re.sub(r"report_json: .*\n", "report_json: 'lora_delta.final.equiv.json'\n", job)
     with open(os.path.join(WORK, "lora_delta.final.equiv.yaml"), "w") as handle:
         handle.write(job)
-    print("equiv_final: proving build/flow/lora_delta.final.v against the synthesized netlist", flush=True)
+    print(f"equiv_final: proving {NETLIST} against the synthesized netlist", flush=True)
     code = run_job("lora_delta.final.equiv.yaml", "lora_delta.final.equiv.log")
     if code != 0:
         sys.exit(f"equiv_final: FAIL, exit {code} (0 is a proof)")
