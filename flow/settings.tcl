@@ -11,14 +11,18 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef]
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 set corners {ss ff}
 set corner_tags {ss SS ff FF}
-set vt_tags {LVT SLVT}
+# Threshold-voltage flavours of the cells, with the suffix of their views.
+# The layout stages use LVT and SLVT; the ECO on the finished layout adds RVT.
+set vt_tags [expr {[info exists ::env(FLOW_VTS)] ? $::env(FLOW_VTS) : {LVT SLVT}}]
+set vt_suffixes {LVT L SLVT SL RVT R}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_1x_220121a.lef
+}
 set lib_groups {
   AO_%s_%s_nldm_211120.lib.gz
   INVBUF_%s_%s_nldm_220122.lib.gz

@@ -96,7 +96,7 @@ proc power_classes {} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match fakeram* $master]} { continue }
-    set vt [expr {[string match *_SL $master] ? "SLVT" : "LVT"}]
+    set vt [dict get {SL SLVT L LVT R RVT} [regsub {.*_ASAP7_75t_} $master {}]]
     set unit [power_unit_of $name]
     set kind ""
     if {[dict exists $clock $name]} {
