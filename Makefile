@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all runs-picture bench-internal measure-cells measure-power vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -116,6 +116,16 @@ measure-power: $(FLOW)/lora_delta.gds
 	$(PYTHON) scripts/measure_power.py --db $(FLOW)/lora_delta.final.odb --spef $(FLOW)/6_eco.spef \
 	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
 
+# Toggles at the multiplier inputs of the lanes that stay idle in the partial
+# run, from its activity (after measure-power). TOGGLE_BREAK=N adds toggles to
+# lane N in a copy, to see it fail.
+TOGGLE_WORK ?= build/measure
+TOGGLE_BREAK ?=
+toggle-check:
+	@mkdir -p $(TOGGLE_WORK)/toggle
+	$(PYTHON) scripts/toggle_check.py --saif $(TOGGLE_WORK)/partial.saif --lanes $(LANES) \
+	  --report $(TOGGLE_WORK)/toggle/report.txt $(if $(TOGGLE_BREAK),--break-lane $(TOGGLE_BREAK))
+
 # Power and timing of the final layout with groups of cells at another
 # threshold voltage, an estimate on its placement and wires (after measure-power)
 VT_DIR := build/vt_estimate
@@ -159,7 +169,7 @@ CI_EARLY_THREADS := 2
 CI_BENCH_THREADS := 2
 
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
-            early check measure-cells scan-shift equiv-final measure-power
+            early check measure-cells scan-shift equiv-final measure-power toggle-check
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -234,6 +244,9 @@ ci-equiv-final: ci-finish
 
 ci-measure-power: ci-finish
 	@$(CI_STEP) measure-power $(MAKE) -o $(FLOW)/lora_delta.gds measure-power
+
+ci-toggle-check: ci-measure-power
+	@$(CI_STEP) toggle-check $(MAKE) toggle-check
 
 # Whole sign-off from what the flow has built so far
 # The hand-off views are built first, since sign-off holds the committed

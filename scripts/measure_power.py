@@ -213,7 +213,7 @@ def print_breakdown(breakdown, cells):
     for kind in kinds:
         count = sum(r["cells"] for r in breakdown["idle"] if r["kind"] == kind)
         print(f"{kind:20} {count:7d} " + " ".join(f"{total(breakdown[name], kind=kind):9.3f}" for name in RUNS))
-    for vt in ("LVT", "SLVT"):
+    for vt in ("LVT", "SLVT", "RVT"):
         print(f"{vt + ' cells':28} " + " ".join(f"{total(breakdown[name], vt=vt):9.3f}" for name in RUNS))
     print(f"{'leakage':28} " + " ".join(
         f"{sum(r['leakage'] for r in breakdown[name]):9.3f}" for name in RUNS))
