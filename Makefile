@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check vt-estimate signoff-r6 cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -34,6 +34,9 @@ endef
 
 # Hand-off views
 include flow/handoff.mk
+
+# Release 1.2, the ECO on run R6
+include eco/eco.mk
 
 # Testbench
 bench:
@@ -169,7 +172,8 @@ CI_EARLY_THREADS := 2
 CI_BENCH_THREADS := 2
 
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
-            early check measure-cells scan-shift equiv-final measure-power toggle-check
+            early check measure-cells scan-shift equiv-final measure-power toggle-check \
+            eco eco-equiv
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -248,12 +252,23 @@ ci-measure-power: ci-finish
 ci-toggle-check: ci-measure-power
 	@$(CI_STEP) toggle-check $(MAKE) toggle-check
 
-# Whole sign-off from what the flow has built so far
+# The ECO of release 1.2 on the finished layout, and its proof
+ci-eco: ci-finish
+	@$(CI_STEP) eco $(MAKE) -o $(FLOW)/lora_delta.gds eco-layout
+
+# The proof of the synthesized netlist runs in one folder, so after equiv-final
+ci-eco-equiv: ci-eco ci-equiv-final
+	@$(CI_STEP) eco-equiv $(MAKE) -o $(FLOW)/lora_delta.gds -o $(ECO_BUILD)/lora_delta.gds -o $(NETLIST) eco-equiv
+
+# Whole sign-off of the release, the ECO on R6's layout (eco/eco.mk)
 # The hand-off views are built first, since sign-off holds the committed
 # copies to them. SIGNOFF_FLAGS=--record writes the run table.
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
-signoff: finish
+signoff: eco-signoff
+
+# Whole sign-off of R6 itself, release 1.1
+signoff-r6: finish
 	$(MAKE) measure-power
 	$(MAKE) handoff HANDOFF_RUN=$(RUN)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)

@@ -1,0 +1,70 @@
+# Release 1.2: ECO on the finished layout of run R6
+
+# The ECO starts from R6's final database as the flow builds it, and writes
+# its stages into a folder of its own. The private settings keep the folder
+# and flavours from reaching R6's stages when make builds them first.
+ECO_BUILD := build/eco
+ECO_VTS := LVT SLVT RVT
+ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_VTS="$(ECO_VTS)"
+ECO_START := $(FLOW)/lora_delta.final.odb
+ECO_SWAPS := eco/vt_swaps.txt
+ECO_CONFIG := signoff/lora_delta_eco.toml
+
+.PHONY: eco-select eco-layout eco-measure-power eco-toggle-check eco-equiv eco-handoff eco-signoff
+
+# Swap list, judged on sign-off's parasitics of R6 (a generated file, committed)
+ECO_SELECT_PARASITICS ?= build/signoff/lora_delta/parasitics
+eco-select: $(FLOW)/lora_delta.gds
+	@test -f $(ECO_SELECT_PARASITICS)/SS.spef -a -f $(ECO_SELECT_PARASITICS)/FF.spef || \
+	  { echo "no sign-off parasitics in $(ECO_SELECT_PARASITICS), so run sign-off on R6 first"; exit 1; }
+	@mkdir -p $(ECO_BUILD)
+	env FLOW_VTS="$(ECO_VTS)" SELECT_DB=$(ECO_START) SELECT_SPEF_DIR=$(ECO_SELECT_PARASITICS) SELECT_OUT=$(ECO_SWAPS) \
+	  $(PNR_CMD) $(PNR_FLAGS) eco/select_vt.tcl > $(ECO_BUILD)/select_vt.log 2>&1 || { tail -20 $(ECO_BUILD)/select_vt.log; exit 1; }
+	@grep -E "^(R6|all swapped|round|wrote)" $(ECO_BUILD)/select_vt.log
+
+# Swaps and repair on R6's database
+ECO_INPUTS := $(ECO_START) eco/eco.tcl $(ECO_SWAPS) $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(ECO_BUILD)/6_eco.odb: private FLOW := $(ECO_BUILD)
+$(ECO_BUILD)/6_eco.odb: $(FLOW)/lora_delta.gds eco/eco.tcl $(ECO_SWAPS) FORCE
+	$(call stage,eco,$(ECO_INPUTS),env $(ECO_ENV) ECO_START=$(ECO_START) ECO_SWAPS=$(ECO_SWAPS) \
+	  $(PNR_CMD) $(PNR_FLAGS) eco/eco.tcl)
+
+# Final database, netlist and stream of the ECO
+ECO_FINISH_INPUTS := $(ECO_BUILD)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(FLOW_COMMON)
+$(ECO_BUILD)/lora_delta.gds: private FLOW := $(ECO_BUILD)
+$(ECO_BUILD)/lora_delta.gds: $(ECO_BUILD)/6_eco.odb FORCE
+	$(call stage,finish,$(ECO_FINISH_INPUTS),env $(ECO_ENV) $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
+
+eco-layout: $(ECO_BUILD)/lora_delta.gds
+
+# Own checks of the ECO's layout
+eco-measure-power: $(ECO_BUILD)/lora_delta.gds
+	env FLOW_VTS="$(ECO_VTS)" $(PYTHON) scripts/measure_power.py --db $(ECO_BUILD)/lora_delta.final.odb \
+	  --spef $(ECO_BUILD)/6_eco.spef --netlist $(ECO_BUILD)/lora_delta.final.v --work $(ECO_BUILD)/measure \
+	  --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
+
+eco-toggle-check:
+	$(MAKE) --no-print-directory toggle-check TOGGLE_WORK=$(ECO_BUILD)/measure
+
+# The final netlist holds RVT cells, so the proof reads their slow views too
+ECO_EQUIV_LIBS := $(patsubst $(ASAP7_LIB_DIR)/%.lib.gz,$(SYNTH_LIB_DIR)/%.lib,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)) \
+                  $(patsubst $(ASAP7_LIB_DIR)/%,$(SYNTH_LIB_DIR)/%,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib))
+eco-equiv: $(ECO_BUILD)/lora_delta.gds build/synth/lora_delta.v $(ECO_EQUIV_LIBS)
+	env EQUIV_FINAL_NETLIST=$(ECO_BUILD)/lora_delta.final.v EQUIV_FINAL_WORK=equiv_eco EQUIV_FINAL_LIBS="$(ECO_EQUIV_LIBS)" \
+	  python3 tools/equiv_final.py
+
+eco-handoff: $(ECO_BUILD)/lora_delta.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_BUILD) HANDOFF_POWER=$(ECO_BUILD)/measure/reports \
+	  HANDOFF_RUN=$(RUN) FLOW_VTS="$(ECO_VTS)"
+
+# Whole sign-off of the ECO's layout, after R6 and the ECO are built
+eco-signoff: eco-layout
+	$(MAKE) eco-measure-power
+	$(MAKE) eco-toggle-check
+	$(MAKE) eco-handoff RUN=$(RUN)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) check
+	$(MAKE) measure-cells CELLS_DEF=$(ECO_BUILD)/lora_delta.final.def
+	$(MAKE) xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/lora_delta.final.v
+	$(MAKE) eco-equiv
