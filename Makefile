@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check vt-estimate signoff-r6 cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check power-trace vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -128,6 +128,16 @@ toggle-check:
 	@mkdir -p $(TOGGLE_WORK)/toggle
 	$(PYTHON) scripts/toggle_check.py --saif $(TOGGLE_WORK)/partial.saif --lanes $(LANES) \
 	  --report $(TOGGLE_WORK)/toggle/report.txt $(if $(TOGGLE_BREAK),--break-lane $(TOGGLE_BREAK))
+
+# Power of the idle lanes' cells in partial load against idle, by kind and
+# by the signal that drives them (after measure-power)
+TRACE_WORK := build/power_trace
+power-trace: $(FLOW)/lora_delta.gds
+	@mkdir -p $(TRACE_WORK)
+	env TRACE_DB=$(FLOW)/lora_delta.final.odb TRACE_SPEF=$(FLOW)/6_eco.spef TRACE_SCOPE=lora_delta_tb/dut \
+	  TRACE_UNITS='^lane\[[2-7]\]' TRACE_OUT=$(TRACE_WORK) TRACE_RUNS="idle build/measure/idle.saif partial build/measure/partial.saif" \
+	  $(PNR_CMD) $(PNR_FLAGS) scripts/power_trace.tcl > $(TRACE_WORK)/trace.log 2>&1 || { tail -20 $(TRACE_WORK)/trace.log; exit 1; }
+	$(PYTHON) scripts/power_trace.py --work $(TRACE_WORK) --runs partial idle
 
 # Power and timing of the final layout with groups of cells at another
 # threshold voltage, an estimate on its placement and wires (after measure-power)
@@ -266,17 +276,6 @@ ci-eco-equiv: ci-eco ci-equiv-final
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
 signoff: eco-signoff
-
-# Whole sign-off of R6 itself, release 1.1
-signoff-r6: finish
-	$(MAKE) measure-power
-	$(MAKE) handoff HANDOFF_RUN=$(RUN)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) check
-	$(MAKE) measure-cells
-	$(MAKE) xcheck
-	$(MAKE) scan-shift
-	$(MAKE) equiv-final
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt

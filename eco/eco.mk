@@ -10,13 +10,21 @@ ECO_START := $(FLOW)/lora_delta.final.odb
 ECO_SWAPS := eco/vt_swaps.txt
 ECO_CONFIG := signoff/lora_delta_eco.toml
 
-.PHONY: eco-select eco-layout eco-measure-power eco-toggle-check eco-equiv eco-handoff eco-signoff
+.PHONY: eco-r6-parasitics eco-port-timing eco-select eco-layout eco-measure-power eco-toggle-check eco-equiv eco-handoff eco-signoff
+
+# Sign-off's parasitics of R6, from its slack check alone in a folder of its
+# own (R6's hand-off views are those of its own commit, so its whole run
+# belongs there)
+R6_SIGNOFF := build/signoff_r6_slack
+R6_PARASITICS ?= $(R6_SIGNOFF)/parasitics
+eco-r6-parasitics: $(FLOW)/lora_delta.gds
+	$(SIGNOFF) run $(CONFIG) --only slack --out $(R6_SIGNOFF)
 
 # Swap list, judged on sign-off's parasitics of R6 (a generated file, committed)
-ECO_SELECT_PARASITICS ?= build/signoff/lora_delta/parasitics
+ECO_SELECT_PARASITICS ?= $(R6_PARASITICS)
 eco-select: $(FLOW)/lora_delta.gds
 	@test -f $(ECO_SELECT_PARASITICS)/SS.spef -a -f $(ECO_SELECT_PARASITICS)/FF.spef || \
-	  { echo "no sign-off parasitics in $(ECO_SELECT_PARASITICS), so run sign-off on R6 first"; exit 1; }
+	  { echo "no sign-off parasitics in $(ECO_SELECT_PARASITICS), so run make eco-r6-parasitics first"; exit 1; }
 	@mkdir -p $(ECO_BUILD)
 	env FLOW_VTS="$(ECO_VTS)" SELECT_DB=$(ECO_START) SELECT_SPEF_DIR=$(ECO_SELECT_PARASITICS) SELECT_OUT=$(ECO_SWAPS) \
 	  $(PNR_CMD) $(PNR_FLAGS) eco/select_vt.tcl > $(ECO_BUILD)/select_vt.log 2>&1 || { tail -20 $(ECO_BUILD)/select_vt.log; exit 1; }
@@ -68,3 +76,18 @@ eco-signoff: eco-layout
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/lora_delta.final.v
 	$(MAKE) eco-equiv
+
+# Port margins and port-register clock arrivals of R6 and the ECO, one corner
+# a session, each on a folder of parasitics by corner (sign-off's, after a
+# sign-off run of each)
+ECO_PARASITICS ?= build/signoff/lora_delta_eco/parasitics
+eco-port-timing: $(ECO_BUILD)/lora_delta.gds
+	@for corner in ss tt ff; do \
+	  env TIMING_CORNER=$$corner TIMING_DB=$(ECO_START) TIMING_SPEF_DIR=$(R6_PARASITICS) $(PNR_CMD) $(PNR_FLAGS) \
+	    eco/port_timing.tcl > $(ECO_BUILD)/port_timing_r6_$$corner.log 2>&1 || { tail -20 $(ECO_BUILD)/port_timing_r6_$$corner.log; exit 1; }; \
+	  env $(ECO_ENV) TIMING_CORNER=$$corner TIMING_DB=$(ECO_BUILD)/lora_delta.final.odb TIMING_SPEF_DIR=$(ECO_PARASITICS) \
+	    $(PNR_CMD) $(PNR_FLAGS) eco/port_timing.tcl > $(ECO_BUILD)/port_timing_eco_$$corner.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/port_timing_eco_$$corner.log; exit 1; }; \
+	done
+	@for name in r6 eco; do for corner in ss tt ff; do \
+	  grep -hE "^(layout|(ss|tt|ff) )" $(ECO_BUILD)/port_timing_$${name}_$$corner.log; done; done

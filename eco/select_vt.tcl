@@ -15,11 +15,13 @@ set slew_limit 320
 read_timing_views
 read_db $::env(SELECT_DB)
 read_lef -library [lindex $cell_lefs [lsearch $vt_tags RVT]]
-set ::clock_tree_built 1
-load_constraints
+# The parasitics come first, since the port budgets count from the mean clock
+# arrival that the constraints measure when they are read
 foreach scene $corners {
   read_spef -corner $scene $::env(SELECT_SPEF_DIR)/[string toupper $scene].spef
 }
+set ::clock_tree_built 1
+load_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
