@@ -19,10 +19,7 @@ set corner_tags {ss SS ff FF}
 # The layout stages use LVT and SLVT; the ECO on the finished layout adds RVT.
 set vt_tags [expr {[info exists ::env(FLOW_VTS)] ? $::env(FLOW_VTS) : {LVT SLVT}}]
 set vt_suffixes {LVT L SLVT SL RVT R}
-set cell_lefs {}
-foreach vt $vt_tags {
-  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_1x_220121a.lef
-}
+set cell_lefs [lmap vt $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_1x_220121a.lef }]
 set lib_groups {
   AO_%s_%s_nldm_211120.lib.gz
   INVBUF_%s_%s_nldm_220122.lib.gz

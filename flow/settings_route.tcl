@@ -55,10 +55,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # Stream out
 set layer_map $platform_dir/KLayout/asap7.lyt
-set cell_gds {}
-foreach vt $vt_tags {
-  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_220121a.gds
-}
+set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_220121a.gds }]
 set empty_cells {fakeram.*}
 
 # Options of the router beyond OpenROAD's, which the tool layer gives

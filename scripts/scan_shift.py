@@ -338,6 +338,18 @@ def prepare(arguments):
         broken = {"chain": arguments.break_chain, "positions": [position, position + 1], "flops": list(names)}
         say(f"broke chain {arguments.break_chain}: swapped the SI nets of positions {position} and {position + 1} "
             f"in {netlist}")
+
+    # Rename the RVT flops in a copy, so that their wrappers can give them the
+    # clock-to-output delay that the wrappers of the other flavours give theirs
+    delayed = sorted({instance["master"] for instance in instances.values()
+                      if instance["master"].endswith("_R") and SEQUENTIAL.match(instance["master"])})
+    if delayed:
+        pattern = re.compile(r"^(\s*)(" + "|".join(map(re.escape, delayed)) + r")(\s)", re.M)
+        text, count = pattern.subn(r"\1\2_delayed\3", text)
+        netlist = os.path.join(work, f"{top}.rvt.v")
+        with open(netlist, "w") as handle:
+            handle.write(text)
+        say(f"  {count} RVT flops renamed to their delayed wrappers in {netlist}")
     del text
 
     # Model the cells, without the flow's own stand-ins that repeat the kit's flops
@@ -350,11 +362,15 @@ def prepare(arguments):
     own = read_models(own_files)
     masters = {instance["master"] for instance in instances.values()}
     wrappers = cell_models(masters, kit, own)
-    say(f"  {len(masters)} cell types: {len(wrappers)} on the kit's models, "
-        f"{len(masters) - len(wrappers)} on own models")
+    wrappers += [(f"{master}_delayed", master, kit[master]) for master in delayed]
+    # Other RVT cells are the kit's models themselves, so they need no wrapper
+    native = sorted(master for master in masters if master not in own and master.endswith("_R") and master not in delayed)
+    say(f"  {len(masters)} cell types: {len(wrappers)} wrapped around the kit's RVT models, "
+        f"{len(native)} RVT cells on them directly, {len(masters) - len(wrappers) - len(native)} on own models")
     wrapper_path = os.path.join(work, "cells.v")
     write_wrappers(wrapper_path, wrappers)
     directions = {master: kit[base] for master, base, _ in wrappers}
+    directions.update({master: kit[master] for master in native + delayed})
     directions.update(own)
 
     # Trace chains and test enables through the netlist
