@@ -22,3 +22,26 @@ lora_delta,synth_cells,70689
 lora_delta,tile_cycles_at_8_lanes,8377
 lora_delta,timed_endpoints,100796
 lora_delta,wire_length_um,1.27086e+06
+lora_delta_eco,bench_idle_from_ns,3680
+lora_delta_eco,bench_idle_to_ns,6181
+lora_delta_eco,bench_lanes,8
+lora_delta_eco,bench_mac_util_pct,95.2
+lora_delta_eco,bench_partial_from_ns,3615
+lora_delta_eco,bench_partial_to_ns,11350
+lora_delta_eco,bench_tile_cycles,8377
+lora_delta_eco,bench_workload_from_ns,3330
+lora_delta_eco,bench_workload_to_ns,46300
+lora_delta_eco,cell_area_um2,15805.9
+lora_delta_eco,core_area_um2,49110
+lora_delta_eco,die_area_um2,50635.3
+lora_delta_eco,excepted_endpoints,400
+lora_delta_eco,exceptions,14
+lora_delta_eco,hold_slack_ns,0.002123
+lora_delta_eco,max_delays_ns,0.833
+lora_delta_eco,period_ns,0.833
+lora_delta_eco,power_mw,111.178
+lora_delta_eco,setup_slack_ns,0.022662
+lora_delta_eco,synth_cells,70689
+lora_delta_eco,tile_cycles_at_8_lanes,8377
+lora_delta_eco,timed_endpoints,100796
+lora_delta_eco,wire_length_um,1.27086e+06
