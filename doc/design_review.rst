@@ -13,7 +13,7 @@ directed test on the design. R28 was found while writing the test of R25.
 R29 to R31 record changes made after the first routed layout, from its power
 breakdown and from the mutant check. R32 to R35 come from a review of those
 clock-gating changes by a reviewer who read only the requirements and the
-specification.
+specification. R36 comes from the power trace of release 1.2.
 
 The covering runs are testbench runs (``test=NAME``), the model check, and the
 flow and sign-off runs recorded in runs/.
@@ -325,3 +325,19 @@ flow and sign-off runs recorded in runs/.
      - minor
      - The figures are taken from the final run and name it.
      - run record of the final run
+   * - R36
+     - In partial load, lanes 2 to 7 draw 0.60 mW against 0.24 mW in idle
+       (run R6), and nothing measured whether an idle lane toggles its
+       multiplier inputs, which the requirements forbid.
+     - minor
+     - No RTL change. The idle lanes' 32 operand register bits toggle 0
+       times in the partial window of R6 and R7. Of the 0.36 mW, about 0.3
+       mW is the return crossbar, its bank selects and the bank read
+       buffers working for the busy lanes 0 and 1, which the breakdown
+       gives to lane 7 because those cells carry no unit name. The idle
+       lanes' own share is under 0.1 mW (activation entry inputs and
+       return-bus repeaters that follow the shared read buses). A copy of
+       each read bus for every lane, or isolation gates at each lane's
+       branch, would save at most 0.1 point of share.
+     - ``make toggle-check`` (seen to fail with ``TOGGLE_BREAK``), ``make
+       power-trace``

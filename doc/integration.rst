@@ -11,13 +11,21 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R6 (commit a78775e), the layout of release
-1.1, and every table names its run. R6 keeps the placement of release 1.0 and
-changes its clock tree and repairs for power. "R6 sign-off" is the whole
-sign-off run on that layout, and "R6 power" is its power measurement (the run
-record Power of the routed layout, section Run R6). "R6 layout" is a query on
-its routed database with the extracted parasitics and the block's own SDC,
-made one corner at a time.
+The figures below come from run R7 (commit 654a026), the layout of release
+1.2, and from run R6 (commit a78775e), the layout of release 1.1, and every
+table names its run. R7 is an ECO on R6's final layout that puts 9,963 cells
+of the through bus at RVT in their places. Cells, placement, clock tree,
+wires and pins are R6's, so the tables of outline, pins, clocks, scan and the
+supply grid keep R6's figures. "R7 sign-off" and "R6 sign-off" are the whole
+sign-off runs on those layouts, and "R7 power" and "R6 power" their power
+measurements (the run record Power of the routed layout, sections Run R7 and
+Run R6). "R6 layout" is a query on R6's routed database with the extracted
+parasitics and the block's own SDC, made one corner at a time. "R7 layout" is
+the same query on R7 with sign-off's parasitics (``make eco-port-timing``).
+
+The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
+RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
+abstract blocks those layers over the whole die as it does M1 to M9.
 The unit is not signed off yet, because partial-load power misses its target
 (see Open items and estimates).
 
@@ -115,12 +123,16 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R6 layout
+.. csv-table:: Through-bus margins across an abutment, run R7 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+147.3 ps", "+113.8 ps", "261.1 ps"
-   "hold at FF", "+39.1 ps", "+7.1 ps", "46.2 ps"
+   "setup at SS", "+39.1 ps", "+64.3 ps", "103.4 ps"
+   "hold at FF", "+29.9 ps", "+9.2 ps", "39.1 ps"
+
+Release 1.2 spent most of the bus's setup margin on RVT cells (the sum was
+240.1 ps at SS in R6 under the same query), so keep the east unit's mean
+clock arrival within 103 ps after and 39 ps before the west unit's.
 
 Clocks
 ------
@@ -150,12 +162,13 @@ arrival less the arrival at an SRAM clock pin.
 
 The register figures cover 23,213 flops and the SRAM figures the 20 macros.
 The through bus's 1,025 stage 1 registers are clocked ahead of the mean on
-purpose, 8.4 to 25.9 ps at SS and 10.4 to 18.0 ps at FF, which gives their
-inputs' hold check that time in place of delay cells. Every one of the 3,419
-port registers of ``clk`` is within 25.9 ps of the mean at SS, 20.6 ps at TT
-and 18.0 ps at FF, inside the specification's 30 ps (sign-off allows 41.7 ps).
-The clock tree stage, on wires estimated from the placement, gives 21.8 ps at
-SS.
+purpose, 9.2 to 25.4 ps at SS and 11.1 to 18.2 ps at FF in R7 (8.4 to 25.9
+and 10.4 to 18.0 ps in R6 on the flow's extraction), which gives their
+inputs' hold check that time in place of delay cells. Every port register of
+``clk`` is within 25.4 ps of the mean at SS, 20.3 ps at TT
+and 18.2 ps at FF in R7, inside the specification's 30 ps (sign-off allows
+41.7 ps). The clock tree stage, on wires estimated from the placement, gives
+21.8 ps at SS.
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -181,22 +194,29 @@ on the other side of each interface. Every input was driven by a BUFx2 and
 every output loaded with 5 fF. Keep the chip's drivers and loads near these,
 or time the ports with the Liberty views. The table gives the unit's own
 margin at each interface under the block's own SDC, the worst setup at SS and
-the worst hold at FF, with a minimum delay of zero outside the unit.
+the worst hold at FF, with a minimum delay of zero outside the unit. Each
+figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
+outputs' too.
 
-.. csv-table:: Port margins, run R6 layout
+.. csv-table:: Port margins, run R7 layout
    :header: "ports", "budget outside the unit", "setup slack at SS", "hold slack at FF"
    :widths: 34, 22, 22, 22
 
-   "``act_*`` inputs", "333 ps", "+97.3 ps", "+6.3 ps"
-   "``act_tready``", "333 ps", "+158.7 ps", "+100.4 ps"
-   "``delta_tready``", "333 ps", "+104.9 ps", "+37.5 ps"
-   "``delta_*`` outputs", "333 ps", "+153.5 ps", "+42.5 ps"
-   "``feed_*`` inputs", "458 ps", "+38.8 ps", "+6.4 ps"
-   "``feed_tready``", "458 ps", "+160.7 ps", "+55.4 ps"
-   "``thru_in_*``", "417 ps", "+113.8 ps", "+7.1 ps"
-   "``thru_out_*``", "417 ps", "+147.3 ps", "+39.1 ps"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,068.4 ps", "+29.5 ps"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,492.3 ps", "+61.2 ps"
+   "``act_*`` inputs", "333 ps", "+96.9 ps", "+2.3 ps"
+   "``act_tready``", "333 ps", "+127.3 ps", "+77.7 ps"
+   "``delta_tready``", "333 ps", "+99.9 ps", "+32.0 ps"
+   "``delta_*`` outputs", "333 ps", "+119.4 ps", "+23.9 ps"
+   "``feed_*`` inputs", "458 ps", "+40.3 ps", "+2.7 ps"
+   "``feed_tready``", "458 ps", "+127.8 ps", "+30.1 ps"
+   "``thru_in_*``", "417 ps", "+64.3 ps", "+9.2 ps"
+   "``thru_out_*``", "417 ps", "+39.1 ps", "+29.9 ps"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,078.0 ps", "+29.8 ps"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,492.1 ps", "+55.9 ps"
+
+Only the through bus's margins moved from R6 to R7, by the slower RVT cells
+(``thru_in_*`` +118.7 and ``thru_out_*`` +121.4 ps of setup in R6 under the
+same query). The other rows moved by less than 5 ps, with the mean clock
+arrival.
 
 The inputs' hold margins are small on purpose. Since release 1.1 the layout
 pads an input path only until it meets hold by 10 ps on its own extraction,
@@ -205,7 +225,7 @@ budget of zero is all that the unit asks. Do not let a chip path into ``act_*``,
 arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (90.7 ps together at FF) bound the ``ring_clk``
+of ``ring_out`` and ``ring_in`` (85.7 ps together at FF) bound the ``ring_clk``
 skew between two consecutive units on the ring.
 
 Resets
@@ -269,9 +289,9 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.32", "0.00", "2.32", "3.3", "R6 power"
-   "partial load", "15.33", "1.94", "17.27", "24.7", "R6 power"
-   "full load (workload)", "37.23", "5.74", "42.97", "61.4", "R6 power"
+   "idle", "2.31", "0.00", "2.31", "3.3", "R7 power"
+   "partial load", "15.13", "1.94", "17.07", "24.4", "R7 power"
+   "full load (workload)", "37.03", "5.74", "42.77", "61.1", "R7 power"
    "IR-drop load, SRAMs at full rate", "34.7", "76.7", "111.4", "159.1", "R6 sign-off"
 
 IR drop
@@ -313,9 +333,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.32", "1.97", "6.2 %", "at most 15 %, met", "R6 power"
-   "partial load", "15.33", "4.58", "41.2 %", "at most 40 %, missed", "R6 power"
-   "full load", "37.23", "11.50", "100 %", "reference", "R6 power"
+   "idle", "2.31", "1.97", "6.2 %", "at most 15 %, met", "R7 power"
+   "partial load", "15.13", "4.57", "40.9 %", "at most 40 %, missed", "R7 power"
+   "full load", "37.03", "11.50", "100 %", "reference", "R7 power"
 
 Scan
 ----
@@ -357,8 +377,8 @@ pin within the slacks below.
    "hold at SS", "+45.0 ps", "an arbiter address register"
    "hold at FF", "+24.3 ps", "an arbiter address register"
 
-A shift simulation on the final netlist of R6 passed all 16 chains (the run
-record Scan shift simulation). Capture is not simulated.
+A shift simulation on the final netlist passed all 16 chains in R6 and in R7
+(the run record Scan shift simulation). Capture is not simulated.
 
 Timing model and views
 ----------------------
@@ -366,11 +386,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R6 are built and pass the read-back. The LEF, Liberty and SDC files are
+run R7 are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R6
+.. csv-table:: Hand-off views, run R7
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -391,17 +411,19 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (816.4 ps at SS, 613.3 ps at TT and 558.5 ps at FF). The early times of
+25 ps (828.5 ps at SS, 613.2 ps at TT and 558.4 ps at FF). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R6 models agree with it to within 0.8 ps.
+``ring_clk``, and the R7 models agree with it to within 0.8 ps.
 
 The internal paths are signed off inside the unit (setup +22.7 ps at SS, hold
-+2.1 ps at FF, R6 sign-off). The models are written from the flow's own
-extraction, whose wires are slower than those of sign-off's extraction, so the
-minimum period of ``clk`` in the SS model leaves 16.6 ps of the 833 ps where
-sign-off finds 22.7 ps.
++2.1 ps at FF, R7 sign-off). The models are written from the flow's own
+extraction, whose wires are slower than those of sign-off's extraction. The
+through bus's stage 1 to stage 2 paths, whose cells are RVT since release
+1.2, are the slowest there, so the minimum period of ``clk`` in the SS model
+is 828.5 ps and leaves 4.5 ps of the 833 ps, where sign-off finds 22.7 ps on
+another path and 28.3 ps on the bus.
 
 The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
@@ -438,22 +460,23 @@ among the pending items of the sign-off configuration.
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "41.2 % of full load (at most 40 %)", "R6 power"
-   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R6 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R6", "R6"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R6 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R6 power"
+   "partial-load power", "open, target missed", "40.9 % of full load (at most 40 %)", "R7 power"
+   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R7 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R7", "R7"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R7 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R7 power"
    "IR drop", "estimate, SRAMs at the full-rate figures", "0.67 % VDD, 0.73 % VSS", "R6 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R6"
-   "glitch power", "left out, zero-delay activity", "not measured", "R6 power"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R7"
+   "glitch power", "left out, zero-delay activity", "not measured", "R7 power"
 
 Partial load misses because of what it shares with full load. The through bus
-carries the neighbour's traffic in both runs and draws about 5.3 mW in each,
+carries the neighbour's traffic in both runs and draws about 5.1 mW in each,
 and with the 1.69 mW clock trunk above the gates the fixed part of partial
-load comes to 7.59 mW. A decode lane adds 3.87 mW and a lane of the full load
+load comes to 7.38 mW. A decode lane adds 3.87 mW and a lane of the full load
 3.69 mW, so the share reaches 40 % only with a fixed part under about 6.8 mW.
-Release 1.1 took 0.5 mW out of the fixed part, most of it in the clock trunk.
-The largest part left is the switching of the bus's 1,024 wires across the
-die (about 2.3 mW), which spacing the wires or rebuilding their repeaters did
-not lower. The run record Power of the routed layout, section Release 1.1,
+Release 1.1 took 0.5 mW out of the fixed part, most of it in the clock trunk,
+and release 1.2 another 0.2 mW, with the bus's cells at RVT. The largest part
+left is the switching of the bus's 1,024 wires across the die (about 2.3 mW),
+which spacing the wires or rebuilding their repeaters did not lower. The run
+record Power of the routed layout, sections Release 1.1 and Release 1.2,
 gives the breakdown and every lever that was tried.

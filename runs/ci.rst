@@ -39,6 +39,9 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "scan-shift", "shift through all 16 chains of the final netlist", "finish", "2"
    "equiv-final", "equivalence of the final netlist with the RTL", "finish", "4"
    "measure-power", "idle, partial and full-load power of the final layout", "finish", "3"
+   "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
+   "eco", "the release 1.2 ECO on the final layout, and its final database and GDS", "finish", "8"
+   "eco-equiv", "equivalence of the ECO's final netlist with the RTL", "eco, equiv-final", "4"
 
 The flow runs as one chain (synth, place, finish), so no stage runs twice or
 beside itself. A step that reads a database of the flow calls make with
@@ -162,6 +165,39 @@ The longest chain is synthesis, placement, the rest of the flow and the power
 measurement (13 + 28 + 186 + 377 s). The sign-off step with coverage (302 s)
 and the early check (340 s) end within it, so they add nothing to the wall
 time. CI's limit is 180 minutes and its aim 30 minutes.
+
+Clean run with the release 1.2 ECO
+----------------------------------
+
+CI ran on a clean clone of commit f50e551 with an empty ``build/`` and an
+empty ``HOME``, through ``.ci/run``, while the whole sign-off run of R7 was in
+its timing audits. ``make ci`` took 674 s and passed. The ECO step rebuilt R7's
+final DEF byte for byte the same as the layout of the sign-off runs, and R6's
+as well. The times, in seconds from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 20, 15, 15, 15, 15
+
+   "xcheck", "0", "1", "1", "pass"
+   "model-check", "0", "10", "10", "pass"
+   "synth", "0", "18", "18", "pass"
+   "bench-internal", "0", "54", "54", "pass"
+   "signoff", "0", "339", "339", "pass"
+   "place", "18", "49", "31", "pass"
+   "check", "49", "55", "6", "pass"
+   "early", "49", "426", "377", "pass"
+   "finish", "49", "250", "201", "pass"
+   "measure-cells", "250", "255", "5", "pass"
+   "scan-shift", "250", "259", "9", "pass"
+   "equiv-final", "250", "274", "24", "pass"
+   "eco", "250", "285", "35", "pass"
+   "eco-equiv", "285", "306", "21", "pass"
+   "measure-power", "250", "674", "424", "pass"
+   "toggle-check", "674", "674", "0", "pass"
+
+The ECO and its proof end well inside the power measurement, so they add
+nothing to the wall time.
 
 What was not run
 ----------------

@@ -301,6 +301,129 @@ is the bus's stage registers at RVT, worth 0.1 point. It would add a third
 cell library to the flow and the views and a new release for that, so it was
 not taken.
 
+Release 1.2: ECO on R6
+----------------------
+
+Release 1.2 changes R6's final layout by an ECO (``eco/``), which keeps R6's
+RTL, placement, clock tree and wires. Figures are from run R7, the ECO's
+layout, and from R6 rebuilt from its commit on the same machine.
+
+Idle lanes in partial load. The requirements ask that an idle lane never
+toggle its multiplier inputs. ``make toggle-check`` reads the ``partial``
+run's activity on the routed netlist (the SAIF of ``make measure-power``),
+takes as idle every lane whose ``active`` register stays low through the
+window, and counts the toggles of each of the 32 operand register bits that
+feed its two multipliers (``operand_factor_even``, ``operand_factor_odd``,
+``operand_element``). It fails on any toggle. With ``TOGGLE_BREAK=4`` it adds
+six toggles to one bit of lane 4 in a copy of the activity and fails, as it
+must. On R6 and on R7 it passes:
+
+.. csv-table:: Multiplier input toggles in the partial window (7,734 ns), R6 and R7
+   :header: "lanes", "state", "factor even", "factor odd", "element"
+   :widths: 20, 10, 12, 12, 12
+
+   "0", "busy", "35,845", "35,692", "9,317"
+   "1", "busy", "35,731", "35,772", "9,458"
+   "2 to 7, each", "idle", "0", "0", "0"
+
+The requirement is met, so the 0.36 mW that lanes 2 to 7 draw in
+``partial`` above ``idle`` (0.60 against 0.24 mW in R6) was traced cell by
+cell. ``make power-trace`` takes the power of every cell that the breakdown
+gives to lanes 2 to 7 with each run's activity, and groups it by kind and by
+the first register, macro or logic cell that a walk back from the cell's
+input through buffers meets. On R6:
+
+.. csv-table:: Lanes 2 to 7 in R6, internal and switching power, TT, mW
+   :header: "kind", "cells", "internal, partial", "switching, partial", "partial minus idle", "source"
+   :widths: 18, 8, 10, 10, 10, 44
+
+   "buffers added by the layout", "731", "0.039", "0.176", "0.215", "logic without a unit name: the crossbar's OR gates that form the four return buses"
+   "buffers added by the layout", "956", "0.024", "0.070", "0.094", "the crossbar's bank selects (``arbiter.select_bus``)"
+   "buffers added by the layout", "1,388", "0.012", "0.011", "0.024", "bank and activation read data on their way to the crossbar"
+   "registers", "1,536", "0.019", "0.000", "0.019", "activation entry registers, whose D follows the shared read word"
+   "buffers added by the layout", "88", "0.004", "0.003", "0.007", "the through bus's stage registers"
+   "other", "", "", "", "0.005", "scan-path buffers behind the busy lanes' registers, and the rest"
+
+Leakage is the same in both runs. Most of the rise is not in the idle lanes.
+Flat synthesis leaves the crossbar's gates without a unit in their names, so
+the breakdown gives each of them, and each buffer that the layout added
+behind them, the unit of the first named cell that it drives, and for most
+of them that is a fetch input of lane 7: lane 7 rises by 0.289 mW and lanes
+2 to 6 by 0.007 to 0.032 mW each (0.075 mW together). The crossbar joins the
+sixteen bank outputs into the four return buses for the busy lanes 0 and 1,
+so this is the cost of their reads, and it belongs to the part that scales
+with load. What the idle lanes draw themselves is under 0.1 mW: the D
+inputs of their activation entry registers and the return-bus repeaters
+inside their area, which follow the read buses that every lane shares.
+Stopping that would take a copy of each read bus for every lane, or an
+isolation gate where each lane's branch leaves the bus (about 1,000 gates,
+and 384 bus nets routed again), for at most 0.1 point of share. No
+functional change was made, the RTL stays as frozen, and ``eco/`` holds no
+RTL patch (design review row R36).
+
+Threshold voltage by slack. ``eco/select_vt.tcl`` reads R6's final database
+with sign-off's parasitics of R6 at SS and FF, swaps all 10,022 cells of the
+through bus that are not clock cells (stage registers, repeaters, port
+buffers, delay cells and inverters) to RVT, and puts back every swapped cell
+on a path that keeps less than 25 ps of setup at SS or 5 ps of hold at FF,
+and on a net that the swap takes within 10% of the slew limit or over the
+load limit. All swapped, setup was -111.1 ps. 55 cells on the stage 1 to
+stage 2 paths went back in the first round and 4 for slew, and 9,963 stay
+at RVT (``eco/vt_swaps.txt``). Other cells were not tried. A cell whose
+power scales with the load (the lanes, the arbiter, the crossbar) lowers full
+load at least as fast as partial load, and the trunk and its gates set the
+port-register window (lever e of release 1.1).
+
+``eco/eco.tcl`` applies the list to R6's final database in place and
+repairs only where the router's extraction shows a miss. In the first ECO
+run (E1, before the slew rule of the selection) one net was over the slew
+limit, the repair added 34 buffers and 1 delay cell, and filling stopped
+(DPL-0050) because the fill list had no RVT cells. With the slew rule and
+RVT fill (E2, which is R7) the swaps left no slew, load or timing miss, so
+nothing was added, moved or routed again.
+
+.. csv-table:: Levers of release 1.2, routed, TT, mW; slack in ps on sign-off's parasitics
+   :header: "run", "change", "idle", "partial", "full load", "share", "delay cells", "setup SS", "hold FF", "port registers from the mean, SS"
+   :widths: 6, 30, 6, 7, 7, 6, 7, 7, 7, 14
+
+   "R6", "release 1.1", "2.32", "15.33", "37.23", "41.2%", "12,519", "+22.7", "+2.1", "-25.2 to +21.8"
+   "a", "functional change for idle lanes", "", "", "", "", "", "", "", "not made, see above"
+   "R7", "b: 9,963 through-bus cells at RVT", "2.31", "15.13", "37.03", "40.9%", "12,519", "+22.7", "+2.1", "-25.4 to +21.8"
+
+The worst setup and hold paths are outside the bus and did not move. The
+bus's own paths, under the block's own constraints on sign-off's
+parasitics, one corner a session (``make eco-port-timing``):
+
+.. csv-table:: Through bus, R6 and R7, ps
+   :header: "path", "R6 setup SS", "R6 hold FF", "R7 setup SS", "R7 hold FF"
+   :widths: 30, 12, 12, 12, 12
+
+   "``thru_in`` to stage 1", "+118.7", "+4.9", "+64.3", "+9.2"
+   "stage 1 to stage 2", "+177.9", "+68.8", "+28.3", "+94.4"
+   "stage 2 to ``thru_out``", "+121.4", "+17.3", "+39.1", "+29.9"
+
+The stage 1 registers now arrive 9.2 to 25.4 ps before the mean at SS and the
+stage 2 registers 5.7 ps before to 13.4 ps after it, within the
+specification's 30 ps, as before.
+
+Run R7
+------
+
+R7 is the ECO's layout. The idle target is met and the partial-load
+target is still missed, by 0.9 point:
+
+    PASS idle power: standard cells 2.31 mW is 6.2% of full load 37.03 mW (limit 15%), routed, build/eco/lora_delta.final.odb
+    FAIL partial power: standard cells 15.13 mW is 40.9% of full load 37.03 mW (limit 40%), routed, build/eco/lora_delta.final.odb
+
+The through bus fell from 5.33 to 5.11 mW in ``partial`` and from 5.46 to
+5.23 mW in ``workload``, and the fixed part from 7.59 to 7.38 mW. With the
+lane costs unchanged (a decode lane 3.87 mW, a full-load lane 3.69 mW), 40%
+needs the fixed part lower by another 0.53 mW:
+(15.13 - x) / (37.03 - x) <= 0.40 gives x >= 0.53 mW. What is left of it is
+the bus's wire switching (about 2.3 mW), its stage registers, now RVT, and
+the free-running trunk (1.69 mW). With the SRAM estimate included, partial
+load is 39.9% of full load (an estimate).
+
 Run R6
 ------
 

@@ -25,6 +25,8 @@ estimates, because those views are typical-only.
    "X1 to X12, F1 to F5", "before 736c6c8", "detailed route", "-6.3 to +29.5 [5]_", "0 where closed", "+4.8 to +5.1 [5]_", "none where routed", "0 router; slew misses in X10, X11, X12, F1, F2", "R5's placement", "power.rst, release 1.1"
    "R6", "a78775e", "sign-off", "+22.7", "0", "+2.1 (all registers)", "none [6]_", "0 router, 0 slew", "96,448 cells", "power.rst, routing.rst, signoff.rst, scan.rst"
    "V1 to V7", "fc73493", "Vt swaps on R6, estimate", "-106.7 to +16.0 [5]_", "n/a", "-62.1 to +10.0 [5]_", "n/a", "n/a", "R6 as built", "power.rst, release 1.1, e"
+   "E1", "before 654a026", "ECO on R6", "+4.6 [5]_", "0", "+10.0 [5]_", "n/a", "1 slew miss, repaired by 34 buffers; filling stopped (DPL-0050)", "R6's placement", "power.rst, release 1.2"
+   "R7", "654a026", "sign-off", "+22.7", "0", "+2.1 (all registers)", "none [7]_", "0 router, 0 slew", "96,448 cells, 9,963 of them swapped to RVT", "power.rst, signoff.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -32,3 +34,4 @@ estimates, because those views are typical-only.
 .. [4] Over the capacity as reduced by the layer adjustments on 3,187 gcell edges, none over the real track count.
 .. [5] The flow's own extraction after the repair on the routed layout, worst over all registers.
 .. [6] Over the adjusted capacity on 2,758 gcell edges, none over the real track count.
+.. [7] R6's wires, unchanged by the ECO (no net routed again).
