@@ -292,7 +292,7 @@ power of its own view.
    "idle", "2.31", "0.00", "2.31", "3.3", "R7 power"
    "partial load", "15.13", "1.94", "17.07", "24.4", "R7 power"
    "full load (workload)", "37.03", "5.74", "42.77", "61.1", "R7 power"
-   "IR-drop load, SRAMs at full rate", "34.7", "76.7", "111.4", "159.1", "R6 sign-off"
+   "IR-drop load, SRAMs at full rate", "34.5", "76.7", "111.2", "158.9", "R7 sign-off"
 
 IR drop
 ~~~~~~~
@@ -307,8 +307,8 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "4.67 mV (0.67 %)", "16.33 mV (2.33 %)", "204.82, 82.62", "R6 sign-off"
-   "VSS", "5.14 mV (0.73 %)", "15.86 mV (2.27 %)", "204.82, 82.89", "R6 sign-off"
+   "VDD", "4.66 mV (0.67 %)", "16.34 mV (2.33 %)", "204.82, 82.62", "R7 sign-off"
+   "VSS", "5.13 mV (0.73 %)", "15.87 mV (2.27 %)", "204.82, 82.89", "R7 sign-off"
 
 Both worst points lie at one clock buffer in a channel in the middle of the
 SRAM band. The drop rests on the SRAM power estimate and is an estimate too.
@@ -450,9 +450,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R6 gives SIGNOFF PASS with every check, both the
+The whole sign-off run on R7 gives SIGNOFF PASS with every check, both the
 run that wrote the record and the run with the release bars (the run record
-Whole sign-off runs, section Run R6). The unit is not signed off while
+Whole sign-off runs, section Run R7). The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 
@@ -465,7 +465,7 @@ among the pending items of the sign-off configuration.
    "scan", "capture not simulated", "16 of 16 chains shift on R7", "R7"
    "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R7 sign-off"
    "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R7 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.67 % VDD, 0.73 % VSS", "R6 sign-off"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "0.67 % VDD, 0.73 % VSS", "R7 sign-off"
    "GDS", "SRAMs are abstract views", "no SRAM geometry", "R7"
    "glitch power", "left out, zero-delay activity", "not measured", "R7 power"
 

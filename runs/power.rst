@@ -369,10 +369,12 @@ on a path that keeps less than 25 ps of setup at SS or 5 ps of hold at FF,
 and on a net that the swap takes within 10% of the slew limit or over the
 load limit. All swapped, setup was -111.1 ps. 55 cells on the stage 1 to
 stage 2 paths went back in the first round and 4 for slew, and 9,963 stay
-at RVT (``eco/vt_swaps.txt``). Other cells were not tried. A cell whose
-power scales with the load (the lanes, the arbiter, the crossbar) lowers full
-load at least as fast as partial load, and the trunk and its gates set the
-port-register window (lever e of release 1.1).
+at RVT (``eco/vt_swaps.txt``). Other cells were not tried. The lanes, the
+arbiter and the crossbar draw power in proportion to the load, so a saving
+there lowers full load by at least as many mW as partial load, and moves the
+share by under 0.1 point (the arbiter, the largest of them outside the lanes,
+draws 0.53 mW in partial and 0.98 mW in full load). The trunk and its gates
+set the port-register window (lever e of release 1.1).
 
 ``eco/eco.tcl`` applies the list to R6's final database in place and
 repairs only where the router's extraction shows a miss. In the first ECO

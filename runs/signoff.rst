@@ -5,7 +5,137 @@ Whole runs of ``signoff run signoff/lora_delta.toml`` were made on the routed
 layouts R2 (commit d1b9828), R3 (commit 2408665), R4 (commit f53f4c5), R5
 (commit 77eae7b) and R6 (commit a78775e). The runs on R4 and later reached
 every check. The runs on R4 and R6 were started with ``--record``, which wrote
-``runs/signoff.csv``; the runs on R5 and R6 applied the release bars.
+``runs/signoff.csv``; the runs on R5 and R6 applied the release bars. Release
+1.2, the ECO on R6 (R7, commit 654a026), has its own configuration,
+``signoff/lora_delta_eco.toml``, whose rows in ``runs/signoff.csv`` are named
+``lora_delta_eco``.
+
+Run R7, release 1.2
+-------------------
+
+Run R7 is R6's final layout with 9,963 cells of the through bus swapped to
+RVT in place (``runs/power.rst``, section Release 1.2). The configuration
+includes the same locked limits, holds the layout to R6's final DEF with a
+``[frozen]`` table (ports, pins, pin order, outline, placement, clock tree
+and logic), and bounds the ECO's size with goals set from the swap list
+before the run: at most 10,022 cells resized, and none added, removed,
+moved or routed again. A slack, electrical and frozen check alone
+(``--only``) passed first, with setup +22.7 ps and hold +2.1 ps.
+
+The whole run with ``--record`` was made in the project folder on the layout
+of commit 654a026 with ``signoff run signoff/lora_delta_eco.toml --record``.
+It took 6,670 s and wrote 23 figures::
+
+    SIGNOFF PASS lora_delta_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 8 s
+    PASS  size         2 of 2 items passed, 43 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  bench        16 of 16 items passed, 97 s
+    PASS  structure    7 of 7 items passed, 108 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 287 s
+    PASS  crossings    7 of 7 items passed, 297 s
+    PASS  mutants      2 of 2 items passed, 337 s
+    PASS  grid         7 of 7 items passed, 414 s
+    PASS  frozen       7 of 7 items passed, 462 s
+    PASS  rtl          6 of 6 items passed, 463 s
+    PASS  macros       11 of 11 items passed, 470 s
+    PASS  gatesim      24 of 24 items passed, 492 s
+    PASS  lvs          7 of 7 items passed, 604 s
+    PASS  electrical   13 of 13 items passed, 653 s
+    PASS  parasitics   3 of 3 items passed, 659 s
+    PASS  slack        36 of 36 items passed, 668 s
+    PASS  corners      11 of 11 items passed, 668 s
+    PASS  power        4 of 4 items passed, 793 s
+    PASS  drc          3 of 3 items passed, 965 s
+    PASS  ir           2 of 2 items passed, 1021 s
+    PASS  routing      6 of 6 items passed, 1033 s
+    PASS  exceptions   3 of 3 items passed, 6666 s
+    PASS  clocks       16 of 16 items passed, 6666 s
+    PASS  constrained  19 of 19 items passed, 6667 s
+    PASS  sdc          21 of 21 items passed, 6670 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+22.7 ps, a lane adder's distance register to its sum register, as in R6"
+   "output_setup/func/SS", "+71.6 ps, a through-bus stage 2 register to ``thru_out_data[364]``"
+   "hold/func/FF", "+2.1 ps, ``act_tdata[215]`` to its port register, as in R6"
+   "output_hold/func/FF", "+44.6 ps, ``delta_tdata[83]``"
+   "port_skew/func/SS/clk", "25.4 ps (at most 41.7), a through-bus stage 1 register, 0 of 3,419 over"
+   "port_skew/func/FF/clk", "18.2 ps (at most 41.7)"
+   "frozen", "0 changes of ports, pins, pin order, outline, placement, clock tree and logic"
+   "goals", "9,963 cells resized, 0 added, 0 removed, 0 moved, 0 nets routed again"
+   "ir", "0.67% VDD, 0.73% VSS (at most 3%)"
+   "electrical", "0 pins over, worst slew 316.3 ps of 320 ps"
+   "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
+   "coverage", "100% of lines, 99.4% of branches"
+
+The whole run with the release bars was made with ``make signoff
+SIGNOFF_FLAGS=--release RUN=R7`` in a clean clone of commit b5e506d (the
+record above included) with an empty ``build/`` and an empty ``HOME``. It
+built R6 from synthesis, applied the ECO, measured power, built and read back
+the hand-off views, and ran the sign-off and the own checks. Its R6 and ECO
+layouts were byte for byte those of the record run. Sign-off took 6,412 s::
+
+    SIGNOFF PASS lora_delta_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 7 s
+    PASS  size         2 of 2 items passed, 37 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 76 s
+    PASS  bench        16 of 16 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 147 s
+    PASS  coverage     3 of 3 items passed, 186 s
+    PASS  equiv        6 of 6 items passed, 254 s
+    PASS  mutants      2 of 2 items passed, 310 s
+    PASS  macros       11 of 11 items passed, 317 s
+    PASS  frozen       7 of 7 items passed, 360 s
+    PASS  rtl          6 of 6 items passed, 361 s
+    PASS  crossings    7 of 7 items passed, 366 s
+    PASS  gatesim      24 of 24 items passed, 428 s
+    PASS  lvs          7 of 7 items passed, 472 s
+    PASS  electrical   13 of 13 items passed, 526 s
+    PASS  parasitics   3 of 3 items passed, 528 s
+    PASS  corners      11 of 11 items passed, 530 s
+    PASS  slack        36 of 36 items passed, 531 s
+    PASS  power        4 of 4 items passed, 664 s
+    PASS  drc          3 of 3 items passed, 802 s
+    PASS  routing      6 of 6 items passed, 869 s
+    PASS  ir           2 of 2 items passed, 874 s
+    PASS  exceptions   3 of 3 items passed, 6409 s
+    PASS  clocks       16 of 16 items passed, 6409 s
+    PASS  constrained  19 of 19 items passed, 6409 s
+    PASS  sdc          21 of 21 items passed, 6412 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+
+All 25 recorded figures were within 2% of the record. The lock check has
+nothing to compare in a clone outside the project folder; it passes in the
+project folder (``signoff lock``, LOCK PASS). The own checks that followed
+passed: the floorplan check, the cell check (SLVT 12.2%), the four-state
+reset run, the scan shift of all 16 chains and the equivalence of the ECO's
+final netlist with the RTL. Before the sign-off the power check reported
+partial load open at 40.9% (listed as pending), and the toggle check passed.
+
 
 Run R6, release 1.1
 -------------------
