@@ -76,13 +76,14 @@ xcheck:
 # The netlist runs from X on the kit's cell models, with their specify blocks
 # off. SCAN_BREAK=N swaps two SI nets of chain N in a copy, to see it fail.
 SCAN_NETLIST ?= build/flow/lora_delta.final.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_BREAK ?=
 SCAN_TIMEOUT_S := 600
 SCAN_SIM_FLAGS := -nospecify --timescale 1ns/1ps --threads 2 --build-threads 2 --top scan_shift_tb
 
 .PHONY: scan-shift
 scan-shift:
-	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains build/flow/scan_chains.txt \
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models tb/models $(if $(SCAN_BREAK),--break $(SCAN_BREAK))
 	@echo "simulating, log in build/scan/run.log"
 	@status=0; timeout $(SCAN_TIMEOUT_S) $(SIM_CMD) $(SCAN_SIM_FLAGS) -f build/scan/files.f > build/scan/run.log 2>&1 || status=$$?; \
