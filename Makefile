@@ -38,6 +38,9 @@ include flow/handoff.mk
 # Release 1.2, the ECO on run R6
 include eco/eco.mk
 
+# Release 1.3, restitched and closed on sign-off's parasitics
+include flow/close.mk
+
 # Testbench
 bench:
 	$(PYTHON) scripts/bench.py
@@ -111,8 +114,9 @@ runs-picture: $(FLOW)/lora_delta.png
 
 # Own measurements of the final layout
 CELLS_DEF ?= $(FLOW)/lora_delta.final.def
+CELLS_GOALS ?=
 measure-cells:
-	$(PYTHON) scripts/measure_cells.py --def $(CELLS_DEF)
+	$(PYTHON) scripts/measure_cells.py --def $(CELLS_DEF) $(CELLS_GOALS)
 
 # Idle, partial and full-load power of the final layout, with bench activity
 measure-power: $(FLOW)/lora_delta.gds
@@ -183,7 +187,7 @@ CI_BENCH_THREADS := 2
 
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
             early check measure-cells scan-shift equiv-final measure-power toggle-check \
-            eco eco-equiv
+            eco eco-equiv close close-scan-shift close-equiv
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -269,6 +273,18 @@ ci-eco: ci-finish
 # The proof of the synthesized netlist runs in one folder, so after equiv-final
 ci-eco-equiv: ci-eco ci-equiv-final
 	@$(CI_STEP) eco-equiv $(MAKE) -o $(FLOW)/lora_delta.gds -o $(ECO_BUILD)/lora_delta.gds -o $(NETLIST) eco-equiv
+
+# Release 1.3's layout from R6's placement through the closing stage on
+# sign-off's parasitics, its scan shift and its proof. The scan shift and the
+# proof each use one folder, so they follow the runs of R6 and the ECO.
+ci-close: ci-place
+	@$(CI_STEP) close $(MAKE) -o $(FLOW)/3_place.odb close-layout
+
+ci-close-scan-shift: ci-close ci-scan-shift
+	@$(CI_STEP) close-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(CLOSE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
+
+ci-close-equiv: ci-close ci-eco-equiv
+	@$(CI_STEP) close-equiv $(MAKE) -o $(CLOSE_FINAL)/lora_delta.gds -o $(NETLIST) close-equiv
 
 # Whole sign-off of the release, the ECO on R6's layout (eco/eco.mk)
 # The hand-off views are built first, since sign-off holds the committed

@@ -55,8 +55,17 @@ eco-toggle-check:
 	$(MAKE) --no-print-directory toggle-check TOGGLE_WORK=$(ECO_BUILD)/measure
 
 # The final netlist holds RVT cells, so the proof reads their slow views too
-ECO_EQUIV_LIBS := $(patsubst $(ASAP7_LIB_DIR)/%.lib.gz,$(SYNTH_LIB_DIR)/%.lib,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)) \
-                  $(patsubst $(ASAP7_LIB_DIR)/%,$(SYNTH_LIB_DIR)/%,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib))
+# They are unpacked beside the synthesis views, not among them, since
+# synthesis reads every view in its folder.
+EQUIV_LIB_DIR := build/equiv_lib
+ECO_EQUIV_LIBS := $(patsubst $(ASAP7_LIB_DIR)/%.lib.gz,$(EQUIV_LIB_DIR)/%.lib,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)) \
+                  $(patsubst $(ASAP7_LIB_DIR)/%,$(EQUIV_LIB_DIR)/%,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib))
+$(EQUIV_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+$(EQUIV_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 eco-equiv: $(ECO_BUILD)/lora_delta.gds build/synth/lora_delta.v $(ECO_EQUIV_LIBS)
 	env EQUIV_FINAL_NETLIST=$(ECO_BUILD)/lora_delta.final.v EQUIV_FINAL_WORK=equiv_eco EQUIV_FINAL_LIBS="$(ECO_EQUIV_LIBS)" \
 	  python3 tools/equiv_final.py

@@ -58,6 +58,11 @@ set layer_map $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffixes $vt]_220121a.gds }]
 set empty_cells {fakeram.*}
 
+# A layout variant's own settings
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)]} {
+  source $::env(FLOW_VARIANT_SETTINGS)
+}
+
 # Options of the router beyond OpenROAD's, which the tool layer gives
 set cts_options {}
 set hold_repair_options {}

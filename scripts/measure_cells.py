@@ -135,6 +135,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="build/flow/lora_delta.final.def")
     parser.add_argument("--lef-dir", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/lef")
+    parser.add_argument("--max-cells", type=int, help="most standard cells that the layout may hold")
+    parser.add_argument("--max-delay-cells", type=int, help="most delay cells that the layout may hold")
     arguments = parser.parse_args()
 
     lef_dir = arguments.lef_dir
@@ -176,6 +178,14 @@ def main():
           f"{kinds['fill']:,} fill, {kinds['decap']:,} decap, {kinds['macro']} macros", flush=True)
     mix = ", ".join(f"{vt} {flavours[vt]:,} ({100 * flavours[vt] / standard:.1f}%)" for vt in FLAVOURS.values())
     print(f"threshold mix in {source}: {mix}", flush=True)
+    delay = sum(1 for master in components.values() if master.startswith("HB"))
+    print(f"delay cells in {source}: {delay:,} of {standard:,} standard cells", flush=True)
+    if arguments.max_cells is not None:
+        report("standard cells", standard <= arguments.max_cells,
+               f"{standard:,} in {source} (goal {arguments.max_cells:,} at most)")
+    if arguments.max_delay_cells is not None:
+        report("delay cells", delay <= arguments.max_delay_cells,
+               f"{delay:,} in {source} (goal {arguments.max_delay_cells:,} at most)")
     slvt = 100 * flavours["SLVT"] / standard
     report("SLVT share", slvt <= SLVT_LIMIT_PCT,
            f"{slvt:.1f}% of {standard:,} standard cells in {source} (limit {SLVT_LIMIT_PCT:.0f}%)")

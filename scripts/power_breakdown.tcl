@@ -87,6 +87,34 @@ proc power_clock_classes {block ports} {
   return $classes
 }
 
+# Whether a cell's output reaches only scan inputs, through repeaters
+proc power_scan_only {inst} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+  }
+  set loads 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[llength [$net getBTerms]]} { return 0 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+          return 0
+        } else {
+          incr loads
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [expr {$loads > 0}]
+}
+
 # Class every cell once, since the classes do not change between runs
 proc power_classes {} {
   set block [ord::get_db_block]
@@ -113,6 +141,7 @@ proc power_classes {} {
     } else {
       set kind "added buffer"
     }
+    set named [expr {$unit ne ""}]
     if {$unit eq ""} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -120,12 +149,21 @@ proc power_classes {} {
         }
       }
     }
-    if {$unit eq ""} {
+    set source ""
+    if {!$named} {
       foreach iterm [$inst getITerms] {
-        if {$unit eq "" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set unit [power_unit_near [$iterm getNet] 0]
+        if {$source eq "" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set source [power_unit_near [$iterm getNet] 0]
         }
       }
+    }
+    if {$unit eq ""} { set unit $source }
+
+    # Unnamed cells that carry another unit's data into a lane belong to the
+    # crossbar and its return buses, which serve the busy lanes, not to the
+    # lane that they happen to reach first
+    if {!$named && [string match lane* $unit] && $source ne "" && $source ne $unit && ![power_scan_only $inst]} {
+      set unit xbar
     }
     if {$unit eq ""} { set unit top }
     dict set classes $name [list $unit $kind $vt]

@@ -17,7 +17,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 reason = "release 1.2 changes only the threshold voltage of through-bus cells with slack, in their places and on their wires"
 
 # Size of the ECO, from the swap list judged on R6's sign-off parasitics
-# (9,967 swaps of 10,022 through-bus cells, none added or rerouted)
+# (9,963 swaps of 10,022 through-bus cells, none added or rerouted)
 [[goal]]
 figure = "cells_resized"
 max = 10022

@@ -1,0 +1,242 @@
+# Closing on sign-off's parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+source [file join [file dirname [info script]] .. scripts power_breakdown.tcl]
+
+# Read both corners with the three flavours and sign-off's parasitics of each
+# The parasitics come first, since the port budgets count from the mean clock
+# arrival that the constraints measure when they are read.
+read_timing_views
+read_db $::env(CLOSE_START)
+read_lef -library [lindex $cell_lefs [lsearch $vt_tags RVT]]
+foreach scene $corners {
+  read_spef -corner $scene $::env(CLOSE_SPEF_DIR)/[string toupper $scene].spef
+}
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+lappend filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+proc report_state {label} {
+  puts [format "%s: setup %.1f ps at SS, hold %.1f ps at FF" $label \
+    [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+}
+report_state "routed layout"
+
+# List the pins over the slew or load limit, the slew limit scaled by a share
+proc limit_violators {share} {
+  set_max_transition [expr {$share * $::vt_slew_limit}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+# Swap cells to other masters and put back those that cost too much
+# Each cell on a setup path left with less than the kept slack at SS goes
+# back, and so does each cell on a net that the swaps took over a limit. Slew
+# is held 10% inside the library's limit, for the wires that the repair below
+# reroutes. Slower cells only add to hold, which the repair then sees. The
+# swaps that stay are returned with each cell's master before them.
+proc swap_by_slack {label targets} {
+  global block db vt_setup_keep vt_rounds
+  set original [dict create]
+  dict for {name target} $targets {
+    set inst [$block findInst $name]
+    set master [$db findMaster $target]
+    if {$master eq "NULL"} { error "no cell $target for $name" }
+    dict set original $name [[$inst getMaster] getName]
+    $inst swapMaster $master
+  }
+  report_state "[dict size $targets] $label"
+
+  for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set reverted 0
+    set ends [find_timing_paths -scenes ss -path_delay max -slack_max $vt_setup_keep \
+      -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} { continue }
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $original $name]} { continue }
+        [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+        dict unset original $name
+        incr reverted
+      }
+    }
+    report_state "setup round $round, $reverted cells put back"
+    if {!$reverted} { break }
+  }
+  if {$reverted} { error "cells were still put back in the last setup round" }
+
+  # A pin near the limit before the swaps may stay near it, but not go over
+  dict for {name master} $original { [$block findInst $name] swapMaster [$db findMaster $master] }
+  set near_before [limit_violators 0.9]
+  set over_before [limit_violators 1.0]
+  dict for {name master} $original { [$block findInst $name] swapMaster [$db findMaster [dict get $targets $name]] }
+  for {set round 1} {$round <= $vt_rounds} {incr round} {
+    set reverted 0
+    set pins {}
+    foreach pin_name [limit_violators 0.9] {
+      if {$pin_name ni $near_before} { lappend pins $pin_name }
+    }
+    foreach pin_name [limit_violators 1.0] {
+      if {$pin_name ni $over_before} { lappend pins $pin_name }
+    }
+    foreach pin_name [lsort -unique $pins] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} { continue }
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        set name [[sta::sta_to_db_inst [$other instance]] getName]
+        if {![dict exists $original $name]} { continue }
+        [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+        dict unset original $name
+        incr reverted
+      }
+    }
+    puts "limit round $round: $reverted cells put back"
+    if {!$reverted} { break }
+  }
+  if {$reverted} { error "cells were still put back in the last limit round" }
+  set_max_transition $::vt_slew_limit [current_design]
+  report_state "kept [dict size $original] of [dict size $targets] $label"
+  return $original
+}
+# Take the through bus's stage registers and data cells, not its clock cells
+set bus {}
+if {$close_vt_swaps} {
+  dict for {name class} [power_classes] {
+    lassign $class unit kind vt
+    if {$unit ne "thru" || $kind ni {register logic "added buffer"}} { continue }
+    dict set bus $name $kind
+  }
+}
+
+# Size the bus's large repeaters down by slack
+# Repair on the global routes buffers the bus's long nets with cells up to
+# BUFx12f, which draw several times the internal power of BUFx4 at every
+# beat. A smaller cell fits in the larger one's sites, but its pins differ, so
+# its nets are routed again below.
+set targets [dict create]
+dict for {name kind} $bus {
+  if {$kind ne "added buffer"} { continue }
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[regexp {^BUFx(5|6f|8|10|12f|16f|24)_ASAP7_75t_(L|SL)$} $master -> drive flavour]} {
+    dict set targets $name BUFx4_ASAP7_75t_$flavour
+  }
+}
+set resized [swap_by_slack "large bus repeaters at BUFx4" $targets]
+
+# Through bus to RVT by slack
+set targets [dict create]
+dict for {name kind} $bus {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} target]} {
+    dict set targets $name $target
+  }
+}
+set flavoured [swap_by_slack "through-bus cells at RVT" $targets]
+
+# Write the swaps, each with the cell's master in the routed layout
+set channel [open $build_dir/bus_swaps.txt w]
+puts $channel "# instance, master before, master after"
+set swapped [lsort -unique [concat [dict keys $resized] [dict keys $flavoured]]]
+foreach name $swapped {
+  if {[dict exists $resized $name]} {
+    set before [dict get $resized $name]
+  } else {
+    set before [dict get $flavoured $name]
+  }
+  puts $channel "$name $before [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+puts "[dict size $resized] bus repeaters sized down and [dict size $flavoured] bus cells at RVT, listed in $build_dir/bus_swaps.txt"
+
+# Repair setup where it misses, then hold, on sign-off's parasitics, with
+# every placed cell held
+# Only the ends that miss the margin are padded. The new cells and the nets
+# that they split are estimated from placement until they are routed.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set before [llength [$block getInsts]]
+set final [dict create]
+dict for {name master} $resized {
+  set inst [$block findInst $name]
+  dict set final $name [[$inst getMaster] getName]
+  $inst swapMaster [$db findMaster $master]
+}
+global_route -start_incremental
+
+# Size the resized cells down again inside the incremental session, and
+# take the wires off their nets, so that the router routes them anew, since
+# their pins moved
+set rerouted [dict create]
+dict for {name master} $final {
+  set inst [$block findInst $name]
+  $inst swapMaster [$db findMaster $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts "[dict size $rerouted] nets of the resized cells to route again"
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+  report_state "setup repaired"
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $close_hold_margin {*}$hold_repair_options
+set_dont_use $hold_cells
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+global_route -end_incremental
+puts "repair added [expr {[llength [$block getInsts]] - $before}] cells"
+report_state "hold repaired"
+
+# Route the changed nets
+set drc_report $build_dir/6_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "router violations: $violations"
+filler_placement $filler_cells
+global_connect
+check_placement
+save_stage 6_eco
+if {$violations} {
+  error "the router left $violations violations, listed in $drc_report"
+}
+
+# Report timing on the router's extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_spef $build_dir/6_eco.spef
+puts "slew, load and fanout after closing, on the router's extraction"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach scene $corners {
+  foreach delay {max min} {
+    report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end
+  }
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
