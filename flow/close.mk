@@ -57,7 +57,9 @@ CLOSE_PARASITICS ?= signoff
 CLOSE_SPEF_DIR_signoff := $(CLOSE)/signoff/parasitics
 CLOSE_SPEF_DIR_router := $(CLOSE)/router_parasitics
 CLOSE_SPEF_DIR := $(CLOSE_SPEF_DIR_$(CLOSE_PARASITICS))
-CLOSE_PARASITIC_INPUTS := $(CLOSE)/lora_delta.final.def $(CLOSE)/lora_delta.gds $(CLOSE_CONFIG)
+# The stream is needed but not read, and it holds the date of its writing,
+# so only the DEF counts among the inputs
+CLOSE_PARASITIC_INPUTS := $(CLOSE)/lora_delta.final.def $(CLOSE_CONFIG)
 $(CLOSE_SPEF_DIR_signoff)/FF.spef: private FLOW := $(CLOSE)
 $(CLOSE_SPEF_DIR_signoff)/FF.spef: $(CLOSE)/lora_delta.gds FORCE
 	$(call stage,parasitics,$(CLOSE_PARASITIC_INPUTS),$(SIGNOFF) run $(CLOSE_CONFIG) --only parasitics \

@@ -106,7 +106,8 @@ proc swap_by_slack {label targets} {
     if {!$reverted} { break }
   }
   if {$reverted} { error "cells were still put back in the last limit round" }
-  set_max_transition $::vt_slew_limit [current_design]
+  # Leave Liberty's own limits in force, since the SRAM pins have none
+  set_max_transition 1e6 [current_design]
   report_state "kept [dict size $original] of [dict size $targets] $label"
   return $original
 }
@@ -212,25 +213,58 @@ puts "repair added [expr {[llength [$block getInsts]] - $before}] cells"
 report_state "hold repaired"
 
 # Route the changed nets
-set drc_report $build_dir/6_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set channel [open $drc_report]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "router violations: $violations"
-filler_placement $filler_cells
-global_connect
-check_placement
-save_stage 6_eco
-if {$violations} {
-  error "the router left $violations violations, listed in $drc_report"
+proc route_changes {} {
+  set drc_report $::build_dir/6_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  puts "router violations: $violations"
+  filler_placement $::filler_cells
+  global_connect
+  check_placement
+  if {$violations} {
+    save_stage 6_eco
+    error "the router left $violations violations, listed in $drc_report"
+  }
 }
+route_changes
+
+# Repair slew and load on the router's extraction, in rounds
+# Routing the resized cells' nets again moves some of their neighbours, and a
+# detour can take one of those over a limit.
+proc electrical_violations {} {
+  with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+  return [regexp -all -line {\(VIOLATED\)} $violators]
+}
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/6_eco.spef
+  read_spef $build_dir/6_eco.spef
+  set electrical [electrical_violations]
+  puts "round $round: $electrical slew and load violations on the router's extraction"
+  if {!$electrical} { break }
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement
+  global_route -end_incremental
+  route_changes
+}
+if {$electrical} { error "slew or load violations are left after $eco_rounds rounds" }
+save_stage 6_eco
 
 # Report timing on the router's extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-read_spef $build_dir/6_eco.spef
 puts "slew, load and fanout after closing, on the router's extraction"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach scene $corners {

@@ -8,6 +8,10 @@ open_stage 6_eco
 set final $build_dir/$design.final
 
 # Write the layout and the netlist without fill and taps
+# A layout with RVT cells also holds RVT fill beside them.
+if {"RVT" in $vt_tags} {
+  lappend filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
 write_db $final.odb
 write_def $final.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $final.v
