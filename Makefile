@@ -171,8 +171,9 @@ $(VT_DIR)/%.timing.log: scripts/vt_estimate_timing.tcl scripts/vt_swap.tcl
 early: $(FLOW)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW)/3_place.def
 
+CHECK_PLACED ?= $(FLOW)/3_place.def
 check: $(FLOW)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/2_scan.def --placed $(FLOW)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/2_scan.def --placed $(CHECK_PLACED)
 
 # Continuous integration
 # Steps run side by side, each at a fixed thread count, with its own log in
@@ -187,7 +188,7 @@ CI_BENCH_THREADS := 2
 
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
             early check measure-cells scan-shift equiv-final measure-power toggle-check \
-            eco eco-equiv close close-scan-shift close-equiv
+            eco eco-equiv close close-check close-scan-shift close-equiv
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -280,18 +281,21 @@ ci-eco-equiv: ci-eco ci-equiv-final
 ci-close: ci-place
 	@$(CI_STEP) close $(MAKE) -o $(FLOW)/3_place.odb close-layout
 
+ci-close-check: ci-close
+	@$(CI_STEP) close-check $(MAKE) -o $(FLOW)/3_place.odb check CHECK_PLACED=$(CLOSE)/3_place.def
+
 ci-close-scan-shift: ci-close ci-scan-shift
 	@$(CI_STEP) close-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(CLOSE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
 
 ci-close-equiv: ci-close ci-eco-equiv
 	@$(CI_STEP) close-equiv $(MAKE) -o $(CLOSE_FINAL)/lora_delta.gds -o $(NETLIST) close-equiv
 
-# Whole sign-off of the release, the ECO on R6's layout (eco/eco.mk)
+# Whole sign-off of the release, release 1.3's closed layout (flow/close.mk)
 # The hand-off views are built first, since sign-off holds the committed
 # copies to them. SIGNOFF_FLAGS=--record writes the run table.
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
-signoff: eco-signoff
+signoff: close-signoff
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt

@@ -143,7 +143,7 @@ close-signoff: eco-layout close-layout
 	$(MAKE) close-toggle-check
 	$(MAKE) close-handoff RUN=$(RUN)
 	$(SIGNOFF) run $(CLOSE_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) check
+	$(MAKE) check CHECK_PLACED=$(CLOSE)/3_place.def
 	$(MAKE) measure-cells CELLS_DEF=$(CLOSE_LAYOUT).final.def CELLS_GOALS="$(CLOSE_CELL_GOALS)"
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(CLOSE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
