@@ -15,7 +15,7 @@ CLOSE_LAYOUT := $(CLOSE_FINAL)/lora_delta
 CLOSE_COMMON := $(FLOW_COMMON) $(CLOSE_SETTINGS)
 
 .PHONY: close-place close-cts close-route close-routed close-parasitics close-layout close-measure-power \
-        close-toggle-check close-equiv close-handoff close-split close-figures close-signoff
+        close-toggle-check close-equiv close-handoff close-split close-figures close-clock-report close-signoff
 
 # Chains restitched on R6's placement
 CLOSE_START := $(FLOW)/3_place.odb
@@ -127,6 +127,17 @@ close-figures:
 	    TIMING_SPEF_DIR=$(FIGURES)/figures/parasitics $(PNR_CMD) $(PNR_FLAGS) eco/port_timing.tcl \
 	    > $(FIGURES)/split/port_timing_$$corner.log 2>&1 || { tail -20 $(FIGURES)/split/port_timing_$$corner.log; exit 1; }; \
 	  grep -hE "^(layout|$$corner )" $(FIGURES)/split/port_timing_$$corner.log; \
+	done
+
+# Clock insertion by corner and scan enable timing of the closed layout, on
+# the parasitics of its sign-off run
+CLOCK_PARASITICS ?= build/signoff/lora_delta_close/parasitics
+close-clock-report: $(CLOSE_FINAL)/lora_delta.gds
+	@for corner in ss tt ff; do \
+	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(CLOSE_LAYOUT).final.odb \
+	    TIMING_SPEF_DIR=$(CLOCK_PARASITICS) $(PNR_CMD) $(PNR_FLAGS) scripts/clock_insertion.tcl \
+	    > $(CLOSE_FINAL)/clock_insertion_$$corner.log 2>&1 || { tail -20 $(CLOSE_FINAL)/clock_insertion_$$corner.log; exit 1; }; \
+	  grep -hE "^$$corner " $(CLOSE_FINAL)/clock_insertion_$$corner.log; \
 	done
 
 # Goals of the release's cell counts, from R7's delay cells classed by cause
