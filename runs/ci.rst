@@ -42,6 +42,10 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
    "eco", "the release 1.2 ECO on the final layout, and its final database and GDS", "finish", "8"
    "eco-equiv", "equivalence of the ECO's final netlist with the RTL", "eco, equiv-final", "4"
+   "close", "release 1.3's layout from R6's placement: restitch, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``) and the closing stage", "place", "8, then 4"
+   "close-check", "chain rules on release 1.3's restitched placement", "close", "1"
+   "close-scan-shift", "shift through all 16 chains of release 1.3's final netlist", "close, scan-shift", "2"
+   "close-equiv", "equivalence of release 1.3's final netlist with the RTL", "close, eco-equiv", "4"
 
 The flow runs as one chain (synth, place, finish), so no stage runs twice or
 beside itself. A step that reads a database of the flow calls make with
@@ -199,11 +203,52 @@ as well. The times, in seconds from the start of ``make ci``:
 The ECO and its proof end well inside the power measurement, so they add
 nothing to the wall time.
 
+Clean run with release 1.3
+--------------------------
+
+CI ran on a clean clone of commit 4d97572 with an empty ``build/`` and an
+empty ``HOME``, through ``.ci/run``, while the whole sign-off run of R8 was in
+its timing audits. ``make ci`` took 1,027 s and passed. The close step builds
+release 1.3's layout through detailed routing, its closing stage on
+sign-off's parasitics (the parasitics check alone took about 9 of its 16
+minutes) and the bus's swaps, inside the aim of 30 minutes, and rebuilt R8's
+final DEF byte for byte the same as the layout of the sign-off runs; the ECO
+step rebuilt R7's as well. The times, in seconds from the start of ``make
+ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 20, 15, 15, 15, 15
+
+   "xcheck", "0", "0", "0", "pass"
+   "model-check", "0", "9", "9", "pass"
+   "synth", "0", "18", "18", "pass"
+   "bench-internal", "0", "59", "59", "pass"
+   "signoff", "0", "379", "379", "pass"
+   "place", "18", "51", "33", "pass"
+   "check", "51", "59", "8", "pass"
+   "early", "51", "469", "418", "pass"
+   "finish", "51", "338", "287", "pass"
+   "close", "51", "1,004", "953", "pass"
+   "measure-cells", "338", "345", "7", "pass"
+   "scan-shift", "338", "347", "9", "pass"
+   "equiv-final", "338", "361", "23", "pass"
+   "eco", "338", "371", "33", "pass"
+   "eco-equiv", "371", "393", "22", "pass"
+   "measure-power", "338", "767", "429", "pass"
+   "toggle-check", "767", "768", "1", "pass"
+   "close-check", "1,004", "1,010", "6", "pass"
+   "close-scan-shift", "1,004", "1,012", "8", "pass"
+   "close-equiv", "1,004", "1,027", "23", "pass"
+
+The close step is now the longest chain (synth, place, close and its proof,
+about 18 + 33 + 953 + 23 s), and the rest ends inside it.
+
 What was not run
 ----------------
 
-CI does not run the hand-off views or the whole sign-off, which ``make
-signoff`` runs outside CI. A failing step has not occurred in a real CI run;
+CI does not run the hand-off views, the power of release 1.3's layout or the
+whole sign-off, which ``make signoff`` runs outside CI. A failing step has not occurred in a real CI run;
 its handling (the tail of its log, the steps that need it listed as not run,
 and CI's exit status) was tried with stand-in steps through ``.ci/run``.
 

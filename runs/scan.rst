@@ -2,8 +2,9 @@ Scan shift simulation
 =====================
 
 ``make scan-shift`` runs ``scripts/scan_shift.py`` and the simulator on the
-final netlist of the layout. The script first traces every chain of
-``build/flow/scan_chains.txt`` through the netlist, from ``scan_in`` to
+final netlist of the layout. The script first traces every chain of the
+chain list (``SCAN_CHAINS``, ``build/flow/scan_chains.txt`` unless you give
+another) through the netlist, from ``scan_in`` to
 ``scan_out``, and every scan enable back to the ``scan_en`` port. It then
 writes a testbench that holds ``scan_en`` high and the resets inactive, and
 shifts a random pattern (fixed seed), its complement and a flush of zeros
@@ -12,6 +13,27 @@ flops start unknown. Each chain must return its input after exactly its
 listed length, and inverted when that length is odd, because ASAP7's scan flop
 has only QN and every stage inverts once. Any unknown bit after the chain has
 filled, any wrong bit and any missing line of the log fail the check.
+
+Release 1.3 restitches the chains by clock gate before the clock tree
+(``flow/scan_restitch.tcl``, ``runs/power.rst``, section Release 1.3), so
+each gate's flops follow one another and neighbours change gate at 492 of
+the 23,418 flops. On the final netlist of run R8 (``make scan-shift
+SCAN_NETLIST=build/close/final/lora_delta.final.v
+SCAN_CHAINS=build/close/scan_chains.txt``, commit 0a30a71) every chain
+passed, with 1,999 RVT flops among them::
+
+      23418 of 23418 flops take SE from scan_en
+      512 of 512 clock gates take SE from scan_en
+    chain  0 clk      length 1547 measured 1547 first known output at shift 1547, random 0/1612 wrong, complement 0/1612 wrong, flush 0/2 wrong, 0 unknown, inverted: PASS
+    chain 15 ring_clk length  205 measured  205 first known output at shift 205, random 0/1612 wrong, complement 0/1612 wrong, flush 0/1344 wrong, 0 unknown, inverted: PASS
+    scan shift PASS: 16 of 16 chains, 4772 shifts each
+
+With ``SCAN_BREAK=3`` on the same netlist, chain 3 measured 1,547 flops for
+1,548 and the check failed, as it must. ``make check
+CHECK_PLACED=build/close/3_place.def`` holds the restitched chains to the
+chain rules: 15 core chains of 1,547 or 1,548 flops on ``clk``, 205 flops on
+``ring_clk``, every flop chained, no chain ending on a first synchronizer
+stage.
 
 On the final netlist of run R6 (commit a78775e) every chain passed in about 5
 seconds, with the chains of R5, whose placement R6 keeps::
