@@ -22,6 +22,29 @@ lora_delta,synth_cells,70689
 lora_delta,tile_cycles_at_8_lanes,8377
 lora_delta,timed_endpoints,100796
 lora_delta,wire_length_um,1.27086e+06
+lora_delta_close,bench_idle_from_ns,3680
+lora_delta_close,bench_idle_to_ns,6181
+lora_delta_close,bench_lanes,8
+lora_delta_close,bench_mac_util_pct,95.2
+lora_delta_close,bench_partial_from_ns,3615
+lora_delta_close,bench_partial_to_ns,11350
+lora_delta_close,bench_tile_cycles,8377
+lora_delta_close,bench_workload_from_ns,3330
+lora_delta_close,bench_workload_to_ns,46300
+lora_delta_close,cell_area_um2,15259.5
+lora_delta_close,core_area_um2,49110
+lora_delta_close,die_area_um2,50635.3
+lora_delta_close,excepted_endpoints,400
+lora_delta_close,exceptions,14
+lora_delta_close,hold_slack_ns,0.002555
+lora_delta_close,max_delays_ns,0.833
+lora_delta_close,period_ns,0.833
+lora_delta_close,power_mw,111.079
+lora_delta_close,setup_slack_ns,0.031469
+lora_delta_close,synth_cells,70689
+lora_delta_close,tile_cycles_at_8_lanes,8377
+lora_delta_close,timed_endpoints,100796
+lora_delta_close,wire_length_um,1.29981e+06
 lora_delta_eco,bench_idle_from_ns,3680
 lora_delta_eco,bench_idle_to_ns,6181
 lora_delta_eco,bench_lanes,8
