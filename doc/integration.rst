@@ -11,17 +11,20 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R7 (commit 654a026), the layout of release
-1.2, and from run R6 (commit a78775e), the layout of release 1.1, and every
-table names its run. R7 is an ECO on R6's final layout that puts 9,963 cells
-of the through bus at RVT in their places. Cells, placement, clock tree,
-wires and pins are R6's, so the tables of outline, pins, clocks, scan and the
-supply grid keep R6's figures. "R7 sign-off" and "R6 sign-off" are the whole
-sign-off runs on those layouts, and "R7 power" and "R6 power" their power
-measurements (the run record Power of the routed layout, sections Run R7 and
-Run R6). "R6 layout" is a query on R6's routed database with the extracted
-parasitics and the block's own SDC, made one corner at a time. "R7 layout" is
-the same query on R7 with sign-off's parasitics (``make eco-port-timing``).
+The figures below come from run R8 (commit 0a30a71), the layout of release
+1.3, and from run R6 (commit a78775e), the layout of release 1.1, and every
+table names its run. R8 keeps R6's floorplan, pins and placement, restitches
+the scan chains by clock gate, builds the clock tree, routing and repair
+anew, and closes hold and the through bus's cells on sign-off's parasitics
+(9,608 bus cells at RVT). Its outline, pins and pin order are release 1.2's,
+which sign-off holds it to, so you can place release 1.3 in a chip built with
+release 1.2 (run R7). The tables of outline, pins and the supply grid keep
+R6's figures. "R8 sign-off" is the whole sign-off run on R8 and "R8 power"
+its power measurement (the run record Power of the routed layout, section
+Run R8). "R8 layout" is a query on R8's routed database with sign-off's
+parasitics and the block's own SDC, made one corner at a time (``make
+close-figures`` and ``make close-clock-report``). "R6 layout" is the same
+kind of query on R6 with the flow's extraction.
 
 The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
 RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
@@ -40,7 +43,7 @@ Outline and placement
    "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
    "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
    "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
-   "standard cells", "96,448 after routing, taps and fill not counted", "R6 layout"
+   "standard cells", "87,904 after routing (3,409 delay cells), taps and fill not counted", "R8 layout"
    "signal layers", "M2 to M7", "R6 layout"
    "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
@@ -123,21 +126,24 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R7 layout
+.. csv-table:: Through-bus margins across an abutment, run R8 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+39.1 ps", "+64.3 ps", "103.4 ps"
-   "hold at FF", "+29.9 ps", "+9.2 ps", "39.1 ps"
+   "setup at SS", "+34.9 ps", "+67.8 ps", "102.7 ps"
+   "hold at FF", "+28.4 ps", "+13.1 ps", "41.5 ps"
 
-Release 1.2 spent most of the bus's setup margin on RVT cells (the sum was
-240.1 ps at SS in R6 under the same query), so keep the east unit's mean
-clock arrival within 103 ps after and 39 ps before the west unit's.
+Releases 1.2 and 1.3 spend most of the bus's setup margin on RVT cells (the
+sum was 240.1 ps at SS in R6 and 103.4 ps in R7 under the same query), so
+keep the east unit's mean clock arrival within 41 ps after and 102 ps before
+the west unit's. The same holds where a release 1.3 unit abuts a release 1.2
+unit, whose margins are 39.1 and 29.9 ps at ``thru_out`` and 64.3 and 9.2 ps
+at ``thru_in``.
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, run R6 layout
+.. csv-table:: Clock inputs, runs R6 and R8 layouts
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
@@ -147,28 +153,27 @@ Clocks
 Both clocks carry 25 ps setup and 8 ps hold uncertainty. The insertion delays
 below run from the clock pin, driven by a BUFx2 as the SDC assumes, to the
 register clock pins, taken midway between the early and late arrival with the
-5 % derates. The spread is the maximum less the minimum over the registers. The
+5 % derates, on sign-off's parasitics. The spread is the maximum less the minimum over the registers. The
 SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R6 layout
+.. csv-table:: Insertion delay of ``clk``, run R8 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "330.9 / 356.8 / 382.0", "51.1", "289.1 / 297.4 / 303.4", "59.4 (53.4 to 67.7)"
-   "TT, 0.7 V, 25 °C", "260.9 / 281.4 / 300.3", "39.4", "227.9 / 234.1 / 239.8", "47.3 (41.6 to 53.5)"
-   "FF, 0.77 V, 0 °C", "223.6 / 241.7 / 257.4", "33.8", "195.2 / 200.5 / 206.9", "41.2 (34.8 to 46.4)"
+   "SS, 0.63 V, 100 °C", "335.0 / 359.6 / 385.8", "50.8", "292.6 / 299.5 / 305.6", "60.1 (54.0 to 67.0)"
+   "TT, 0.7 V, 25 °C", "264.7 / 284.6 / 306.9", "42.3", "231.4 / 236.3 / 243.3", "48.3 (41.3 to 53.1)"
+   "FF, 0.77 V, 0 °C", "226.7 / 244.9 / 267.1", "40.4", "198.2 / 202.7 / 210.2", "42.2 (34.7 to 46.6)"
 
 The register figures cover 23,213 flops and the SRAM figures the 20 macros.
-The through bus's 1,025 stage 1 registers are clocked ahead of the mean on
-purpose, 9.2 to 25.4 ps at SS and 11.1 to 18.2 ps at FF in R7 (8.4 to 25.9
-and 10.4 to 18.0 ps in R6 on the flow's extraction), which gives their
-inputs' hold check that time in place of delay cells. Every port register of
-``clk`` is within 25.4 ps of the mean at SS, 20.3 ps at TT
-and 18.2 ps at FF in R7, inside the specification's 30 ps (sign-off allows
-41.7 ps). The clock tree stage, on wires estimated from the placement, gives
-21.8 ps at SS.
+R7 under the same query gave 359.6, 284.6 and 245.0 ps of mean insertion and
+47.7, 38.0 and 33.8 ps of spread. The through bus's 1,025 stage 1 registers
+are clocked ahead of the mean on purpose, 8.8 to 24.5 ps at SS and 10.8 to
+18.2 ps at FF in R8, which gives their inputs' hold check that time in place
+of delay cells. Every port register of ``clk`` is within 24.5 ps of the mean
+at SS, 22.4 ps at TT and 22.2 ps at FF in R8 (the feeder's input registers
+are the latest), inside the specification's 30 ps (sign-off allows 41.7 ps).
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -176,13 +181,13 @@ table, and two handshakes with two-flop synchronisers carry the table to the
 core and the status back. Keep ``ring_clk`` running whenever the core leaves
 reset, because ``act_tready`` stays low until the table has crossed.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R6 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R8 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "137.4 / 140.6 / 143.2", "5.9"
-   "TT", "107.7 / 110.5 / 112.8", "5.1"
-   "FF", "91.7 / 94.4 / 96.7", "5.0"
+   "SS", "138.8 / 142.1 / 145.6", "6.8"
+   "TT", "108.5 / 111.5 / 114.7", "6.2"
+   "FF", "92.2 / 95.2 / 98.3", "6.1"
 
 Port timing
 -----------
@@ -198,34 +203,36 @@ the worst hold at FF, with a minimum delay of zero outside the unit. Each
 figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
 outputs' too.
 
-.. csv-table:: Port margins, run R7 layout
+.. csv-table:: Port margins, run R8 layout
    :header: "ports", "budget outside the unit", "setup slack at SS", "hold slack at FF"
    :widths: 34, 22, 22, 22
 
-   "``act_*`` inputs", "333 ps", "+96.9 ps", "+2.3 ps"
-   "``act_tready``", "333 ps", "+127.3 ps", "+77.7 ps"
-   "``delta_tready``", "333 ps", "+99.9 ps", "+32.0 ps"
-   "``delta_*`` outputs", "333 ps", "+119.4 ps", "+23.9 ps"
-   "``feed_*`` inputs", "458 ps", "+40.3 ps", "+2.7 ps"
-   "``feed_tready``", "458 ps", "+127.8 ps", "+30.1 ps"
-   "``thru_in_*``", "417 ps", "+64.3 ps", "+9.2 ps"
-   "``thru_out_*``", "417 ps", "+39.1 ps", "+29.9 ps"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,078.0 ps", "+29.8 ps"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,492.1 ps", "+55.9 ps"
+   "``act_*`` inputs", "333 ps", "+97.0 ps", "+3.0 ps"
+   "``act_tready``", "333 ps", "+111.6 ps", "+75.1 ps"
+   "``delta_tready``", "333 ps", "+94.0 ps", "+33.3 ps"
+   "``delta_*`` outputs", "333 ps", "+89.9 ps", "+24.0 ps"
+   "``feed_*`` inputs", "458 ps", "+33.7 ps", "+2.9 ps"
+   "``feed_tready``", "458 ps", "+132.5 ps", "+33.2 ps"
+   "``thru_in_*``", "417 ps", "+67.8 ps", "+13.1 ps"
+   "``thru_out_*``", "417 ps", "+34.9 ps", "+28.4 ps"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,099.2 ps", "+24.8 ps"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,505.5 ps", "+57.3 ps"
 
-Only the through bus's margins moved from R6 to R7, by the slower RVT cells
-(``thru_in_*`` +118.7 and ``thru_out_*`` +121.4 ps of setup in R6 under the
-same query). The other rows moved by less than 5 ps, with the mean clock
-arrival.
+R8's clock tree, repair and wires are its own, so every row moved from R7
+(the same query on R7 with its sign-off parasitics). The largest moves are
+the ``delta_*`` outputs (+119.4 to +89.9 ps of setup), ``act_tready``
+(+127.3 to +111.6 ps) and the ``feed_*`` inputs (+40.3 to +33.7 ps). The
+``thru_out_*`` setup margin fell from +39.1 to +34.9 ps and the ``thru_in_*``
+one rose from +64.3 to +67.8 ps.
 
-The inputs' hold margins are small on purpose. Since release 1.1 the layout
-pads an input path only until it meets hold by 10 ps on its own extraction,
-with zero delay outside the unit from the mean arrival, so an input's minimum
-budget of zero is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
+The inputs' hold margins are small on purpose. Release 1.3 pads an input path
+only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
+outside the unit from the mean arrival, so an input's minimum budget of zero
+is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
 arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (85.7 ps together at FF) bound the ``ring_clk``
+of ``ring_out`` and ``ring_in`` (82.1 ps together at FF) bound the ``ring_clk``
 skew between two consecutive units on the ring.
 
 Resets
@@ -289,10 +296,10 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.31", "0.00", "2.31", "3.3", "R7 power"
-   "partial load", "15.13", "1.94", "17.07", "24.4", "R7 power"
-   "full load (workload)", "37.03", "5.74", "42.77", "61.1", "R7 power"
-   "IR-drop load, SRAMs at full rate", "34.5", "76.7", "111.2", "158.9", "R7 sign-off"
+   "idle", "2.29", "0.00", "2.29", "3.3", "R8 power"
+   "partial load", "15.03", "1.94", "16.97", "24.2", "R8 power"
+   "full load (workload)", "36.93", "5.74", "42.67", "61.0", "R8 power"
+   "IR-drop load, SRAMs at full rate", "34.4", "76.7", "111.1", "158.7", "R8 sign-off"
 
 IR drop
 ~~~~~~~
@@ -307,8 +314,8 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "4.66 mV (0.67 %)", "16.34 mV (2.33 %)", "204.82, 82.62", "R7 sign-off"
-   "VSS", "5.13 mV (0.73 %)", "15.87 mV (2.27 %)", "204.82, 82.89", "R7 sign-off"
+   "VDD", "4.41 mV (0.63 %)", "16.59 mV (2.37 %)", "204.82, 82.62", "R8 sign-off"
+   "VSS", "4.97 mV (0.71 %)", "16.03 mV (2.29 %)", "204.82, 82.89", "R8 sign-off"
 
 Both worst points lie at one clock buffer in a channel in the middle of the
 SRAM band. The drop rests on the SRAM power estimate and is an estimate too.
@@ -333,9 +340,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.31", "1.97", "6.2 %", "at most 15 %, met", "R7 power"
-   "partial load", "15.13", "4.57", "40.9 %", "at most 40 %, missed", "R7 power"
-   "full load", "37.03", "11.50", "100 %", "reference", "R7 power"
+   "idle", "2.29", "1.96", "6.2 %", "at most 15 %, met", "R8 power"
+   "partial load", "15.03", "4.56", "40.7 %", "at most 40 %, missed", "R8 power"
+   "full load", "36.93", "11.50", "100 %", "reference", "R8 power"
 
 Scan
 ----
@@ -346,13 +353,19 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, run R6 layout
+.. csv-table:: Scan chains, run R8 layout
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
    "0, 2, 4, 6, 8, 10, 12", "``clk``", "1,547", "inverted"
    "1, 3, 5, 7, 9, 11, 13, 14", "``clk``", "1,548", "true"
    "15", "``ring_clk``", "205", "inverted"
+
+Release 1.3 orders each chain by clock gate: the flops behind one gate follow
+one another, ordered by location, and a chain changes gate at 492 of the
+23,418 flops, so neighbours share a clock branch and the shift path needs
+almost no delay cells (188 in R8, against 9,173 in R7). The chain lengths
+are those of earlier releases.
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. The clock
 gates take ``scan_en`` as their test enable, which holds them open. Loading the
@@ -369,16 +382,19 @@ the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R6 layout
+.. csv-table:: ``scan_en`` timing, run R8 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+131.4 ps", "an activation port register"
-   "hold at SS", "+45.0 ps", "an arbiter address register"
-   "hold at FF", "+24.3 ps", "an arbiter address register"
+   "setup at SS", "+209.9 ps", "a ring output register"
+   "hold at SS", "+36.7 ps", "the first stage of the core reset synchroniser"
+   "hold at FF", "+22.9 ps", "the first stage of the core reset synchroniser"
 
-A shift simulation on the final netlist passed all 16 chains in R6 and in R7
-(the run record Scan shift simulation). Capture is not simulated.
+R7 under the same query gave +184.6, +45.8 and +24.0 ps. The table of
+release 1.2 came from a query of R6 on the flow's extraction (+131.4, +45.0
+and +24.3 ps). A shift simulation on the final netlist passed all 16 chains
+in R6, R7 and R8 (the run record Scan shift simulation). Capture is not
+simulated.
 
 Timing model and views
 ----------------------
@@ -386,11 +402,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R7 are built and pass the read-back. The LEF, Liberty and SDC files are
+run R8 are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R7
+.. csv-table:: Hand-off views, run R8
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -411,19 +427,18 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (828.5 ps at SS, 613.2 ps at TT and 558.4 ps at FF). The early times of
+25 ps (806.6 ps at SS, 628.1 ps at TT and 578.0 ps at FF). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R7 models agree with it to within 0.8 ps.
+``ring_clk``, and the R8 models agree with it to within 1.2 ps. The
+abstract of release 1.3 is the same file as that of release 1.2.
 
-The internal paths are signed off inside the unit (setup +22.7 ps at SS, hold
-+2.1 ps at FF, R7 sign-off). The models are written from the flow's own
-extraction, whose wires are slower than those of sign-off's extraction. The
-through bus's stage 1 to stage 2 paths, whose cells are RVT since release
-1.2, are the slowest there, so the minimum period of ``clk`` in the SS model
-is 828.5 ps and leaves 4.5 ps of the 833 ps, where sign-off finds 22.7 ps on
-another path and 28.3 ps on the bus.
+The internal paths are signed off inside the unit (setup +31.5 ps at SS,
+hold +2.6 ps at FF, R8 sign-off). The models are written from the flow's
+own extraction, whose wires are slower than those of sign-off's extraction,
+so the minimum period of ``clk`` in the SS model, 806.6 ps, leaves 26.4 ps of
+the 833 ps.
 
 The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
@@ -450,9 +465,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R7 gives SIGNOFF PASS with every check, both the
-run that wrote the record and the run with the release bars (the run record
-Whole sign-off runs, section Run R7). The unit is not signed off while
+The whole sign-off run on R8 that wrote the record gives SIGNOFF PASS with
+every check (the run record Whole sign-off runs, section Run R8), and the run
+with the release bars is recorded there. The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 
@@ -460,23 +475,24 @@ among the pending items of the sign-off configuration.
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "40.9 % of full load (at most 40 %)", "R7 power"
-   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R7 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R7", "R7"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R7 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R7 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.67 % VDD, 0.73 % VSS", "R7 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R7"
-   "glitch power", "left out, zero-delay activity", "not measured", "R7 power"
+   "partial-load power", "open, target missed", "40.7 % of full load (at most 40 %)", "R8 power"
+   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R8 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R8", "R8"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R8 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R8 power"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "0.63 % VDD, 0.71 % VSS", "R8 sign-off"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R8"
+   "glitch power", "left out, zero-delay activity", "not measured", "R8 power"
 
 Partial load misses because of what it shares with full load. The through bus
-carries the neighbour's traffic in both runs and draws about 5.1 mW in each,
-and with the 1.69 mW clock trunk above the gates the fixed part of partial
-load comes to 7.38 mW. A decode lane adds 3.87 mW and a lane of the full load
+carries the neighbour's traffic in both runs and draws about 5.0 mW in each,
+and with the 1.70 mW clock trunk above the gates the fixed part of partial
+load comes to 7.27 mW. A decode lane adds 3.88 mW and a lane of the full load
 3.69 mW, so the share reaches 40 % only with a fixed part under about 6.8 mW.
 Release 1.1 took 0.5 mW out of the fixed part, most of it in the clock trunk,
-and release 1.2 another 0.2 mW, with the bus's cells at RVT. The largest part
+release 1.2 another 0.2 mW, with the bus's cells at RVT, and release 1.3
+0.1 mW, with the bus's large repeaters sized down. The largest part
 left is the switching of the bus's 1,024 wires across the die (about 2.3 mW),
 which spacing the wires or rebuilding their repeaters did not lower. The run
-record Power of the routed layout, sections Release 1.1 and Release 1.2,
+record Power of the routed layout, sections Release 1.1 to Release 1.3,
 gives the breakdown and every lever that was tried.

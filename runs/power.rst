@@ -408,6 +408,257 @@ The stage 1 registers now arrive 9.2 to 25.4 ps before the mean at SS and the
 stage 2 registers 5.7 ps before to 13.4 ps after it, within the
 specification's 30 ps, as before.
 
+Release 1.3: delay cells by cause
+---------------------------------
+
+Release 1.3 keeps the RTL, the limits and the testbench of release 1.2 and
+goes after the cells that serve shift-mode hold alone. R7 holds 96,448
+standard cells, 12,519 of them delay cells (``HB1`` to ``HB4``).
+
+``make close-split`` (``scripts/hold_split.tcl``) classes every delay cell of a
+layout by what it serves, from a walk forward through buffers and delay
+cells to the loads: scan inputs only, an input port (by interface), the
+through bus, or other functional paths. For each scan input with delay cells
+it then takes the hold path at FF apart. The slack without the delay cells
+is the slack less the delay from the first delay cell's input to the scan
+input. The skew is the capture clock's late arrival, less the clock
+reconvergence pessimism, minus the launch clock's early arrival, which is the
+skew as the hold check sees it, derates included. An end whose slack without
+the delay cells is negative needs padding. It needs it because of skew when
+the slack at zero skew (the slack without the delay cells plus the skew) is
+positive, and because the flop's clock-to-output is too short for hold time
+and uncertainty when that slack is negative as well. An end that meets hold
+without its delay cells was padded only for the margin. The script also
+names the leaf buffer and the clock gate behind both flops.
+
+On R7 with sign-off's parasitics of its record run (the first of the commands
+given further below):
+
+.. csv-table:: Delay cells of R7 by what they serve
+   :header: "class", "delay cells"
+   :widths: 40, 12
+
+   "scan inputs only", "9,173"
+   "input ports of the activation interface (``act_*``)", "940"
+   "input ports of the feeder (``feed_*``)", "1,052"
+   "through bus", "1,021"
+   "other functional paths", "333"
+   "all", "12,519"
+
+.. csv-table:: R7's scan-only delay cells by cause, FF, sign-off's parasitics
+   :header: "cause", "delay cells", "scan inputs", "same clock gate", "same leaf buffer"
+   :widths: 40, 10, 10, 10, 10
+
+   "skew: misses without them, meets at zero skew", "2,520", "2,414", "0", "0"
+   "short path: misses even at zero skew", "0", "0", "0", "0"
+   "margin: meets without them, by less than 10 ps", "6,519", "6,518", "24", "7"
+   "none: meets without them by 10 ps or more", "122", "122", "0", "0"
+   "first flop of a chain, fed from ``scan_in``", "12", "8", "", ""
+
+Every padded scan input but 24 takes its data from a flop behind another
+clock gate. The skew between such flops is 7 to 46 ps (median 20.5 ps) for
+the ends that need padding, because the clock paths part above the gates and
+the derates then apply to each side. Even at zero skew the scan flop's
+clock-to-output leaves at least 5.9 ps over hold time and uncertainty
+(median 15.4 ps), so two neighbours behind one leaf buffer need no padding.
+Most of the padding (6,519 cells) is for the 10 ps margin of the
+routed-layout repair alone.
+
+The margin was set for the difference between the router's extraction and
+sign-off's. ``scripts/hold_compare.py`` compares the hold slack at FF of
+every end within 60 ps of a miss, on R7 with the router's extraction
+(``build/eco/6_eco.spef``) and with sign-off's::
+
+    make close-split SPLIT_LAYOUT=build/eco/lora_delta.final.odb SPLIT_OUT=build/split/r7_signoff \
+      SPLIT_SPEF=build/signoff/lora_delta_eco/parasitics/%C.spef
+    make close-split SPLIT_LAYOUT=build/eco/lora_delta.final.odb SPLIT_OUT=build/split/r7_router \
+      SPLIT_SPEF=build/eco/6_eco.spef
+    python3 scripts/hold_compare.py build/split/r7_signoff/hold_ends.csv build/split/r7_router/hold_ends.csv
+
+It exits with an error on a list that is not a list of hold ends or that
+holds fewer than 100 ends, as it did on a five-line copy.
+
+.. csv-table:: Hold slack at FF of R7, sign-off's extraction less the router's, ps
+   :header: "ends", "count", "worst", "1%", "5%", "median", "95%"
+   :widths: 30, 8, 8, 8, 8, 8, 8
+
+   "within 60 ps of a miss", "35,301", "-7.73", "-3.91", "-2.62", "-0.61", "+0.42"
+   "within 25 ps, scan inputs", "19,807", "-6.93", "-2.78", "-1.61", "-0.44", "+0.16"
+   "within 25 ps, data inputs", "2,874", "-7.04", "-4.29", "-3.83", "-0.95", "+1.64"
+
+Sign-off reads up to 7.7 ps less hold slack, so a repair on the router's
+extraction needs about 8 ps of margin, as R6's 10 ps gave. A repair on
+sign-off's parasitics sees that difference directly and needs a margin only
+for the wires that it changes (the nets that a delay cell splits, estimated
+from placement until they are routed) and for any difference between the
+router's timing and sign-off's on the same parasitics (R7: hold +2.2 ps in
+the router's timing on sign-off's parasitics, +2.1 ps at sign-off). The
+closing stage takes 4 ps, the 1% point of the difference above rounded up,
+since each padded net is rerouted over a short distance, and the run
+records what sign-off then read on the padded ends.
+
+The release's goals follow from the split. Restitched chains change clock
+gate only where one gate's flops end, at about 500 of 23,418 flops, so about
+3,900 of R7's delay cells would stay. Sign-off's ``placed_cells`` is bounded
+at 92,000 (``signoff/lora_delta_close.toml``), written before the first
+layout run, which leaves room for a new clock tree and routing. Sign-off
+reports no figure for delay cells, so ``make measure-cells`` bounds them at
+6,000, a bound added after the first trial run (C1) with the same allowance,
+and the standard cells at 92,000 as well.
+
+Release 1.3: the changes
+------------------------
+
+a. Chains restitched by clock gate. ``flow/scan_restitch.tcl`` starts from
+R6's placed database (``build/flow/3_place.odb``), so the placement is R6's,
+and runs before the clock tree. It takes the old chains apart, removes the
+repeaters that only drove them (the port buffers stay), and walks each
+domain's clock gates from the middle of the scan inputs: each time to the
+gate whose nearest flop lies closest to the end of the walk so far. Each
+gate's flops are ordered from there by nearest neighbour and then untangled
+(stretches reversed where that shortens the path, eight passes). The core
+walk is cut into 15 chains of 1,547 or 1,548 flops, and the 205 ring flops
+form chain 15. A first synchronizer stage is still kept off each chain's end,
+and the new chains get slew and load repair with every placed cell held.
+Neighbours change clock gate at 492 of the 23,418 flops. The chains hold
+52.9 mm of hops between neighbours (flop centre to centre), against 42.0 mm
+for R6's chains by location alone, because the flops of one gate lie among
+those of others. Three orders were tried (``runs/runs.rst``, C1 to C3):
+
+.. csv-table:: Chain orders tried, routed with R6's repair rules
+   :header: "run", "order", "hops", "standard cells", "delay cells"
+   :widths: 8, 50, 10, 12, 12
+
+   "C1", "gates by nearest flop from ``scan_in[0]``, each gate by nearest neighbour", "60.0 mm", "87,632", "3,444"
+   "C2", "gates by centre into 15 strips, up the left and down the right of each", "56.1 mm", "89,031", "4,961"
+   "C3", "as C1 from the middle of the scan inputs, each gate untangled", "53.1 mm", "87,485", "3,399"
+
+C2 starts and ends each chain beside the scan ports, but the hold repair on
+the global routes then packed the rows beside the feeder's input registers
+(``RSZ-9481``) and left 2,123 delay cells on its inputs, twice as many as
+the others. C3's order was kept. L1 in the table below is C3's order with its
+start at the middle of the scan inputs, routed with R6's rules.
+
+b. Hold on sign-off's parasitics. The repair on the routed layout now pads
+only the router's own misses (``flow/settings_close.tcl``), which it found
+none of after restitching, and a closing stage (``flow/close.tcl``) reads
+sign-off's parasitics of the routed layout per corner (``signoff run
+--only parasitics``, about 9 minutes) and pads every end under the 4 ps
+margin derived above. On L1's layout it found 10 ends (worst -3.0 ps in
+the closing stage's timing, at the feeder's inputs) and added 12 delay cells.
+
+c. The through bus at RVT. The closing stage then swaps the bus's stage
+registers and data cells to RVT on the same parasitics, as release 1.2 did,
+and puts back each cell on a setup path under 25 ps at SS and each cell that
+takes a pin newly over 90% of the slew limit or over it. Of 9,777
+candidates 9,608 stay at RVT.
+
+d. The bus's large repeaters. With c alone (L3) partial and full load were
+0.20 mW above R7's. The cause was in the bus: the repair on the new
+layout's global routes had put 483 rebuffering cells and 116 slew buffers on
+the bus at BUFx12f, where R6 had 8 of them, and the bus's LVT buffers drew
+0.16 mW more internal power than R6's with 517 fewer cells. The closing
+stage therefore first sizes every bus repeater from BUFx5 to BUFx24 down to
+BUFx4 by the same rules (852 of 864 stay), routes their 1,511 nets again
+inside an incremental global route, and repairs slew and load in rounds on
+the router's extraction, because a first try (L4) left a crossbar net that
+the reroute had moved 20 ps over the slew limit at sign-off.
+
+.. csv-table:: Levers of release 1.3, routed, TT mW; slack in ps on sign-off's parasitics
+   :header: "run", "change", "delay cells", "scan only", "cells", "setup SS", "hold FF", "port registers SS", "port registers FF", "idle", "partial", "full load", "share", "leakage (partial)"
+   :widths: 5, 22, 7, 6, 7, 6, 6, 9, 9, 5, 6, 6, 6, 6
+
+   "R7", "release 1.2", "12,519", "9,173", "96,448", "+22.7", "+2.1", "-25.4 to +21.8", "-18.2 to +14.9", "2.31", "15.13", "37.03", "40.9%", "0.382"
+   "L1", "a: chains restitched by gate", "3,397", "188", "87,892", "+30.7", "-3.3", "-24.6 to +24.5", "-18.3 to +23.2", "2.32", "15.53", "37.43", "41.5%", "0.383"
+   "L2", "a and b: hold to 4 ps on sign-off's parasitics", "3,409", "", "87,904", "+30.7", "+3.9", "-24.6 to +24.5", "-18.3 to +23.2", "2.32", "15.53", "37.43", "41.5%", "0.383"
+   "L3", "a to c: 9,637 bus cells at RVT", "3,409", "", "87,904", "+27.4 [1]_", "+4.2 [1]_", "", "", "2.30", "15.33", "37.23", "41.2%", ""
+   "R8", "a to d: 852 bus repeaters at BUFx4, 9,608 bus cells at RVT", "3,409", "188", "87,904", "+31.5", "+2.6", "-24.5 to +23.4", "-18.2 to +22.2", "2.29", "15.03", "36.93", "40.7%", "0.369"
+
+.. [1] The router's timing on sign-off's parasitics inside the closing stage, before the padded nets were routed. A sign-off run of slack and slew on this layout passed slack and found one pin just over the slew limit (0.32 ns).
+
+.. csv-table:: Delay cells by class (``make close-split``)
+   :header: "class", "R7", "L1", "R8"
+   :widths: 40, 12, 12, 12
+
+   "scan inputs only", "9,173", "188", "188"
+   "``act_*`` inputs", "940", "914", "919"
+   "``feed_*`` inputs", "1,052", "1,083", "1,090"
+   "through bus", "1,021", "1,019", "1,019"
+   "other functional paths", "333", "192", "192"
+   "fed from ``scan_in`` or ``scan_en`` into other paths", "0", "1", "1"
+   "all", "12,519", "3,397", "3,409"
+
+Of R8's 188 scan-only delay cells, 98 pad 95 ends that miss without them
+because of skew, 84 pad 84 ends that meet by under 10 ps (the split keeps the
+10 ps of release 1.2 as its bound), 3 pad ends that meet by more, and 3 sit
+behind ``scan_in``. All but 5 of those ends take their data from behind
+another clock gate, where a chain passes from one gate's flops to the next.
+The closing stage added only the 12 cells for the feeder and activation
+inputs that sign-off's parasitics showed short. L2 and L3 have R8's counts.
+
+L1's and L2's figures come from ``make close-figures FIGURES=folder``:
+sign-off's parasitics of the layout itself, read one corner a session by the
+router's timing (``eco/port_timing.tcl``). R7's and R8's come from their
+sign-off runs and ``make eco-port-timing`` or ``make close-figures``.
+
+Restitching cost no power of its own that the table shows. With the bus at
+LVT and SLVT, L1 draws 0.20 mW more than R6 in partial and full load
+(2.32, 15.53 and 37.43 against 2.32, 15.33 and 37.23 mW), and all of it is
+in the through bus (5.57 against 5.33 mW in ``partial``), whose repeaters
+the new layout's global-route repair sized up (d). Against R7, L1's
+lanes, crossbar, arbiter and trunk moved by under 0.02 mW each. The 9,000
+delay cells that restitching removed sat on scan inputs, which hold still in
+the functional runs, so they drew little. Leakage in ``partial`` is 0.383 mW in
+L1, as in R7, and 0.369 mW in R8 after the bus swaps.
+
+Lever b padded 10 ends. On sign-off's parasitics of L1 hold read -3.3 ps
+on the feeder's inputs (the router's own extraction read them as met), so
+without b the layout would fail. The 4 ps margin held: after the padded
+nets were routed, hold on L2's own sign-off parasitics was +3.9 ps against
+the +4.2 ps that the stage had estimated, and on R8 sign-off read +2.6 ps
+against the same estimate.
+
+R8 is a to d. It has 8,544 fewer standard cells and 9,110 fewer
+delay cells than R7, and every load draws less: idle 2.29 against 2.31 mW,
+partial 15.03 against 15.13 and full load 36.93 against 37.03. The
+partial-load share fell from 40.9% to 40.7%, still above 40%.
+
+Run R8
+------
+
+R8 is release 1.3's layout. The idle target is met and the partial-load
+target is still missed, by 0.7 point::
+
+    PASS idle power: standard cells 2.29 mW is 6.2% of full load 36.93 mW (limit 15%), routed, build/close/final/lora_delta.final.odb
+    FAIL partial power: standard cells 15.03 mW is 40.7% of full load 36.93 mW (limit 40%), routed, build/close/final/lora_delta.final.odb
+
+The breakdown now gives the crossbar's unnamed cells, and the buffers behind
+them, a row of their own (``xbar``): a cell without a unit in its name that
+carries another unit's data into a lane belongs to the crossbar and its
+return buses, unless it feeds only scan inputs. R7 is stated the same way,
+from a new ``make eco-measure-power`` (the same totals as before):
+
+.. csv-table:: R7 and R8 by unit, mW
+   :header: "unit", "R7 idle", "R7 partial", "R7 workload", "R8 idle", "R8 partial", "R8 workload"
+   :widths: 40, 8, 8, 8, 8, 8, 8
+
+   "through bus (``thru``)", "0.04", "5.11", "5.23", "0.04", "5.03", "5.14"
+   "lanes 0 and 1 (busy in ``partial``)", "0.07", "6.82", "6.55", "0.06", "6.81", "6.54"
+   "lanes 2 to 7", "0.22", "0.25", "20.68", "0.20", "0.22", "20.64"
+   "top level, the free-running clock trunk", "1.69", "1.69", "1.69", "1.68", "1.70", "1.70"
+   "crossbar and return buses (``xbar``)", "0.03", "0.40", "1.10", "0.03", "0.40", "1.11"
+   "arbiter", "0.08", "0.53", "0.98", "0.08", "0.55", "1.00"
+   "scheduler, feeder, activation buffer, collector, banks", "0.16", "0.27", "0.73", "0.16", "0.26", "0.72"
+   "crossing, ring, slots, resets", "0.03", "0.03", "0.04", "0.03", "0.03", "0.04"
+
+Lanes 2 to 7 now draw 0.02 to 0.03 mW more in ``partial`` than in ``idle``
+(R7 0.25 against 0.22 mW, R8 0.22 against 0.20 mW), where the old breakdown
+showed 0.36 mW for R6: the rest was the crossbar's. The fixed part is 7.27 mW (idle 2.29 and the bus's traffic
+4.98), a decode lane 3.88 mW with its share of the common units and a
+full-load lane 3.69 mW, so 40% needs the fixed part lower by another
+0.43 mW: (15.03 - x) / (36.93 - x) <= 0.40 gives x >= 0.43 mW. With the
+SRAM estimate included, partial load is 39.8% of full load (an estimate).
+
 Run R7
 ------
 

@@ -27,6 +27,10 @@ estimates, because those views are typical-only.
    "V1 to V7", "fc73493", "Vt swaps on R6, estimate", "-106.7 to +16.0 [5]_", "n/a", "-62.1 to +10.0 [5]_", "n/a", "n/a", "R6 as built", "power.rst, release 1.1, e"
    "E1", "before 654a026", "ECO on R6", "+4.6 [5]_", "0", "+10.0 [5]_", "n/a", "1 slew miss, repaired by 34 buffers; filling stopped (DPL-0050)", "R6's placement", "power.rst, release 1.2"
    "R7", "654a026", "sign-off", "+22.7", "0", "+2.1 (all registers)", "none [7]_", "0 router, 0 slew", "96,448 cells, 9,963 of them swapped to RVT", "power.rst, signoff.rst"
+   "C1 to C3", "before 373bad5", "detailed route", "n/a", "0", "n/a", "n/a", "0 router", "87,485 to 89,031 cells", "power.rst, release 1.3, a"
+   "L1, L2", "373bad5", "detailed route [8]_", "+30.7", "0", "-3.3 (L1), +3.9 (L2)", "n/a", "0 router", "87,892 and 87,904 cells", "power.rst, release 1.3"
+   "L3, L4", "before 0a30a71", "sign-off slack and slew", "met", "0", "met", "n/a", "0 router; one slew miss each (0.32 and 0.34 ns)", "87,904 cells", "power.rst, release 1.3, c and d"
+   "R8", "0a30a71", "sign-off", "+31.5", "0", "+2.6 (all registers)", "[9]_", "0 router, 0 slew", "87,904 cells, 9,608 of them RVT", "power.rst, signoff.rst, scan.rst"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -35,3 +39,5 @@ estimates, because those views are typical-only.
 .. [5] The flow's own extraction after the repair on the routed layout, worst over all registers.
 .. [6] Over the adjusted capacity on 2,758 gcell edges, none over the real track count.
 .. [7] R6's wires, unchanged by the ECO (no net routed again).
+.. [8] The router's timing on sign-off's parasitics of the layout, one corner a session (``make close-figures``).
+.. [9] The congestion report of the repaired global route lists 2,280 gcell edges over the capacity as reduced by the layer adjustments (R6 rebuilt: 2,455); the detailed router left no violation and sign-off's routing check passed.

@@ -8,7 +8,89 @@ every check. The runs on R4 and R6 were started with ``--record``, which wrote
 ``runs/signoff.csv``; the runs on R5 and R6 applied the release bars. Release
 1.2, the ECO on R6 (R7, commit 654a026), has its own configuration,
 ``signoff/lora_delta_eco.toml``, whose rows in ``runs/signoff.csv`` are named
-``lora_delta_eco``.
+``lora_delta_eco``. Release 1.3 (R8, commit 0a30a71) has
+``signoff/lora_delta_close.toml``, with rows named ``lora_delta_close``.
+
+Run R8, release 1.3
+-------------------
+
+Run R8 restitches the scan chains by clock gate on R6's placement, builds the
+clock tree, routing and repair anew, and closes hold and the through bus's
+cells on sign-off's parasitics (``runs/power.rst``, section Release 1.3). The
+configuration includes the same locked limits, holds ports, pins, pin order
+and outline to R7's final DEF with a ``[frozen]`` table, and bounds the placed
+cells at 92,000, a goal set from R7's delay cells by cause before the first
+layout run. Sign-off runs of slack, electrical, clocks, routing, frozen,
+placement and goals alone (``--only``) found a slew miss on each of two
+earlier tries (L3, L4 in ``runs/runs.rst``); R8, which repairs that, went to
+the whole run directly.
+
+The whole run with ``--record`` was made in the project folder on the layout
+of commit 0a30a71 with ``signoff run signoff/lora_delta_close.toml --record``,
+while a clean CI run went on beside it for its first 17 minutes. It took
+7,108 s and wrote 23 figures::
+
+    SIGNOFF PASS lora_delta_close: 30 passed; not applicable: antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 12 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 97 s
+    PASS  size         2 of 2 items passed, 97 s
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  structure    7 of 7 items passed, 119 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  grid         7 of 7 items passed, 291 s
+    PASS  equiv        6 of 6 items passed, 302 s
+    PASS  crossings    7 of 7 items passed, 320 s
+    PASS  mutants      2 of 2 items passed, 341 s
+    PASS  macros       11 of 11 items passed, 366 s
+    PASS  frozen       4 of 4 items passed, 421 s
+    PASS  rtl          6 of 6 items passed, 479 s
+    PASS  gatesim      24 of 24 items passed, 520 s
+    PASS  lvs          7 of 7 items passed, 584 s
+    PASS  parasitics   3 of 3 items passed, 627 s
+    PASS  electrical   13 of 13 items passed, 628 s
+    PASS  corners      11 of 11 items passed, 632 s
+    PASS  slack        36 of 36 items passed, 634 s
+    PASS  power        4 of 4 items passed, 791 s
+    PASS  drc          3 of 3 items passed, 921 s
+    PASS  routing      6 of 6 items passed, 1003 s
+    PASS  ir           2 of 2 items passed, 1037 s
+    PASS  exceptions   3 of 3 items passed, 7104 s
+    PASS  clocks       16 of 16 items passed, 7104 s
+    PASS  constrained  19 of 19 items passed, 7105 s
+    PASS  sdc          21 of 21 items passed, 7108 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+31.5 ps, a lane adder's distance register to its sum register"
+   "output_setup/func/SS", "+67.1 ps, a through-bus stage 2 register to ``thru_out_data[364]``"
+   "hold/func/FF", "+2.6 ps, ``feed_tdata[240]`` to its port register"
+   "output_hold/func/FF", "+44.8 ps, ``delta_tdata[83]``"
+   "port_skew/func/SS/clk", "24.6 ps (at most 41.7), a through-bus stage 1 register, 0 of 3,431 over"
+   "port_skew/func/FF/clk", "22.2 ps (at most 41.7), a feeder input register"
+   "frozen", "0 changes of ports, pins, pin order and outline against R7's final DEF"
+   "goals", "87,904 placed cells (at most 92,000), and the locked goals"
+   "ir", "0.63% VDD, 0.71% VSS (at most 3%)"
+   "electrical", "0 pins over, worst slew 305.8 ps of 320 ps"
+   "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
+   "coverage", "100% of lines, 99.4% of branches"
+
+The whole run with the release bars is running on a clean clone of commit
+41dae77; its verdict follows here when it ends.
+
 
 Run R7, release 1.2
 -------------------
