@@ -465,9 +465,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R8 that wrote the record gives SIGNOFF PASS with
-every check (the run record Whole sign-off runs, section Run R8), and the run
-with the release bars is recorded there. The unit is not signed off while
+The whole sign-off run on R8 gives SIGNOFF PASS with every check, both the
+run that wrote the record and the run with the release bars (the run record
+Whole sign-off runs, section Run R8). The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 

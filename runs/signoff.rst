@@ -88,8 +88,54 @@ From its items:
    "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
    "coverage", "100% of lines, 99.4% of branches"
 
-The whole run with the release bars is running on a clean clone of commit
-41dae77; its verdict follows here when it ends.
+The whole run with the release bars was made with ``make signoff
+SIGNOFF_FLAGS=--release RUN=R8`` in a clone of commit 41dae77 (the record
+above included). The clone was made from commit 4d97572 with an empty
+``build/`` and an empty ``HOME``, and its clean CI run (``runs/ci.rst``) built
+synthesis, R6, R7 and R8 there, byte for byte the layouts of the record run;
+the later commits, which change records, documents and report scripts, were
+then pulled into it, and ``make signoff`` ran with a new empty ``HOME``. It
+found every layout stage's inputs unchanged, measured power, built and read
+back the hand-off views, and ran the sign-off and the own checks. Sign-off
+took 6317 s::
+
+    SIGNOFF PASS lora_delta_close: 30 passed; not applicable: lock, antenna, levels, faults
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      6 of 6 items passed, 12 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 101 s
+    PASS  bench        16 of 16 items passed, 111 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  grid         7 of 7 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  mutants      2 of 2 items passed, 316 s
+    PASS  frozen       4 of 4 items passed, 390 s
+    PASS  macros       11 of 11 items passed, 405 s
+    PASS  crossings    7 of 7 items passed, 416 s
+    PASS  rtl          6 of 6 items passed, 417 s
+    PASS  gatesim      24 of 24 items passed, 506 s
+    PASS  lvs          7 of 7 items passed, 541 s
+    PASS  electrical   13 of 13 items passed, 599 s
+    PASS  parasitics   3 of 3 items passed, 601 s
+    PASS  slack        36 of 36 items passed, 605 s
+    PASS  corners      11 of 11 items passed, 605 s
+    PASS  power        4 of 4 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 845 s
+    PASS  routing      6 of 6 items passed, 911 s
+    PASS  ir           2 of 2 items passed, 925 s
+    PASS  exceptions   3 of 3 items passed, 6312 s
+    PASS  constrained  19 of 19 items passed, 6313 s
+    PASS  clocks       16 of 16 items passed, 6313 s
+    PASS  sdc          21 of 21 items passed, 6317 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+
 
 
 Run R7, release 1.2
