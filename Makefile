@@ -41,6 +41,9 @@ include eco/eco.mk
 # Release 1.3, restitched and closed on sign-off's parasitics
 include flow/close.mk
 
+# Release 1.4, spare cells in the base layers
+include flow/spare.mk
+
 # Testbench
 bench:
 	$(PYTHON) scripts/bench.py
@@ -106,10 +109,11 @@ PICTURE_INPUTS := $(FLOW)/3_place.odb flow/picture.tcl
 $(FLOW)/lora_delta.png: $(PICTURE_INPUTS) FORCE
 	$(call stage,picture,$(PICTURE_INPUTS),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_place.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl)
-picture: $(FLOW)/lora_delta.png
+picture: $(SPARE)/lora_delta.png
 
-# The small copy of the placed picture that the README shows
-runs-picture: $(FLOW)/lora_delta.png
+# The small copy of the placed picture that the README shows, release 1.4's
+# placement with its spare groups marked
+runs-picture: $(SPARE)/lora_delta.png
 	convert $< -resize 640x -colors 64 runs/lora_delta_placed.png
 
 # Own measurements of the final layout
@@ -188,7 +192,7 @@ CI_BENCH_THREADS := 2
 
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
             early check measure-cells scan-shift equiv-final measure-power toggle-check \
-            eco eco-equiv close close-check close-scan-shift close-equiv
+            eco eco-equiv close close-check spare spare-check spare-scan-shift spare-equiv
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -275,27 +279,35 @@ ci-eco: ci-finish
 ci-eco-equiv: ci-eco ci-equiv-final
 	@$(CI_STEP) eco-equiv $(MAKE) -o $(FLOW)/lora_delta.gds -o $(ECO_BUILD)/lora_delta.gds -o $(NETLIST) eco-equiv
 
-# Release 1.3's layout from R6's placement through the closing stage on
-# sign-off's parasitics, its scan shift and its proof. The scan shift and the
-# proof each use one folder, so they follow the runs of R6 and the ECO.
+# Release 1.3's restitched placement, and release 1.4's layout from it
+# through the spare stage and the closing stage on sign-off's parasitics, with
+# the spare check, the scan shift and the proof. The scan shift and the proof
+# each use one folder, so they follow the runs of R6 and the ECO. Release
+# 1.3's routed layout is built from its own commit.
 ci-close: ci-place
-	@$(CI_STEP) close $(MAKE) -o $(FLOW)/3_place.odb close-layout
+	@$(CI_STEP) close $(MAKE) -o $(FLOW)/3_place.odb close-place
 
 ci-close-check: ci-close
 	@$(CI_STEP) close-check $(MAKE) -o $(FLOW)/3_place.odb check CHECK_PLACED=$(CLOSE)/3_place.def
 
-ci-close-scan-shift: ci-close ci-scan-shift
-	@$(CI_STEP) close-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(CLOSE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
+ci-spare: ci-close
+	@$(CI_STEP) spare $(MAKE) -o $(FLOW)/3_place.odb -o $(CLOSE)/3_place.odb spare-layout
 
-ci-close-equiv: ci-close ci-eco-equiv
-	@$(CI_STEP) close-equiv $(MAKE) -o $(CLOSE_FINAL)/lora_delta.gds -o $(NETLIST) close-equiv
+ci-spare-check: ci-spare
+	@$(CI_STEP) spare-check $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-check
 
-# Whole sign-off of the release, release 1.3's closed layout (flow/close.mk)
+ci-spare-scan-shift: ci-spare ci-scan-shift
+	@$(CI_STEP) spare-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(SPARE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
+
+ci-spare-equiv: ci-spare ci-eco-equiv
+	@$(CI_STEP) spare-equiv $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds -o $(NETLIST) spare-equiv
+
+# Whole sign-off of the release, release 1.4's layout with spares (flow/spare.mk)
 # The hand-off views are built first, since sign-off holds the committed
 # copies to them. SIGNOFF_FLAGS=--record writes the run table.
 SIGNOFF_FLAGS ?=
 RUN ?= unnamed
-signoff: close-signoff
+signoff: spare-signoff
 
 clean:
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.log $(FLOW)/*.sha256 $(FLOW)/*.png $(FLOW)/*.rpt $(FLOW)/*.spef $(FLOW)/*.gds $(FLOW)/*.v $(FLOW)/scan_chains.txt

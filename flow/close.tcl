@@ -237,6 +237,17 @@ proc electrical_violations {} {
   with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
   return [regexp -all -line {\(VIOLATED\)} $violators]
 }
+proc electrical_violators {} {
+  with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)} $violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} { error "no pin $name of the violation report" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
 define_process_corner -ext_model_index 0 X
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -245,6 +256,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set electrical [electrical_violations]
   puts "round $round: $electrical slew and load violations on the router's extraction"
   if {!$electrical} { break }
+  set violators [electrical_violators]
   remove_fillers
   set held {}
   foreach inst [$block getInsts] {
@@ -255,6 +267,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   repair_design
+  # Route the violators' nets anew, since repair finds nothing to change on a
+  # net that only the router's detour takes over the limit
+  foreach net $violators {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "round $round: [llength $violators] nets over a limit to route again"
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   check_placement

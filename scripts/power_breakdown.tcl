@@ -3,6 +3,10 @@
 # Name the unit of a synthesized cell from its instance name
 proc power_unit_of {name} {
   set name [string map {\\ {}} $name]
+  # Spare cells get a row of their own
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^(lane\[\d+\]\.unit)[./]} $name -> unit]} {
     return $unit
   }
