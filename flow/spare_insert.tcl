@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 # fullest tile where none has
 set groups {}
 foreach {region prefixes} $spare_regions {
+  if {![llength $prefixes]} continue
   if {![dict exists $region_cells $region]} {
     error "region $region ($prefixes) has no cells"
   }
@@ -86,6 +87,85 @@ foreach {region prefixes} $spare_regions {
     incr index
   }
 }
+
+# Cover the cells that the groups leave beyond the bound
+# Repair buffers carry no unit, and a region's cells can lie apart from its
+# tiles, so a group is added at the centre of the uncovered cells of the
+# worst cell's tile until every cell lies within the planning bound of a spare
+# of each kind that it needs. The bound is kept below the check's to leave
+# room for the legaliser and for cells that later stages add.
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAP* [$master getName]]} continue
+  set region [region_of [$inst getName]]
+  set need [expr {$region in $spare_gate_regions ? "gates" : ($region in $spare_ring_regions ? "ring" : "core")}]
+  set box [$inst getBBox]
+  lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] $region $need]
+}
+proc group_serves {group need} {
+  set region [lindex $group 0]
+  switch $need {
+    gates { return 1 }
+    ring { return [expr {$region in $::spare_ring_regions}] }
+    core { return [expr {$region ni $::spare_ring_regions && $region ni $::spare_gate_regions}] }
+  }
+}
+proc uncovered {groups logic need bound} {
+  set centres {}
+  foreach group $groups {
+    if {[group_serves $group $need]} { lappend centres [lrange $group 2 3] }
+  }
+  set far {}
+  foreach cell $logic {
+    lassign $cell x y region cell_need
+    if {$need eq "gates" ? 0 : $cell_need ne $need} continue
+    set best 1e9
+    foreach centre $centres {
+      set d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$d < $best} { set best $d; if {$d <= $bound} break }
+    }
+    if {$best > $bound} { lappend far [list $best {*}$cell] }
+  }
+  return [lsort -real -decreasing -index 0 $far]
+}
+set added 0
+foreach need {core ring gates} {
+  while 1 {
+    set far [uncovered $groups $logic $need $spare_plan_distance]
+    if {![llength $far]} break
+    lassign [lindex $far 0] worst x y
+    set col [expr {min($spare_tile_columns - 1, max(0, int(($x - $core_x0) / $tile_w)))}]
+    set row [expr {min($spare_tile_rows - 1, max(0, int(($y - $core_y0) / $tile_h)))}]
+    set n 0; set sx 0.0; set sy 0.0
+    set counts [dict create]
+    foreach cell $far {
+      lassign $cell d cx cy region
+      if {min($spare_tile_columns - 1, max(0, int(($cx - $core_x0) / $tile_w))) != $col} continue
+      if {min($spare_tile_rows - 1, max(0, int(($cy - $core_y0) / $tile_h))) != $row} continue
+      incr n; set sx [expr {$sx + $cx}]; set sy [expr {$sy + $cy}]
+      if {$region ne ""} { dict incr counts $region }
+    }
+    if {$need eq "ring"} {
+      set region [lindex $spare_ring_regions 0]
+    } elseif {$need eq "gates"} {
+      set region [lindex $spare_gate_regions 0]
+    } else {
+      set region core
+      set most 0
+      dict for {name count} $counts {
+        if {$count > $most && [group_serves [list $name] core]} { set region $name; set most $count }
+      }
+    }
+    set index [llength [lsearch -all -index 0 $groups $region]]
+    lappend groups [list $region $index [expr {$sx / $n}] [expr {$sy / $n}] $n]
+    incr added
+    puts [format "cover %s: %d cells of tile (%d, %d) beyond %.0f um of a spare, worst %.1f um, group %s_%d" \
+      $need $n $col $row $spare_plan_distance $worst $region $index]
+    if {$added > 40} { error "covering the cells took over 40 groups" }
+  }
+}
+puts "[llength $groups] groups, $added of them added to cover the cells"
 
 # Create each group at its centre, in a small block of rows that the
 # legaliser then moves into the nearest free sites

@@ -39,7 +39,11 @@ set spare_regions {
   act   {activation collector}
   ring  {ring ring_reset slots}
   thru  {thru thru_west}
+  core  {}
 }
+# Region core has no unit of its own: its groups serve the cells that no
+# unit's name claims (repair and hold buffers, logic at the top level) where
+# no unit's group reaches them.
 # Regions whose groups hold gates only
 set spare_gate_regions {thru}
 # Regions whose flops are clocked by ring_clk once used
@@ -57,3 +61,6 @@ set spare_tile_min_cells 250
 # 20% of the slew limit kept back, over a detour of 1.25
 # (scripts/spare_reach.py --limit 256 gives 89.8 um for NAND2x1)
 set spare_max_distance 89.0
+# The stage plans to a tighter bound, which leaves room for the legaliser
+# (up to 11 um) and for cells that later stages add beside their nets
+set spare_plan_distance 75.0

@@ -24,11 +24,11 @@ start = "build/close/final/lora_delta.final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.4 keeps release 1.3's outline, pins and pin order; spare groups are added to its placement before the clock tree, which is built anew with the routing and repair"
 
-# Placed cells: release 1.3's bound of 92,000 with the 1,204 planned spare
+# Placed cells: release 1.3's bound of 92,000 with the 1,236 planned spare
 # cells on top (Specification, section Spare cells)
 [[goal]]
 figure = "placed_cells"
-max = 93204
+max = 93236
 
 [[mode]]
 name = "func"
