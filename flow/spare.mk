@@ -104,9 +104,9 @@ spare-handoff: $(SPARE_FINAL)/lora_delta.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(SPARE_FINAL) HANDOFF_POWER=$(SPARE_FINAL)/measure/reports \
 	  HANDOFF_RUN=$(RUN) FLOW_VTS="$(CLOSE_VTS)"
 
-# Goals of the release's cell counts: release 1.3's bounds with the 1,204
+# Goals of the release's cell counts: release 1.3's bounds with the 1,236
 # planned spare cells on top (sign-off's placed_cells has the same bound)
-SPARE_CELL_GOALS := --max-cells 93204 --max-delay-cells 6000
+SPARE_CELL_GOALS := --max-cells 93236 --max-delay-cells 6000
 
 # Whole sign-off of release 1.4, after R8 (which [frozen] starts from) and
 # the layout with spares are built
@@ -151,9 +151,9 @@ spare-check-bad:
 	  copy=$(SPARE_CHECK_WORK)/bad_$$case; \
 	  rm -f $$copy.odb $$copy.expected; \
 	  env SPARE_BAD_CASE=$$case SPARE_BAD_DB=$(SPARE_CHECK_DB) SPARE_BAD_LIST=$(SPARE_CHECK_LIST) \
-	    SPARE_BAD_OUT=$(SPARE_CHECK_WORK) $(PNR_CMD) $(PNR_FLAGS) scripts/spare_bad.tcl > $$copy.make.log 2>&1 && \
-	    [ -f $$copy.odb ] || { tail -20 $$copy.make.log; echo "spare-check-bad: no copy $$case"; exit 1; }; \
-	  grep "^bad copy" $$copy.make.log; \
+	    SPARE_BAD_OUT=$(SPARE_CHECK_WORK) $(PNR_CMD) $(PNR_FLAGS) scripts/spare_bad.tcl > $$copy.copy.log 2>&1 && \
+	    [ -f $$copy.odb ] || { tail -20 $$copy.copy.log; echo "spare-check-bad: no copy $$case"; exit 1; }; \
+	  grep "^bad copy" $$copy.copy.log; \
 	  if $(MAKE) --no-print-directory spare-check SPARE_CHECK_DB=$$copy.odb SPARE_CHECK_OUT=$$copy \
 	       > $$copy.out 2>&1; then \
 	    echo "spare-check-bad: the check passed the $$case copy"; exit 1; fi; \
