@@ -414,8 +414,27 @@ def main():
     for flop in flops:
         kind, name = source(net_of.get((flop, "CLK"), ""))
         domain[flop] = name if kind == "PIN" else None
+
+    # Check the spare flops apart from the chained ones
+    spares = {f for f in flops if f.startswith("spare_")}
+    flops = [f for f in flops if f not in spares]
+    untied = []
+    for spare in sorted(spares):
+        if not design["components"][spare]["master"].startswith("SDFHx1_"):
+            untied.append(f"{spare} is a {design['components'][spare]['master']}")
+            continue
+        for pin in ("CLK", "D", "SE", "SI"):
+            instance, port = source(net_of.get((spare, pin), ""))
+            if instance == "PIN":
+                untied.append(f"{spare} {pin} from port {port}")
+            elif instance is None or not design["components"][instance]["master"].startswith("TIELO"):
+                untied.append(f"{spare} {pin} from {instance or 'nothing'}")
+    report("spare flops tied low", not untied,
+           "; ".join(untied[:4]) or (f"{len(spares)} spare flops (SDFHx1) with CLK, D, SE and SI on a TIELO cell"
+                                     if spares else "no spare flops in this design"))
     unclocked = [f for f in flops if domain[f] not in ("clk", "ring_clk")]
-    report("flop clocks", not unclocked, f"{len(flops)} scan flops, {len(unclocked)} on neither clk nor ring_clk")
+    report("flop clocks", not unclocked, f"{len(flops)} scan flops without the spares, "
+           f"{len(unclocked)} on neither clk nor ring_clk")
     plain = [n for n, c in design["components"].items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
     report("scan replacement", not plain and flops, f"{len(plain)} flops without scan")
 
@@ -455,7 +474,16 @@ def main():
     report("core chains on clk", core_domain, "chains 0 to 14 on clk only" if core_domain else "a core chain holds a ring flop")
     ring_domain = chains[15] and all(domain[f] == "ring_clk" for f in chains[15])
     report("chain 15 on ring_clk", bool(ring_domain), f"{len(chains[15])} flops")
-    report("every flop chained", len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops in chains")
+    chained = seen - spares
+    report("every flop chained", len(chained) == len(flops),
+           f"{len(chained)} of {len(flops)} scan flops without the spares in chains")
+    report("spare flops on no chain", not seen & spares,
+           f"{len(seen & spares)} of {len(spares)} spare flops in chains"
+           + (f", first {sorted(seen & spares)[0]}" if seen & spares else ""))
+    print(f"scan flops: {len(chained):,} on the 16 chains", flush=True)
+    print(f"spare flops: {len(spares - seen):,} on no chain"
+          + (f", {len(spares & seen):,} on a chain" if spares & seen else ""), flush=True)
+    print(f"scan flops with the spares: {len(chained) + len(spares):,}", flush=True)
     bad_ends = [i for i, c in enumerate(chains) if c and first_stage(c[-1])]
     report("chain ends", not bad_ends, f"chains ending on a first synchroniser stage: {bad_ends or 'none'}")
 

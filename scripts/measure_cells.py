@@ -12,6 +12,7 @@ GATED_LIMIT_PCT = 92.0
 
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 FLOP = re.compile(r"^(DFF|SDF)")
+SPARE = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+\d*)_(\d+)$")
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 SKIPPED_SECTIONS = {"VIAS", "SPECIALNETS", "PINS", "BLOCKAGES", "REGIONS", "GROUPS", "FILLS",
                     "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "SCANCHAINS", "STYLES"}
@@ -153,6 +154,8 @@ def main():
     # Sort the components by kind and flavour
     kinds = Counter()
     flavours = Counter()
+    spare_flavours = Counter()
+    spares = {}
     for name, master in components.items():
         if master not in masters:
             stop(f"component {name} has master {master}, which no LEF defines")
@@ -171,24 +174,58 @@ def main():
             if vt is None:
                 stop(f"component {name} has master {master} of no known threshold flavour")
             flavours[vt] += 1
+            if name.startswith("spare_"):
+                match = SPARE.match(name)
+                if not match:
+                    stop(f"spare cell {name} does not name its region, group, kind and index")
+                spares[name] = match.groups()
+                spare_flavours[vt] += 1
     standard = kinds["standard"]
     if standard == 0:
         stop(f"{source} holds no standard cells")
+    design_cells = standard - len(spares)
     print(f"placed cells in {source}: {standard:,} standard cells, {kinds['tap']:,} taps, "
           f"{kinds['fill']:,} fill, {kinds['decap']:,} decap, {kinds['macro']} macros", flush=True)
+    print(f"standard cells in {source}: {design_cells:,} without spares, {standard:,} with "
+          f"{len(spares):,} spares", flush=True)
+
+    # List the spare cells by kind
+    if spares:
+        groups = {(region, group) for region, group, _, _ in spares.values()}
+        by_kind = defaultdict(Counter)
+        for name, (_, _, kind, _) in spares.items():
+            by_kind[kind][components[name]] += 1
+        print(f"spare cells in {source}: {len(spares):,} in {len(groups)} groups", flush=True)
+        for kind, masters_of_kind in sorted(by_kind.items(), key=lambda item: -sum(item[1].values())):
+            cells = ", ".join(f"{master} {count:,}" for master, count in sorted(masters_of_kind.items()))
+            print(f"  {kind:8s} {sum(masters_of_kind.values()):6,}  {cells}", flush=True)
+    else:
+        print(f"spare cells in {source}: none", flush=True)
+
     mix = ", ".join(f"{vt} {flavours[vt]:,} ({100 * flavours[vt] / standard:.1f}%)" for vt in FLAVOURS.values())
-    print(f"threshold mix in {source}: {mix}", flush=True)
+    print(f"threshold mix in {source} with spares: {mix}", flush=True)
+    own = {vt: flavours[vt] - spare_flavours[vt] for vt in FLAVOURS.values()}
+    mix = ", ".join(f"{vt} {own[vt]:,} ({100 * own[vt] / design_cells:.1f}%)" for vt in FLAVOURS.values())
+    print(f"threshold mix in {source} without spares: {mix}", flush=True)
     delay = sum(1 for master in components.values() if master.startswith("HB"))
-    print(f"delay cells in {source}: {delay:,} of {standard:,} standard cells", flush=True)
+    spare_delay = sum(1 for name in spares if components[name].startswith("HB"))
+    print(f"delay cells in {source}: {delay:,} of {standard:,} standard cells, {spare_delay} of them spares",
+          flush=True)
+
+    # Judge the goals on every placed cell, spares included, as sign-off's placed_cells counts them
     if arguments.max_cells is not None:
         report("standard cells", standard <= arguments.max_cells,
-               f"{standard:,} in {source} (goal {arguments.max_cells:,} at most)")
+               f"{standard:,} in {source}, spares included ({len(spares):,}) "
+               f"(goal {arguments.max_cells:,} at most)")
     if arguments.max_delay_cells is not None:
         report("delay cells", delay <= arguments.max_delay_cells,
                f"{delay:,} in {source} (goal {arguments.max_delay_cells:,} at most)")
-    slvt = 100 * flavours["SLVT"] / standard
+
+    # Judge the SLVT share without the spares, which are all LVT and would dilute it
+    slvt = 100 * own["SLVT"] / design_cells
     report("SLVT share", slvt <= SLVT_LIMIT_PCT,
-           f"{slvt:.1f}% of {standard:,} standard cells in {source} (limit {SLVT_LIMIT_PCT:.0f}%)")
+           f"{slvt:.1f}% of {design_cells:,} standard cells without spares in {source} "
+           f"({100 * flavours['SLVT'] / standard:.1f}% with them, limit {SLVT_LIMIT_PCT:.0f}%)")
 
     # Index drivers and pin nets
     driver = {}
@@ -227,10 +264,14 @@ def main():
         return "loop", gated
 
     domains = defaultdict(Counter)
+    spare_roots = defaultdict(Counter)
     ungated_groups = Counter()
     flops = [name for name, master in components.items() if FLOP.match(master)]
     for flop in flops:
         root, gated = trace(flop)
+        if flop in spares:
+            spare_roots[root]["gated" if gated else "ungated"] += 1
+            continue
         domains[root]["gated" if gated else "ungated"] += 1
         if not gated:
             group = re.sub(r"\$_.*$", "", flop)
@@ -239,13 +280,27 @@ def main():
         total = counts["gated"] + counts["ungated"]
         print(f"clock {root} in {source}: {total:,} flops, {counts['gated']:,} gated, "
               f"{counts['ungated']:,} ungated", flush=True)
-    print(f"largest ungated groups in {source}:", flush=True)
+    for root, counts in sorted(spare_roots.items()):
+        total = counts["gated"] + counts["ungated"]
+        print(f"spare flops on clock {root} in {source}: {total:,} flops, {counts['gated']:,} gated, "
+              f"{counts['ungated']:,} ungated", flush=True)
+    print(f"largest ungated groups in {source}, spares aside:", flush=True)
     for group, count in ungated_groups.most_common(10):
         print(f"  {count:6,}  {group}", flush=True)
-    gated_count = sum(counts["gated"] for counts in domains.values())
+
+    # Judge the gated share with the spare flops, which sit behind no gate
+    own_flops = sum(sum(counts.values()) for counts in domains.values())
+    own_gated = sum(counts["gated"] for counts in domains.values())
+    spare_flops = sum(sum(counts.values()) for counts in spare_roots.values())
+    spare_gated = sum(counts["gated"] for counts in spare_roots.values())
+    own_share = 100 * own_gated / own_flops if own_flops else 0.0
+    print(f"clock gating in {source} without spares: {own_gated:,} of {own_flops:,} flops behind clock gates "
+          f"({own_share:.1f}%)", flush=True)
+    gated_count = own_gated + spare_gated
     share = 100 * gated_count / len(flops) if flops else 0.0
     report("clock gating", share >= GATED_LIMIT_PCT,
-           f"{gated_count:,} of {len(flops):,} flops behind clock gates ({share:.1f}%, limit {GATED_LIMIT_PCT:.0f}%) in {source}")
+           f"{gated_count:,} of {len(flops):,} flops behind clock gates, spares included ({spare_gated:,} of "
+           f"{spare_flops:,} gated) ({share:.1f}%, limit {GATED_LIMIT_PCT:.0f}%) in {source}")
 
     print("cell check " + ("FAILED: " + ", ".join(failures) if failures else "passed"), flush=True)
     return 1 if failures else 0

@@ -199,15 +199,20 @@ def total(rows, **match):
                if all(r[key] == value for key, value in match.items()))
 
 
+def leakage(rows, **match):
+    return sum(r["leakage"] for r in rows if all(r[key] == value for key, value in match.items()))
+
+
 def print_breakdown(breakdown, cells):
     units = sorted({r["unit"] for rows in breakdown.values() for r in rows},
                    key=lambda unit: -total(breakdown["workload"], unit=unit))
     kinds = sorted({r["kind"] for rows in breakdown.values() for r in rows},
                    key=lambda kind: -total(breakdown["workload"], kind=kind))
-    print("standard-cell power by unit, mW")
-    print(f"{'unit':16} " + " ".join(f"{name:>9}" for name in RUNS))
+    print("standard-cell power by unit, mW, with the leakage of the full-load run")
+    print(f"{'unit':16} " + " ".join(f"{name:>9}" for name in RUNS) + f" {'leakage':>9}")
     for unit in units:
-        print(f"{unit:16} " + " ".join(f"{total(breakdown[name], unit=unit):9.3f}" for name in RUNS))
+        print(f"{unit:16} " + " ".join(f"{total(breakdown[name], unit=unit):9.3f}" for name in RUNS)
+              + f" {leakage(breakdown['workload'], unit=unit):9.3f}")
     print("standard-cell power by kind, mW (clock free-running: ahead of every clock gate)")
     print(f"{'kind':20} {'cells':>7} " + " ".join(f"{name:>9}" for name in RUNS))
     for kind in kinds:
@@ -215,8 +220,7 @@ def print_breakdown(breakdown, cells):
         print(f"{kind:20} {count:7d} " + " ".join(f"{total(breakdown[name], kind=kind):9.3f}" for name in RUNS))
     for vt in ("LVT", "SLVT", "RVT"):
         print(f"{vt + ' cells':28} " + " ".join(f"{total(breakdown[name], vt=vt):9.3f}" for name in RUNS))
-    print(f"{'leakage':28} " + " ".join(
-        f"{sum(r['leakage'] for r in breakdown[name]):9.3f}" for name in RUNS))
+    print(f"{'leakage':28} " + " ".join(f"{leakage(breakdown[name]):9.3f}" for name in RUNS))
     for name in RUNS:
         summed = sum(total(breakdown[name], unit=unit) for unit in units)
         if abs(summed - cells[name]) > 0.01 * cells[name]:
@@ -235,6 +239,29 @@ def print_breakdown(breakdown, cells):
           f"a decode lane {decode:.2f} mW with its share of the common units "
           f"({sum(total(breakdown['partial'], unit=unit) - total(idle, unit=unit) for unit in busy) / len(busy):.2f} in the lane), "
           f"a full-load lane {full:.2f} mW", flush=True)
+
+
+# Spare cells have their inputs tied and their outputs open, so any power
+# other than leakage means that their activity was not read as constant.
+def check_spares(breakdown, netlist_spares, netlist):
+    if not netlist_spares:
+        if any(r["unit"] == "spare" for rows in breakdown.values() for r in rows):
+            print(f"FAIL spare cells: the breakdown has a unit spare, but {netlist} holds no spare cells")
+            return False
+        print(f"spare cells: none in {netlist}")
+        return True
+    passed = True
+    for name in RUNS:
+        rows = [r for r in breakdown[name] if r["unit"] == "spare"]
+        count = sum(r["cells"] for r in rows)
+        dynamic = sum(r["internal"] + r["switching"] for r in rows)
+        static = leakage(rows)
+        good = count == netlist_spares and dynamic <= 0.01 * static
+        print(f"{'PASS' if good else 'FAIL'} spare cells in {name}: {count:,} in the breakdown of "
+              f"{netlist_spares:,} in the netlist, leakage {1000 * static:.2f} uW, "
+              f"internal and switching {1000 * dynamic:.3f} uW (at most 1% of the leakage)", flush=True)
+        passed = passed and good
+    return passed
 
 
 def main():
@@ -283,6 +310,8 @@ def main():
     with open(netlist) as handle:
         text = handle.read()
     masters = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M))
+    netlist_spares = len(re.findall(r"^\s*\w+_ASAP7_75t_\w+\s+spare_\w+\s*\(", text, re.M))
+    print(f"{netlist_spares:,} spare cells in {netlist}", flush=True)
     lib_dir = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7/lib/NLDM"
     libraries = sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*"))
     print(f"modelling {len(masters)} cell types of {netlist} from {len(libraries)} typical Liberty files", flush=True)
@@ -418,6 +447,7 @@ def main():
           "limits scaled by each macro's accesses per cycle, because the fakeram views are typical only. "
           "The views' own figure is shown beside it and left out of the total.", flush=True)
     print_breakdown(breakdowns, {name: results[name]["cells"] for name in RUNS})
+    spares_passed = check_spares(breakdowns, netlist_spares, netlist)
     with_sram = {name: results[name]["cells"] + results[name]["sram"] for name in RUNS}
     for name in ("idle", "partial"):
         print(f"{name} with the SRAM estimate: {with_sram[name]:.2f} mW is "
@@ -431,6 +461,9 @@ def main():
               f"{share:.1f}% of full load {full:.2f} mW (limit {limit:.0f}%), {stage}, {database}", flush=True)
         if not passed:
             failures.append(name)
+    if not spares_passed:
+        print("power check FAILED: " + ", ".join(failures + ["spare cells"]), flush=True)
+        return 1
     if not failures:
         print("power check passed", flush=True)
         return 0

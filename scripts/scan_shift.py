@@ -21,6 +21,7 @@ INVERTERS = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATES = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 SCAN_FLOPS = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"^TIELO\w*_ASAP7_75t_\w+$")
 KEYWORDS = {"input", "output", "inout", "reg", "wire", "logic", "signed"}
 
 # Clock-to-output delay added around the kit's flops. The netlist carries no
@@ -162,7 +163,7 @@ class Tracer:
         for name, instance in instances.items():
             directions = models.get(instance["master"], {}).get("directions", {})
             for pin, net in instance["pins"].items():
-                if directions.get(pin) == "output":
+                if net and directions.get(pin) == "output":
                     self.drivers[net] = (name, pin)
         self.ports = ports
         self.instances = instances
@@ -183,7 +184,7 @@ class Tracer:
             net = self.instances[name]["pins"]["A"]
 
 
-def check_structure(chains, ports, instances, tracer):
+def check_structure(chains, ports, instances, tracer, spares):
     problems = []
     for number, chain in enumerate(chains):
         inversions = 0
@@ -201,12 +202,23 @@ def check_structure(chains, ports, instances, tracer):
             problems.append(f"chain {number}: scan_out[{number}] comes from {kind} {source}, not from the last flop")
         chain["inverters"] = inversions
 
+    # Spare flops must be tied low on clock, data and scan pins
+    loose_flops = []
+    for name in sorted(spares):
+        loose = []
+        for pin in ("CLK", "D", "SE", "SI"):
+            kind, source, inverted = tracer.source(instances[name]["pins"].get(pin, ""))
+            if kind != "cell" or not TIE_LOW.match(instances[source]["master"]) or inverted % 2:
+                loose.append(f"{pin} from {kind} {source} with {inverted} inversions")
+        if loose:
+            loose_flops.append(f"{name}: {', '.join(loose)}")
+
     # Every scan flop and clock gate must take its test enable from scan_en
     enables = {"flops": [0, 0], "clock gates": [0, 0]}
     for name, instance in instances.items():
         group = "flops" if SCAN_FLOPS.match(instance["master"]) else \
             "clock gates" if CLOCK_GATES.match(instance["master"]) else None
-        if group is None:
+        if group is None or name in spares:
             continue
         kind, source, inverted = tracer.source(instance["pins"].get("SE", ""))
         enables[group][1] += 1
@@ -214,7 +226,7 @@ def check_structure(chains, ports, instances, tracer):
             enables[group][0] += 1
         elif len(problems) < 40:
             problems.append(f"{name}: SE comes from {kind} {source} with {inverted} inversions, not from scan_en")
-    return problems, enables
+    return problems, enables, loose_flops
 
 
 # Swap the SI nets of two neighbouring flops of one chain
@@ -319,9 +331,17 @@ def prepare(arguments):
                 fail(f"chain {number}: {flop} is not in the netlist")
             if not SCAN_FLOPS.match(instance["master"]):
                 fail(f"chain {number}: {flop} is a {instance['master']}, not a scan flop")
+            if flop.startswith("spare_"):
+                fail(f"chain {number}: {flop} is a spare flop, which belongs on no chain")
     listed = sum(len(chain["flops"]) for chain in chains)
-    scan_flops = sum(1 for instance in instances.values() if SCAN_FLOPS.match(instance["master"]))
-    say(f"  {listed} flops in chains, {scan_flops} scan flops in the netlist")
+    spares = {name for name, instance in instances.items()
+              if name.startswith("spare_") and SCAN_FLOPS.match(instance["master"])}
+    spare_cells = sum(1 for name in instances if name.startswith("spare_"))
+    scan_flops = sum(1 for instance in instances.values() if SCAN_FLOPS.match(instance["master"])) - len(spares)
+    say(f"  {listed} flops in chains, {scan_flops} scan flops in the netlist without the spares, "
+        f"{scan_flops + len(spares)} with them")
+    if spare_cells:
+        say(f"  {len(spares)} spare flops on no chain, {spare_cells - len(spares)} other spare cells")
     if listed != scan_flops:
         fail(f"{scan_flops - listed} scan flops of the netlist are in no chain")
 
@@ -375,9 +395,13 @@ def prepare(arguments):
 
     # Trace chains and test enables through the netlist
     say("tracing chains and test enables")
-    problems, enables = check_structure(chains, ports, instances, Tracer(ports, instances, directions))
+    problems, enables, loose = check_structure(chains, ports, instances, Tracer(ports, instances, directions), spares)
     for group, (good, total) in enables.items():
         say(f"  {good} of {total} {group} take SE from scan_en")
+    if spares:
+        say(f"  {len(spares) - len(loose)} of {len(spares)} spare flops tied low on CLK, D, SE and SI")
+    for flop in loose[:5]:
+        say(f"  not tied low: {flop}")
     for number, chain in enumerate(chains):
         if chain["inverters"] % 2:
             say(f"  chain {number}: {chain['inverters']} inverters between its flops, so the output is inverted "
@@ -414,6 +438,7 @@ def prepare(arguments):
         "broken": broken,
         "stream": hashlib.sha256(stream.encode()).hexdigest(),
         "domains": domains, "enables": enables, "structure": problems,
+        "spares": {"flops": len(spares), "cells": spare_cells, "loose": loose},
         "chains": [{"clock": chain["clock"], "length": len(chain["flops"]), "inverters": chain["inverters"],
                     "inverted": len(chain["flops"]) % 2 == 1}
                    for chain in chains],
@@ -524,6 +549,15 @@ def check(arguments):
         if good != total or total == 0:
             say(f"FAIL {total - good} of {total} {group} take SE from elsewhere than scan_en")
             results.append(False)
+    spares = manifest["spares"]
+    if spares["flops"]:
+        say(f"spare flops: {spares['flops']} on no chain, {spares['flops'] - len(spares['loose'])} of them with "
+            f"clock, data and scan pins tied low, beside {spares['cells'] - spares['flops']} other spare cells")
+    else:
+        say(f"spare flops: none, {spares['cells']} other spare cells")
+    if spares["loose"]:
+        say(f"FAIL {len(spares['loose'])} of {spares['flops']} spare flops are not tied low, first {spares['loose'][0]}")
+        results.append(False)
     if arguments.status:
         say(f"FAIL the simulator exited with status {arguments.status}")
         results.append(False)
