@@ -341,3 +341,237 @@ flow and sign-off runs recorded in runs/.
        branch, would save at most 0.1 point of share.
      - ``make toggle-check`` (seen to fail with ``TOGGLE_BREAK``), ``make
        power-trace``
+
+Spare cells (release 1.4)
+-------------------------
+
+The spare-cell plan of release 1.4 (specification, section Spare cells) was
+reviewed by working eight cases through it on the placed layout with spares,
+with the endpoint slacks of run R8's sign-off at SS and FF for the timing.
+Distances are Manhattan, centre to centre. ECO costs are estimates from the
+kit's SS and FF Liberty and the flow's signal wire values (32.3 ohm/um,
+0.173 fF/um), with a routed net taken as 1.25 times the distance. No ECO was
+tried on a copy of the layout. ``make spare-check`` passes on the routed
+layout with spares, and its sign-off run had not been made when the rows were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R37
+     - A stage enable of a lane's accumulator control gets a registered
+       qualifier. Clocked from the pair gate that it qualifies, as the plan
+       says, the qualifier never loads while that gate is closed, so a pair
+       whose qualifier is 0 never writes again. The fix also needs the
+       reset terms that the group count leaves out: with D gated by reset and
+       the gate kept open during reset, it takes two XNOR2, a NAND2, a NOR2,
+       both inverters, the AOI21 and a flop. Because ``mac_lane`` is one
+       module, the fix is needed in all eight lanes, so it uses eight groups.
+     - serious
+     - The plan clocks a spare flop from the gate of the registers that it
+       works with. A flop that feeds a gate's enable must be clocked from the
+       gate ahead of it (``lane_clock``), and the group size must count the
+       reset terms. Distance and timing hold with the nearest group. Each
+       lane's pair gates are 6 to 23 um from a group, and their enables have
+       253 ps or more of setup slack at SS, against about 130 ps for the
+       added inverter and AOI21 at those distances.
+     - open: a trial ECO on a copy of the layout, then ``make spare-check``
+       and sign-off slack
+   * - R38
+     - The ``add_valid`` registers of lanes 0 to 7 are on chains 9, 0, 1, 0,
+       9, 7, 0 and 1. The qualifier flops of R37, each joined to the chain of
+       its gate, add three flops to chain 0, two each to chains 1 and 9 and
+       one to chain 7. The core chains then hold 1,547 to 1,550 flops, which
+       is outside the one-flop rule and also outside the two-flop bound that
+       the plan gives.
+     - serious
+     - The plan relaxes the balance to two flops and lets a flop stay off
+       the chains. Both conflict with the scan targets and with full scan.
+       The seven chains of 1,547 flops can take seven flops within one flop
+       of balance. After that, a flop at a chain end must move to a short
+       chain in the same ECO. An unscanned spare should not be allowed.
+     - ``make check`` (core chains balanced) and ``make scan-shift`` on the
+       ECO's netlist
+   * - R39
+     - A fix in the bank arbiter's grant or selects. Distance is not the
+       problem, because every arbiter cell is within 23 um of an ``xbar``
+       group. Timing is. At SS in R8 the worst slacks are 41 ps
+       (``wait_group``), 45 ps (``settle_bank``), 50 ps (``bus_bank_q``) and
+       60 ps (``grant_bus_q``), and one spare gate at 10 um costs about
+       67 ps. A spare flop on the arbiter's ``control_clk`` loads only while
+       ``control_enable`` is high, and that enable lists every register of
+       the unit, so a new register needs a term of its own.
+     - serious
+     - The plan has no timing budget and no rule for unit gates. A change
+       to the grant decision that needs a gate has to move work into the
+       registered grant cycle, and the plan should say so. A spare flop behind
+       a unit gate must add its own term to the gate's enable. The arbiter's
+       gate has 288 ps of enable slack, but the feeder's, the activation
+       buffer's and the scheduler's have only 85, 98 and 122 ps.
+     - open: slack by unit in the specification from sign-off's setup
+       report; sign-off slack on each ECO
+   * - R40
+     - ``gather_xbar`` is flattened into the top level, whose 4,484
+       synthesized cells carry names like ``_11779_``. Region ``xbar``
+       therefore holds only the arbiter and the bank wrappers, and the 16:4
+       selection belongs to no region.
+     - minor
+     - None needed for reach, because cells of no region need the full mix
+       with a core flop. The region table and the integration notes should
+       say that the crossbar's cells are among the cells of no unit.
+     - ``make spare-check`` (row ``none``)
+   * - R41
+     - A fix in the ring domain that needs more than two flops. The 205
+       ``ring_clk`` flops stand at x 55 to 95 um and y 76 to 100 um, and only
+       ``spare_ring_0`` is beside them. ``spare_ring_1`` was added for one
+       inverter (``ring._223_``) by the ring pins, and its flops are 91 to
+       94 um from the nearest ``ring_clk`` sink. A branch of about 115 um
+       gives about 70 ps of clock slew at TT, over the 60 ps bar. The 101
+       ring-side flops of ``crossing`` are in region ``sched``, so the check
+       asks for a core flop near them and never a ring flop. They are within
+       21 um of ``spare_ring_0`` on this placement only.
+     - serious
+     - The plan gives the ring two groups and the check takes ring cells
+       by instance name. Ring groups should stand at the ``ring_clk``
+       leaves and hold as many flops as the slot table's fixes need, and the
+       ring side of ``crossing`` should count as ring cells.
+     - ``make spare-check`` for distance; open for the clock branch (R45)
+   * - R42
+     - The plan gates the D input of every spare flop with its domain's
+       reset. A spare flop used as one more bit of the table word that
+       crosses to ``clk`` would then be cleared by a ring reset while the
+       core samples it, which is the fault of R22. A spare flop in a
+       crossing also matches no ``[[crossing]]`` entry of the sign-off
+       configuration, because those entries name ``crossing.*``.
+     - serious
+     - The reset of a spare flop must follow the register that it extends,
+       with no reset for crossing data registers. The ECO's sign-off
+       configuration must list each crossing that passes through a spare.
+     - ``test=ring_crossing`` and ``test=both_resets`` on the patched RTL;
+       sign-off crossings on the ECO's layout
+   * - R43
+     - The lane cell farthest from a spare flop is
+       ``lane[5].unit.accumulator_pairs[7].even_value[9]`` at (11, 58) um,
+       46.0 um from ``spare_core_0``, and the next group is 61 um away. The
+       worst distance of any lane cell to a spare of a gate kind is 41 um.
+       Lanes do not own their groups. Some lane 6 cells are 123 um from the
+       nearest lane 6 group, and some lane 1 cells 108 um from the nearest
+       lane 1 group.
+     - minor
+     - Already handled for distance, because every core group serves every
+       core cell. The plan should say that the groups form one pool, and
+       that 78 groups hold about nine fixes of R37's size.
+     - ``make spare-check``
+   * - R44
+     - The bound of 89 um comes from slew alone. One NAND2x1 put into the
+       net of an x1 driver costs about 38 ps at SS at 0 um, 67 ps at 10 um,
+       119 ps at 30 um, 203 ps at 60 um and 295 ps at 89 um. 40 % of R8's
+       49,169 setup endpoints have less than 310 ps of slack, and 4.6 % have
+       less than 120 ps. The lane adders, at +31.5 ps, cannot take even an
+       inverter. At FF a spare gate on short nets adds 6 to 13 ps, and the
+       worst hold slack, +2.6 ps, is at the port inputs.
+     - serious
+     - The plan needs a timing budget for an ECO net, which the slew bound
+       does not give. It should state which endpoints can take one spare
+       gate at what distance, and that a fix on the adder paths needs a
+       pipeline change. Hold is not the binding limit for data paths.
+     - open: the budget; sign-off slack judges each ECO
+   * - R45
+     - A spare flop's clock branch has no bound. The check measures from a
+       logic cell to a spare flop, not from the flop to the leaf that it
+       must join. From a BUFx12f leaf at TT the 60 ps clock-slew bar allows
+       about 100 um of routed branch (about 80 um Manhattan). A 111 um branch
+       adds about 19 fF and delays every flop of that leaf by about 3.5 ps
+       at FF and 6 ps at SS.
+     - minor
+     - R37's leaves are within 30 um of a group, but ``spare_ring_1`` is
+       beyond the bar (R41). The check should bound the distance from each
+       spare flop to the nearest leaf of its domain.
+     - open: a line in ``make spare-check``; sign-off clocks on the ECO
+   * - R46
+     - The reach is computed with the spare as the driver and 80 ps at its
+       input. A functional driver is often weaker. FAx1, 1,000 cells in the
+       lane adders, reaches 27.3 um at 256 ps, and AOI211x1 reaches 62.5 um.
+       With 256 ps at its input, as after an input leg at the bound, NAND2x1
+       reaches 74.2 um, not 89. A spare buffer does not help, because it
+       stands in the group and not beside the driver.
+     - serious
+     - The plan treats a weak driver by taking a spare buffer first. The
+       bound should also hold for the weakest functional driver and for a
+       second leg at the target slew, or weak nets must be tapped beside
+       their loads.
+     - open; sign-off electrical on each ECO
+   * - R47
+     - The plan places groups at 75 um of their centres and the check
+       allows 89 um from each spare. The legaliser moves a spare by up to
+       10.65 um, and later stages move spares too, because they are left
+       PLACED (3.83 um on the routed layout). Together that is more than the
+       14 um between the two bounds. The tree stage alone adds 3,163 hold
+       buffers, and the routed layout of the earlier 76-group plan failed the
+       check with 410 hold and slew buffers more than 89 um from a spare
+       flop. No logic fix targets such a buffer.
+     - minor
+     - The spare stage should mark the spares FIXED, and the check should
+       count only cells that exist at the spare stage, or the cover step
+       should run again after the tree. The 78-group layout passes with
+       67.8 um at worst, so this build keeps its margin.
+     - ``make spare-check`` on the routed layout
+   * - R48
+     - The specification says that a fix in two neighbouring tiles can use
+       the groups of both, each within 89 um. A cell in the far corner of
+       one 35 um tile and a group in the far corner of the next are 105 um
+       apart.
+     - minor
+     - Drop the claim and let the check judge the distance.
+     - ``make spare-check``
+   * - R49
+     - The tile rule gives each region a group in every tile where it has
+       250 cells. In tile (5, 4), nine groups (144 cells, 18 flops) of eight
+       lanes and the activation buffer stand within 15 um of (194, 160) um,
+       and six other spots hold three or four groups. Nine of the 40 tiles
+       hold no group.
+     - minor
+     - Place one group per tile, sized by the tile's cells, or merge groups
+       that stand closer than the tile pitch.
+     - open; ``make spare-check`` judges only the distance
+   * - R50
+     - Every spare input is on a tie net and no spare pin is on a clock
+       net, so an unused spare draws leakage only. At TT a full group
+       leaks about 25 nW (the LVT Liberty's worst state), so the 78 groups
+       leak about 2 uW against 2.29 mW of idle power in R8. The power
+       check of run R9 measured 1.54 uW at every load, with no internal
+       or switching power in the spares.
+     - minor
+     - Handled. The specification gives the measured figures of R9.
+     - ``make spare-check``, ``make spare-check-bad`` (input moved),
+       ``make spare-measure-power``, ``make measure-cells``
+   * - R51
+     - The final netlist holds 144 registers that the RTL lacks, with CLK,
+       D, SE and SI on tie cells and QN open, and 1,158 spare outputs with
+       no net. The final-netlist proof pairs registers and leaves a register
+       that nothing reads without a partner, so it says nothing about the
+       spares' ties. Sign-off's equiv (each register's clock, edge and
+       reset), rtl, structure, constrained (registers whose clock is a
+       constant), clocks and lvs (pins with no net) have not been run on a
+       layout with spares.
+     - minor
+     - None in the plan. Only ``make spare-check`` judges the ties.
+     - ``make spare-equiv``; sign-off lvs, equiv, rtl, structure,
+       constrained and clocks in ``make spare-signoff`` (open until run)
+   * - R52
+     - After a metal ECO, ``make spare-check`` (an input off its tie net, an
+       output with a load), ``make check`` (spare flops tied low and on no
+       chain) and ``make scan-shift`` (a spare flop on a chain) fail on
+       every used spare. A used flop left off the chains would also escape
+       ``every flop chained``, which counts without the spares.
+     - serious
+     - The plan keeps no record of used spares. A list of used spares in
+       eco/ that the three checks read is needed, with a bad case for a
+       used spare in ``make spare-check-bad``.
+     - open

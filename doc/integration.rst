@@ -396,6 +396,80 @@ and +24.3 ps). A shift simulation on the final netlist passed all 16 chains
 in R6, R7 and R8 (the run record Scan shift simulation). Capture is not
 simulated.
 
+Spare cells and metal ECOs
+--------------------------
+
+Release 1.4 places 1,236 spare cells in 78 groups in the unit's base layers,
+so that you can fix its logic after tape-out with metal and via masks only.
+The specification, section Spare cells, gives the plan, the group size and
+the distance bound. Every cell is LVT and carries the suffix
+``_ASAP7_75t_L``.
+
+.. csv-table:: Spare kinds
+   :header: "kind", "cell", "full group", "gate group", "use in an ECO"
+   :widths: 10, 14, 10, 10, 56
+
+   "``inv``", "INVx2", "2", "2", "Inversion, the inverted select leg of an AO22, an AND with a NAND2"
+   "``buf``", "BUFx2", "2", "2", "Drive for a weak functional driver of an ECO net"
+   "``nand2``", "NAND2x1", "2", "2", "Logic terms"
+   "``nor2``", "NOR2x1", "2", "2", "Logic terms, reset of a spare flop's D input"
+   "``aoi21``", "AOI21x1", "1", "1", "Enable term, reset of a spare flop's D input"
+   "``oai21``", "OAI21x1", "1", "1", "Enable term"
+   "``xnor2``", "XNOR2x1", "2", "2", "One bit of an equality compare"
+   "``mux``", "AO22x1", "1", "1", "Two-way select (the kit has no two-input multiplexer)"
+   "``flop``", "SDFHx1", "2", "0", "Register, scan flop with QN only and no reset pin"
+   "``tie``", "TIELOx1", "1", "1", "Holds every input of its group low"
+
+The 72 full groups stand in the eight lanes, the crossbar and arbiter band
+above the macros, the scheduler, the feeder, the activation buffer and
+collector, the ring logic (two groups, whose flops take ``ring_clk``) and one
+group for repair cells of no unit in the south-west corner. The 6 gate groups stand beside the through-bus
+strips, because the bus's two-cycle latency admits no added register. A
+spare is named ``spare_<region>_<group>_<kind>_<index>`` (for example
+``spare_lane3_1_nand2_0``), and the tie cell of each group
+(``spare_<region>_<group>_tie_0``) drives the tie net
+``spare_<region>_<group>_lo``, which holds every input of the group, the
+flops' CLK, D, SE and SI included. The outputs are unconnected, and every
+spare and tie net is dont_touch. You find the spares in the netlist and the
+layout by these names. The plan puts every logic cell within 89 um of a
+spare of each kind that its region needs, and the spare check measures that
+distance on the layout.
+
+To use a gate, take its inputs off the tie net onto the functional nets and
+wire its output to the loads. An input that you want low can stay on the tie
+net. A functional driver must be strong enough for the added wire and pin,
+or you take a spare buffer first. To use a flop:
+
+* Connect CLK to the gated leaf clock net (the ICG's GCLK net) of the clock
+  gate that serves the registers that the flop works with, which adds one
+  load and a short branch to that leaf. A ring flop takes a ``ring_clk``
+  leaf.
+* Gate D with the unit's synchronised, active-high reset through a spare
+  NOR2 or AOI21 (or NAND2 and INV for an AND), because the flop has no reset
+  pin and every register of the unit is reset synchronously.
+* Join the flop to the chain of its clock gate, which is the default. Cut the
+  scan net between two neighbouring flops of that chain behind the same gate,
+  wire it through the spare's SI and QN, and join SE to the ``scan_en`` tree.
+  The chain grows by one flop and its output polarity flips, so update the
+  pattern set and the chain table of section Scan. With one spare flop on a
+  chain, chains 0 to 14 are balanced within two flops instead of one. A flop
+  left off the chains keeps SI and SE on the tie net and is not covered by
+  scan.
+
+The flow routes signals on M2 to M7 and the clock tree on M4 to M7
+(``signal_layers`` and ``clock_layers`` of the flow's settings). Route ECO
+nets on M2 to M5, as the crossbar and lane logic are routed, and a spare
+flop's clock branch on M4 and M5. M6 and M7 carry the through bus and its
+jogs and must not be used. M1 holds the cells' pins and the rails and is not
+routed, and M8 and M9 carry the supply.
+
+A metal-only ECO changes only metal and via masks, here V1 to V4 and M2 to
+M5, since the wires reach the spares' M1 pins through V1. The spares
+themselves are in the base layers (the front-end masks, with the cells' own
+local interconnect and M1), which stay as they are. The abstract blocks M1
+to M9 over the whole die, so make the ECO on the unit's own database and
+build new hand-off views from it.
+
 Timing model and views
 ----------------------
 

@@ -646,6 +646,264 @@ because both of its modes hold it constant. The layout flow times it with
 slowest scan flop, with setup slack of +131.4 ps at SS and hold slack of +24.3
 ps at FF.
 
+Spare cells
+-----------
+
+Release 1.4 adds groups of spare cells to the layout of release 1.3, so that
+you can fix the logic after tape-out by changing metal and via masks only. The
+spare stage places the groups after placement and before the clock tree, with
+every design cell held where release 1.3 placed it, and the tree, routing and
+repair are then built anew. The plan below is kept in ``flow/spare_plan.tcl``,
+which the spare stage builds and the spare check reads back.
+
+Kinds
+~~~~~
+
+The spares are chosen from what the units hold. The lanes hold FP32 adders,
+accumulators, stage enables and comparisons of counters and tags. The
+scheduler holds queues, counters, compares and the grant and enable logic,
+and the arbiter and crossbar hold selects and grants. The feeder, the
+activation buffer and the collector hold handshakes, addresses and selects,
+and the ring holds the framing, the slot table and flags. A fix in any of
+them needs inverters and buffers, NAND and NOR terms, an AND-OR or OR-AND
+term in an enable, the equality bits of a compare, a select, and now and then
+a register. The kit has no two-input multiplexer, so a select is an AO22 with
+one select leg taken through the group's inverter. A register is a scan flop,
+and one tie cell holds every input of the group low until a spare is used.
+
+Every spare is an LVT cell, the flow's main flavour. The spares add no SLVT
+cell, so the SLVT share stays within 28 %. The areas are the SIZE lines of the
+kit's LVT LEF, and every cell name ends in ``_ASAP7_75t_L``.
+
+============ ========== ========== ========== ============
+Kind         Cell       Full group Gate group Area (um²)
+============ ========== ========== ========== ============
+``inv``      INVx2      2          2          0.0583
+``buf``      BUFx2      2          2          0.0729
+``nand2``    NAND2x1    2          2          0.0875
+``nor2``     NOR2x1     2          2          0.0875
+``aoi21``    AOI21x1    1          1          0.1166
+``oai21``    OAI21x1    1          1          0.1166
+``xnor2``    XNOR2x1    2          2          0.1750
+``mux``      AO22x1     1          1          0.1312
+``flop``     SDFHx1     2          0          0.3645
+``tie``      TIELOx1    1          1          0.0437
+Total                   16         14
+============ ========== ========== ========== ============
+
+A full group takes 2.0995 um² and a gate group 1.3705 um².
+
+Group size
+~~~~~~~~~~
+
+A full group holds the largest fix planned in one unit, 13 gates and 2 flops.
+The case that sets it is a lane's accumulator control, where a stage enable
+gets one more term with a registered qualifier. One group holds that fix when
+the qualifier compares 2 bits of a counter: two XNOR2 for the compare, a
+NAND2 and NOR2 tree to join the bits, the AOI21 or OAI21 for the enable term,
+the AO22 as a select, and the two flops. A 4-bit compare needs four XNOR2 and
+therefore two groups. A fix larger than one group takes the neighbouring
+group as well (see Placement and reach).
+
+Using a spare
+~~~~~~~~~~~~~
+
+A spare is used by a change of metal and vias only. Its inputs are taken off
+the group's tie net and joined to the functional nets, and its output, which
+is unconnected until then, is wired to its loads. An input that the fix wants
+low can stay on the tie net, so an AOI21 with B low serves as a NAND2 and an
+AO22 with one leg low as an AND2. The functional driver of an ECO net into a
+spare must drive the added wire and pin as well. Where that driver is weak,
+or its net is already near the slew limit, the ECO takes a spare buffer first
+and feeds the spare from it.
+
+A spare flop also needs a clock, a reset and a place in the scan chains:
+
+* Clock. CLK joins the gated leaf clock net of the clock gate that serves the
+  registers the flop works with, the GCLK net of that unit's ICG (in a lane,
+  the gate of the stage or accumulator pair). This adds one load and a short
+  branch to that leaf. Until a flop is used its CLK stays on the tie net, and
+  no spare flop sits on a clock net, because a dont_touch flop on a clock net
+  would stop the tree builder.
+* Reset. ASAP7's scan flops have no reset pin, and every register of the
+  design is reset synchronously from its domain's synchronised reset. A spare
+  flop is reset the same way. Its D input is gated with the unit's
+  synchronised reset through a spare NOR2 or AOI21, or through a NAND2 and
+  INV where the fix needs an AND. A ring flop takes the ring's synchronised
+  reset. The flop drives QN only, and the fix takes that inversion into
+  account.
+* Scan. By default a used flop joins the chain of its clock gate. The scan net
+  between two neighbouring flops of that chain behind the same gate is cut
+  and wired through the spare, into its SI and out of its QN, and its SE
+  joins the ``scan_en`` tree. QN inverts, as at every flop of the chains, so
+  the chain's inversion count changes and the scan pattern set must be
+  updated for it. The chain grows by one flop, so chains 0 to 14 are then
+  balanced within two flops instead of one, and the scan targets of that
+  release must state the new bound. A flop may instead stay off the chains,
+  with SI and SE left on the tie net. It is then unscanned, and its faults
+  are not covered.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+The groups are placed by region, following the floorplan and the data flow.
+A region is a set of units found by the leading part of their instance names.
+Cells of no unit (repair and hold buffers and the top-level synthesized
+cells) belong to no region, and the groups of region ``core`` serve them
+where no unit's group reaches. The group counts below are those that the
+spare stage gives on release 1.3's placement.
+
+====================== ================================ ========== ============ ======
+Region                 Instances                        Group      Flops on     Groups
+====================== ================================ ========== ============ ======
+``lane0`` to ``lane7`` ``lane[0]`` to ``lane[7]``       full       ``clk``      50
+``xbar``               ``arbiter``, ``banks``           full       ``clk``      4
+``sched``              ``sched``, ``crossing``,         full       ``clk``      5
+                       ``core_reset``
+``feed``               ``feed``                         full       ``clk``      5
+``act``                ``activation``, ``collector``    full       ``clk``      5
+``ring``               ``ring``, ``ring_reset``,        full       ``ring_clk`` 2
+                       ``slots``
+``thru``               ``thru``, ``thru_west``          gates only none         6
+``core``               cells of no unit                 full       ``clk``      1
+====================== ================================ ========== ============ ======
+
+Lanes 0 to 7 get 7, 4, 7, 7, 5, 7, 6 and 7 groups. The ``xbar`` groups stand
+in the crossbar and arbiter band above the macros. The ring's spare flops are
+clocked by ``ring_clk`` once used, and they are the only spare flops that a
+ring fix may take. The through bus's two-cycle latency is fixed by the
+neighbouring engine, so a fix there adds no register, and the ``thru`` groups
+beside the two strips hold gates only.
+
+The core is divided into 8 x 5 tiles of 35.03 x 35.05 um. A region gets one
+group at the centre of its cells in every tile where it has at least 250
+cells, and a region with no such tile gets one group in its fullest tile. The
+stage then measures, for every logic cell, the distance to the nearest spare
+of each kind that the cell needs. While a cell lies beyond 75 um, it adds a
+group at the centre of the uncovered cells of that cell's tile, named after
+the region that holds most of them (``core`` where none does, ``ring`` for a
+ring cell). On release 1.3's placement this added ``spare_core_0`` for 377
+cells of no unit in the south-west corner (up to 104.6 um away) and
+``spare_ring_1`` for one ring cell 126.6 um from ``spare_ring_0``. The
+planning bound is 14 um inside the check's 89 um, which covers the
+legaliser's displacement (10.7 um at most) and the cells that the tree and
+repair stages add beside their nets. The groups are legalised into free
+sites with every design cell held. The
+instance names are ``spare_<region>_<group>_<kind>_<index>`` (for example
+``spare_lane3_1_nand2_0``), with the groups of a region numbered from west to
+east. The tie cell of a group is ``spare_<region>_<group>_tie_0``, and its
+output drives the tie net ``spare_<region>_<group>_lo``. Every spare and every
+tie net is marked dont_touch. The spare stage writes the list of spares with
+kind, region, group, cell and position to ``spare_cells.txt`` in the layout's
+folder.
+
+Every logic cell must be within 89 um (Manhattan, centre to centre) of a
+spare of each kind that its region plans. A core cell needs a flop of a core
+region, a ring cell a ring flop, a through-bus cell the gate kinds only, and
+a cell of no region the full mix with a core flop. The bound comes from the
+wire that an ECO net can run at SS inside the slew limit without a repeater.
+``scripts/spare_reach.py`` reads each kind's output transition tables from
+the kit's SS LVT Liberty and finds the longest wire L for which the slew at
+the far end stays within a target:
+
+   slew = sqrt(s(C)² + (0.84 · r L · c L)²),   C = c L + 1 fF
+
+where s(C) is the cell's worst output transition at load C with 80 ps at its
+input, r and c are the flow's signal wire values (32.3 ohm/um and
+0.173 fF/um), 1 fF is the sink's pin and 0.84 (2.2 x 0.38) gives the 10 to
+90 % rise at the far end of a distributed RC line. A routed ECO net is taken
+as 1.25 times the Manhattan distance.
+
+=========== ========== ============== ========== ==============
+Cell        Reach at   Distance at    Reach at   Distance at
+            320 ps     320 ps         256 ps     256 ps
+=========== ========== ============== ========== ==============
+INVx2       217.8 um   174.2 um       185.5 um   148.4 um
+BUFx2       218.3 um   174.6 um       186.5 um   149.2 um
+NAND2x1     141.1 um   112.9 um       112.3 um   89.8 um
+NOR2x1      147.5 um   118.0 um       117.7 um   94.1 um
+AOI21x1     147.0 um   117.6 um       116.7 um   93.4 um
+OAI21x1     146.0 um   116.8 um       116.2 um   93.0 um
+XNOR2x1     146.5 um   117.2 um       116.7 um   93.4 um
+AO22x1      144.5 um   115.6 um       116.2 um   93.0 um
+SDFHx1      143.6 um   114.8 um       114.7 um   91.8 um
+=========== ========== ============== ========== ==============
+
+The target is 256 ps, 80 % of the 320 ps limit. The formula leaves out the
+coupling to neighbouring wires, which slows the edge, and the router's
+extraction differs from sign-off's, so the full limit would leave an ECO net
+with no margin at sign-off. The weakest kind, NAND2x1, sets the bound. It
+reaches 112.3 um at 256 ps, where it drives 20.5 fF with an output slew of
+249.0 ps of its own. Over the detour of 1.25 that is 89.8 um, rounded down to
+89 um.
+
+The tile pitch of 35 um keeps most cells well inside that bound. A group at
+the centre of its region's cells in a tile lies within 70 um of every cell of
+the tile. A fix that needs a second group takes the nearest one with the
+kinds that it lacks, which need not lie within the bound of every cell of the
+fix. The bound itself holds for the nearest spare of each kind, and the spare
+check measures it on the final layout.
+
+Cost
+~~~~
+
+=============================== ===============================================
+Item                            Cost
+=============================== ===============================================
+Spare cells                     1,236 in 78 groups: 72 full groups of 16 and
+                                6 gate groups of 14
+Area                            159.4 um², about 1.08 % of the standard-cell
+                                area of run R8 (about 14,816 um²)
+Utilisation                     The spares add 0.32 points (159.4 um² over
+                                the 49,110 um² core) to release 1.3's
+                                utilisation.
+Routing                         78 tie nets, each short and inside its group.
+                                The outputs are unconnected.
+Power                           Leakage only, at every load, because no spare
+                                input is on a switching net and none is on a
+                                clock net. On run R9 their leakage is 1.54 uW
+                                at TT at every load.
+Standard cells of the layout    88,972 on run R9, of which 1,236 spares
+=============================== ===============================================
+
+Checks
+~~~~~~
+
+``make spare-check`` reads the final layout and the list of spares and holds
+them to the plan. It fails when any of these is found:
+
+* a line of the list that does not parse, or whose name disagrees with its
+  kind, region, group or cell,
+* a group whose mix differs from the plan, or a region without a group,
+* a listed spare that is missing from the layout, of another cell, without
+  dont_touch, not placed, off the rows and sites, outside the core or over
+  another instance, or a spare in the layout that the list lacks,
+* a spare input that is not on its group's tie net, a tie net with a second
+  driver, a functional load or no dont_touch, a spare output with a load, or
+  a spare pin on a clock net,
+* a logic cell more than 89 um from the nearest spare of a kind that it
+  needs. Taps, fill, tie cells, clock tree cells and macros are not counted.
+
+It reports the spares by region and kind, the logic cells of each region with
+the number beyond reach, and the worst distance for each kind, and its last
+line is ``SPARE CHECK PASS`` or ``SPARE CHECK FAIL``. An error of any kind,
+such as a missing file, fails it. ``make spare-check-bad`` runs the check on
+two spoilt copies of the layout, one with a NAND2 removed and one with an
+XNOR2 input moved onto a functional net, and passes only when each fails
+with its own fault named.
+
+The counting checks hold the spares apart. The floorplan check passes
+``spare flops tied low`` when every spare flop is an SDFHx1 with CLK, D, SE
+and SI on a TIELO cell, and ``spare flops on no chain`` when none is on a
+chain. Its ``flop clocks`` and ``every flop chained`` lines count the scan
+flops without the spares, and it prints the scan flops on the 16 chains, the
+spare flops and the sum (23,418, 144 and 23,562). The cell check counts the
+spares among the standard cells, with a goal of at most 93,236, release 1.3's
+92,000 with the 1,236 spares on top. Its clock-gating share counts the 144
+unused spare flops as ungated, because their clocks end at a tie cell, and
+comes to 99.3 % of the flops on run R9 (23,392 of 23,562, at least
+92 %).
+
 Power
 -----
 

@@ -136,6 +136,13 @@ took 6317 s::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       25 of 25 items passed, 0 s
 
+Note that this run printed ``N/A lock: there is no ../shared/lock, so
+nothing was compared``. The clone stood outside the folder where the lock is
+found, so the release verdict of 1.3 compared neither the locked testbench
+nor the locked limits. The record run above compared both (lock, 2 of 2).
+The same holds for the release run of 1.2 below. A release run of a later
+release is made from a clone placed where the lock is found.
+
 
 
 Run R7, release 1.2
