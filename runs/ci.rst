@@ -42,10 +42,16 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
    "eco", "the release 1.2 ECO on the final layout, and its final database and GDS", "finish", "8"
    "eco-equiv", "equivalence of the ECO's final netlist with the RTL", "eco, equiv-final", "4"
-   "close", "release 1.3's layout from R6's placement: restitch, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``) and the closing stage", "place", "8, then 4"
+   "close", "release 1.3's chains restitched on R6's placement", "place", "8"
    "close-check", "chain rules on release 1.3's restitched placement", "close", "1"
-   "close-scan-shift", "shift through all 16 chains of release 1.3's final netlist", "close, scan-shift", "2"
-   "close-equiv", "equivalence of release 1.3's final netlist with the RTL", "close, eco-equiv", "4"
+   "spare", "release 1.4's layout: spare stage, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``) and the closing stage", "close", "8, then 4"
+   "spare-check", "the spares of release 1.4's final layout against the plan", "spare", "8"
+   "spare-scan-shift", "shift through all 16 chains of release 1.4's final netlist", "spare, scan-shift", "2"
+   "spare-equiv", "equivalence of release 1.4's final netlist with the RTL", "spare, eco-equiv", "4"
+
+Since release 1.4 the close step builds only release 1.3's restitched
+placement, which release 1.4 starts from; release 1.3's routed layout, its
+scan shift and its proof are built from its own commit (2964831).
 
 The flow runs as one chain (synth, place, finish), so no stage runs twice or
 beside itself. A step that reads a database of the flow calls make with

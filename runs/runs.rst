@@ -31,6 +31,8 @@ estimates, because those views are typical-only.
    "L1, L2", "373bad5", "detailed route [8]_", "+30.7", "0", "-3.3 (L1), +3.9 (L2)", "n/a", "0 router", "87,892 and 87,904 cells", "power.rst, release 1.3"
    "L3, L4", "before 0a30a71", "sign-off slack and slew", "met", "0", "met", "n/a", "0 router; one slew miss each (0.32 and 0.34 ns)", "87,904 cells", "power.rst, release 1.3, c and d"
    "R8", "0a30a71", "sign-off", "+31.5", "0", "+2.6 (all registers)", "[9]_", "0 router, 0 slew", "87,904 cells, 9,608 of them RVT", "power.rst, signoff.rst, scan.rst"
+   "S1, S2", "before e72b868", "spare stage and detailed route", "n/a", "n/a", "n/a", "n/a", "0 router", "76 groups, 1,204 spares", "runs.rst, release 1.4"
+   "R9", "e72b868", "sign-off subset [10]_", "+8.2", "0", "+3.2 (all registers)", "n/a", "0 router, 0 slew", "88,972 cells, 1,236 of them spares", "runs.rst, release 1.4"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -41,3 +43,64 @@ estimates, because those views are typical-only.
 .. [7] R6's wires, unchanged by the ECO (no net routed again).
 .. [8] The router's timing on sign-off's parasitics of the layout, one corner a session (``make close-figures``).
 .. [9] The congestion report of the repaired global route lists 2,280 gcell edges over the capacity as reduced by the layer adjustments (R6 rebuilt: 2,455); the detailed router left no violation and sign-off's routing check passed.
+.. [10] ``signoff run signoff/lora_delta_spare.toml --only parasitics,slack,electrical,structure,lvs,equiv,placement,frozen``: 8 of 8 checks pass. The whole sign-off runs of R9 have not been made.
+
+Release 1.4, spare cells
+------------------------
+
+Release 1.4 adds 1,236 spare cells in 78 groups to release 1.3's restitched
+placement before the clock tree (the specification, section Spare cells).
+``make spare-layout`` builds it (``flow/spare.mk``). Two runs decided the plan
+and the flow.
+
+S1 placed 76 groups by the tile rule alone (1,204 cells). The closing stage
+then stopped: one net (``load_slew24254`` to ``banks.bank[6].sram._135_/A``,
+320.6 ps against 320 ps) stayed over the slew limit after four rounds,
+because the router had detoured it (39 fF of wire between pins 23 um apart)
+and repair, working on the global routes, found nothing to change. The
+closing stage now routes the nets over a limit anew in each round, and R9
+needed one round (4 nets). S2 routed and closed, but the spare check failed:
+410 cells of no unit in the south-west corner were up to 108.9 um from a
+core spare flop, and one ring cell 127.2 um from the ring group. The stage
+now adds groups until every logic cell is within 75 um of each kind that it
+needs, which added ``spare_core_0`` and ``spare_ring_1``.
+
+R9 is that layout (commit e72b868). Figures are on sign-off's parasitics of
+the final layout (the subset run of footnote 10) and the project's checks:
+
+.. csv-table::
+   :header: "figure", "R8 (release 1.3)", "R9"
+   :widths: 40, 25, 25
+
+   "standard cells without / with spares", "87,904", "87,736 / 88,972"
+   "delay cells", "3,409", "3,356"
+   "setup at SS (worst path)", "+31.5 ps (lane adder)", "+8.2 ps (bus stage 1 to 2)"
+   "hold at FF", "+2.6 ps", "+3.2 ps"
+   "port registers from the mean, SS", "-24.5 to +23.4 ps", "-26.5 to +23.3 ps"
+   "port registers from the mean, FF", "-18.2 to +22.2 ps", "-18.7 to +17.4 ps"
+   "delta outputs' setup margin at SS", "+89.9 ps", "+122.4 ps"
+   "idle / partial / full load (TT)", "2.29 / 15.03 / 36.93 mW", "2.30 / 15.03 / 36.93 mW"
+   "partial share", "40.7%", "40.7%"
+   "leakage at partial load", "0.369 mW", "0.376 mW (spares 1.54 uW)"
+   "SLVT share without spares", "12.3%", "12.7%"
+   "flops behind clock gates", "99.9%", "99.9% without spares, 99.3% with them"
+   "worst slew", "305.8 ps", "305.6 ps"
+
+The worst setup path moved from a lane adder to the through bus's stage 1
+to stage 2 path (``thru.gen_slice[4].stage1_data[30]``). The closing stage
+puts bus cells at RVT only where 25 ps of setup stay on the parasitics before
+its reroute, so the reroute of the resized repeaters' nets and of the four
+nets over a limit took the rest; the path itself has not been read yet. The
+partial-load miss is unchanged (signoff/pending).
+
+Own checks on R9: ``make spare-check`` passes (1,236 spares, worst distance
+67.8 um to a core flop against 89 um) and ``make spare-check-bad`` sees it
+fail on a removed spare and on a spare input moved onto a functional net;
+the floorplan check (16 chains, 144 spare flops on no chain), the cell check
+with goals 93,236 and 6,000, the scan shift (16 of 16 chains), the proof of
+the final netlist (``make spare-equiv``), the power check and the toggle
+check (no multiplier input of the six idle lanes toggles) pass; partial load
+stays open at 40.7%. Not run on R9: the whole sign-off runs, the four-state
+reset run (the RTL is unchanged), the clock insertion report and the
+hand-off views, so release 1.3 stays the release.
+
