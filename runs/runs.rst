@@ -87,11 +87,15 @@ the final layout (the subset run of footnote 10) and the project's checks:
    "worst slew", "305.8 ps", "305.6 ps"
 
 The worst setup path moved from a lane adder to the through bus's stage 1
-to stage 2 path (``thru.gen_slice[4].stage1_data[30]``). The closing stage
-puts bus cells at RVT only where 25 ps of setup stay on the parasitics before
-its reroute, so the reroute of the resized repeaters' nets and of the four
-nets over a limit took the rest; the path itself has not been read yet. The
-partial-load miss is unchanged (signoff/pending).
+to stage 2 path (``thru.gen_slice[4].stage1_data[30]``). On sign-off's
+parasitics it runs through a string of eight BUFx2 SLVT repair buffers
+(``load_slew24334`` to ``load_slew24344``, 17 to 19 ps each, each driving
+under 1.3 fF) into a BUFx24 that drives 52.7 fF, whose load then sees
+303.7 ps of slew. The string is already in the routed layout before the
+closing stage, which read -0.2 ps on that endpoint after the bus swaps and
+took its setup repair back. Removing the string and buffering that net once
+is the next step; it is not done. The partial-load miss is unchanged
+(signoff/pending).
 
 Own checks on R9: ``make spare-check`` passes (1,236 spares, worst distance
 67.8 um to a core flop against 89 um) and ``make spare-check-bad`` sees it
