@@ -250,10 +250,53 @@ ci``:
 The close step is now the longest chain (synth, place, close and its proof,
 about 18 + 33 + 953 + 23 s), and the rest ends inside it.
 
+Clean run with release 1.4's layout
+-----------------------------------
+
+CI ran on a clean clone of commit dc3109a with an empty ``build/`` and an
+empty ``HOME``, through ``.ci/run``. ``make ci`` took 1,042 s and passed. The
+close step now builds only release 1.3's restitched placement, and the spare
+step builds release 1.4's layout from it: spare stage, tree, routing,
+repair, sign-off's parasitics and the closing stage, in 967 s. The spare
+check, the scan shift and the proof of release 1.4's final netlist follow it.
+The clone rebuilt R9's final DEF and the placements with and without spares
+byte for byte the same as the project folder's. The times, in seconds from
+the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "1", "1", "pass"
+   "model-check", "0", "8", "8", "pass"
+   "synth", "0", "17", "17", "pass"
+   "bench-internal", "0", "47", "47", "pass"
+   "signoff", "0", "318", "318", "pass"
+   "place", "17", "42", "25", "pass"
+   "close", "42", "47", "5", "pass"
+   "check", "42", "47", "5", "pass"
+   "finish", "42", "259", "217", "pass"
+   "early", "42", "399", "357", "pass"
+   "close-check", "47", "52", "5", "pass"
+   "spare", "47", "1,014", "967", "pass"
+   "measure-cells", "259", "264", "5", "pass"
+   "scan-shift", "259", "266", "7", "pass"
+   "equiv-final", "259", "279", "20", "pass"
+   "eco", "259", "290", "31", "pass"
+   "measure-power", "259", "674", "415", "pass"
+   "eco-equiv", "290", "309", "19", "pass"
+   "toggle-check", "674", "675", "1", "pass"
+   "spare-check", "1,014", "1,017", "3", "pass"
+   "spare-scan-shift", "1,014", "1,022", "8", "pass"
+   "spare-equiv", "1,014", "1,042", "28", "pass"
+
+The spare step is now the longest chain (synth, place, close, spare and its
+proof), and the rest ends inside it.
+
 What was not run
 ----------------
 
-CI does not run the hand-off views, the power of release 1.3's layout or the
+CI does not run the hand-off views, the power of release 1.4's layout or the
 whole sign-off, which ``make signoff`` runs outside CI. A failing step has not occurred in a real CI run;
 its handling (the tail of its log, the steps that need it listed as not run,
 and CI's exit status) was tried with stand-in steps through ``.ci/run``.
