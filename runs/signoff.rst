@@ -101,7 +101,7 @@ took 6317 s::
 
     SIGNOFF PASS lora_delta_close: 30 passed; not applicable: lock, antenna, levels, faults
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [...]/lock, so nothing was compared
     PASS  rebuilt      6 of 6 items passed, 12 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 63 s
@@ -136,8 +136,8 @@ took 6317 s::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       25 of 25 items passed, 0 s
 
-Note that this run printed ``N/A lock: there is no ../shared/lock, so
-nothing was compared``. The clone stood outside the folder where the lock is
+Note that this run gave ``N/A`` for the lock check (nothing was compared),
+as the excerpt shows. The clone stood outside the folder where the lock is
 found, so the release verdict of 1.3 compared neither the locked testbench
 nor the locked limits. The record run above compared both (lock, 2 of 2).
 The same holds for the release run of 1.2 below. A release run of a later
@@ -228,7 +228,7 @@ layouts were byte for byte those of the record run. Sign-off took 6,412 s::
 
     SIGNOFF PASS lora_delta_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [...]/lock, so nothing was compared
     PASS  rebuilt      6 of 6 items passed, 7 s
     PASS  size         2 of 2 items passed, 37 s
     N/A   antenna      the kit has no antenna rules
