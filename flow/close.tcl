@@ -28,6 +28,76 @@ proc report_state {label} {
 }
 report_state "routed layout"
 
+# Take out buffers that stand between two buffers close to each other
+# A buffer whose driver and only load are both buffers, within
+# close_trim_span um of each other, adds a stage delay and no drive that the
+# wire needs. Delay cells of the hold repair, clock cells, dont_touch cells
+# and port buffers stay. The net that each removal leaves is routed anew, in
+# an incremental session of its own, since a removal inside the repairs'
+# session below lost the nets that it had marked (run B1, runs/runs.rst).
+proc buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^BUFx} $master] && ![regexp {^(hold|clk)} [$inst getName]]}]
+}
+proc trim_candidate {inst span} {
+  if {![buffer_cell $inst] || [$inst isDoNotTouch]} { return "" }
+  set in_net NULL
+  set out_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  foreach net [list $in_net $out_net] {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return "" }
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  set drivers {}
+  set sinks 0
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    if {[$iterm isInputSignal]} { incr sinks }
+  }
+  if {[llength $loads] != 1 || [llength $drivers] != 1 || $sinks != 1} { return "" }
+  set driver [lindex $drivers 0]
+  set load [lindex $loads 0]
+  if {![buffer_cell $driver] || ![buffer_cell $load]} { return "" }
+  lassign [$driver getLocation] dx dy
+  lassign [$load getLocation] lx ly
+  if {(abs($dx - $lx) + abs($dy - $ly)) / 1000.0 > $span} { return "" }
+  return $driver
+}
+if {[info exists close_trim_span] && $close_trim_span > 0} {
+  global_route -start_incremental
+  set trimmed {}
+  while {1} {
+    set found ""
+    foreach inst [$block getInsts] {
+      set driver [trim_candidate $inst $close_trim_span]
+      if {$driver ne ""} {
+        set found $inst
+        break
+      }
+    }
+    if {$found eq ""} { break }
+    lappend trimmed "[$found getName] [[$found getMaster] getName]"
+    set cell [get_cells -quiet [$found getName]]
+    if {$cell eq ""} { error "no cell [$found getName] to take out" }
+    remove_buffers $cell
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "[llength $trimmed] buffers between close buffers taken out: [join $trimmed {, }]"
+  report_state "buffers taken out"
+}
+
 # List the pins over the slew or load limit, the slew limit scaled by a share
 proc limit_violators {share} {
   set_max_transition [expr {$share * $::vt_slew_limit}] [current_design]

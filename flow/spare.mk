@@ -6,7 +6,10 @@
 SPARE := build/spare
 SPARE_FINAL := $(SPARE)/final
 SPARE_ENV = FLOW_BUILD=$(SPARE) FLOW_VARIANT_SETTINGS=$(CLOSE_SETTINGS)
-SPARE_FINAL_ENV = FLOW_BUILD=$(SPARE_FINAL) FLOW_VARIANT_SETTINGS=$(CLOSE_SETTINGS) FLOW_VTS="$(CLOSE_VTS)"
+# The closing stage and the finish after it take release 1.3's settings with
+# one more rule (flow/settings_spare.tcl)
+SPARE_SETTINGS := flow/settings_spare.tcl
+SPARE_FINAL_ENV = FLOW_BUILD=$(SPARE_FINAL) FLOW_VARIANT_SETTINGS=$(SPARE_SETTINGS) FLOW_VTS="$(CLOSE_VTS)"
 SPARE_CONFIG := signoff/lora_delta_spare.toml
 SPARE_LAYOUT := $(SPARE_FINAL)/lora_delta
 SPARE_PLAN := flow/spare_plan.tcl
@@ -64,13 +67,13 @@ spare-parasitics: $(SPARE_SPEF_DIR)/FF.spef
 
 # The closing stage of release 1.3 on those parasitics
 SPARE_FINAL_INPUTS := $(SPARE)/lora_delta.final.odb $(SPARE_SPEF_DIR)/SS.spef $(SPARE_SPEF_DIR)/FF.spef \
-  flow/close.tcl scripts/power_breakdown.tcl $(LAYOUT_ROUTE) $(CLOSE_COMMON)
+  flow/close.tcl scripts/power_breakdown.tcl $(LAYOUT_ROUTE) $(CLOSE_COMMON) $(SPARE_SETTINGS)
 $(SPARE_FINAL)/6_eco.odb: private FLOW := $(SPARE_FINAL)
 $(SPARE_FINAL)/6_eco.odb: $(SPARE_SPEF_DIR)/FF.spef FORCE
 	$(call stage,close,$(SPARE_FINAL_INPUTS),env $(SPARE_FINAL_ENV) CLOSE_START=$(SPARE)/lora_delta.final.odb \
 	  CLOSE_SPEF_DIR=$(SPARE_SPEF_DIR) $(PNR_CMD) $(PNR_FLAGS) flow/close.tcl)
 
-SPARE_FINISH_INPUTS := $(SPARE_FINAL)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON)
+SPARE_FINISH_INPUTS := $(SPARE_FINAL)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON) $(SPARE_SETTINGS)
 $(SPARE_FINAL)/lora_delta.gds: private FLOW := $(SPARE_FINAL)
 $(SPARE_FINAL)/lora_delta.gds: $(SPARE_FINAL)/6_eco.odb FORCE
 	$(call stage,finish,$(SPARE_FINISH_INPUTS),env $(SPARE_FINAL_ENV) $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
@@ -103,6 +106,27 @@ spare-equiv: $(SPARE_FINAL)/lora_delta.gds build/synth/lora_delta.v $(ECO_EQUIV_
 spare-handoff: $(SPARE_FINAL)/lora_delta.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(SPARE_FINAL) HANDOFF_POWER=$(SPARE_FINAL)/measure/reports \
 	  HANDOFF_RUN=$(RUN) FLOW_VTS="$(CLOSE_VTS)"
+
+# Figures of release 1.4's final layout on the parasitics of its sign-off
+# run: port margins and the port registers' arrivals at SS and FF, and the
+# clock insertion at SS, TT and FF. SPARE_FIGURES_SPEF names the folder of
+# sign-off's parasitics by corner (the whole run's by default).
+SPARE_FIGURES_SPEF ?= build/signoff/lora_delta_spare/parasitics
+SPARE_FIGURES_OUT := $(SPARE_FINAL)/figures
+spare-figures: $(SPARE_FINAL)/lora_delta.gds
+	@mkdir -p $(SPARE_FIGURES_OUT)
+	@for corner in ss ff; do \
+	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(SPARE_LAYOUT).final.odb \
+	    TIMING_SPEF_DIR=$(SPARE_FIGURES_SPEF) $(PNR_CMD) $(PNR_FLAGS) eco/port_timing.tcl \
+	    > $(SPARE_FIGURES_OUT)/port_timing_$$corner.log 2>&1 || { tail -20 $(SPARE_FIGURES_OUT)/port_timing_$$corner.log; exit 1; }; \
+	  grep -hE "^(layout|$$corner )" $(SPARE_FIGURES_OUT)/port_timing_$$corner.log; \
+	done
+	@for corner in ss tt ff; do \
+	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(SPARE_LAYOUT).final.odb \
+	    TIMING_SPEF_DIR=$(SPARE_FIGURES_SPEF) $(PNR_CMD) $(PNR_FLAGS) scripts/clock_insertion.tcl \
+	    > $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log 2>&1 || { tail -20 $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log; exit 1; }; \
+	  grep -hE "^$$corner " $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log; \
+	done
 
 # Goals of the release's cell counts: release 1.3's bounds with the 1,236
 # planned spare cells on top (sign-off's placed_cells has the same bound)
