@@ -36,6 +36,7 @@ proc spread {label values} {
 
 # Register and SRAM clock pins of each clock
 set arrivals {clk {} ring_clk {} sram {}}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -43,9 +44,15 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {^(SDF|DFF)} [$master getName]]} { continue }
+  # Spare flops have their clock pin on a tie cell until an ECO uses them
+  if {[regexp {^spare_} [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set root [lindex [trace_back [[$inst findITerm CLK] getNet] 1] 1]
   dict lappend arrivals $root [pin_arrival [get_pins [$inst getName]/CLK]]
 }
+puts "$scene spare flops left out: $spare_flops"
 set mean [spread "clk registers" [dict get $arrivals clk]]
 set sram_mean [spread "clk SRAMs" [dict get $arrivals sram]]
 set leads [lmap value [dict get $arrivals sram] { expr {$mean - $value} }]
