@@ -306,3 +306,41 @@ step reads the old ``build/flow/lora_delta.final.def`` at its start, while
 the finish step may later rewrite it. The step judges the sources, and its
 design check gave the same 14 items with and without a layout. A clean
 checkout has no layout at the start.
+
+Clean run with release 1.4's layout R10
+---------------------------------------
+
+CI ran on a clean clone of commit f71ea69 with an empty ``build/`` and an
+empty ``HOME``, through ``.ci/run``, while the whole sign-off run with
+``--record`` on R10 went on in the project folder. ``make ci`` took 1,323 s
+and passed (CI PASS). The spare step, now with the closing stage's removal of
+buffer strings, took 1,190 s, against 967 s alone. The clone rebuilt R10's
+final DEF and the placements with and without spares byte for byte the same
+as the project folder's. The times, in seconds from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "0", "0", "pass"
+   "model-check", "0", "17", "17", "pass"
+   "synth", "0", "35", "35", "pass"
+   "bench-internal", "0", "86", "86", "pass"
+   "place", "35", "96", "61", "pass"
+   "close", "96", "106", "10", "pass"
+   "check", "96", "107", "11", "pass"
+   "close-check", "106", "116", "10", "pass"
+   "finish", "96", "496", "400", "pass"
+   "measure-cells", "496", "502", "6", "pass"
+   "scan-shift", "496", "506", "10", "pass"
+   "signoff", "0", "511", "511", "pass"
+   "equiv-final", "496", "521", "25", "pass"
+   "eco", "496", "535", "39", "pass"
+   "eco-equiv", "535", "558", "23", "pass"
+   "early", "96", "630", "534", "pass"
+   "measure-power", "496", "926", "430", "pass"
+   "toggle-check", "926", "927", "1", "pass"
+   "spare", "106", "1,296", "1,190", "pass"
+   "spare-check", "1,296", "1,299", "3", "pass"
+   "spare-scan-shift", "1,296", "1,305", "9", "pass"
+   "spare-equiv", "1,296", "1,323", "27", "pass"
