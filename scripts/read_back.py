@@ -364,7 +364,36 @@ def read_liberty_pins(path):
     return text, library.group(1), cell.group(1), pins
 
 
-def check_liberty(corner, lib_path, netlist_ports):
+def clock_periods(model_sdc):
+    """The period of each clock in the constraints that the models were written under"""
+    with open(need(model_sdc)) as handle:
+        periods = dict(re.findall(r"^create_clock -name (\w+) -period ([\d.]+) ", handle.read(), re.M))
+    if set(periods) != {"clk", "ring_clk"}:
+        raise Unreadable(f"{model_sdc} does not give the periods of clk and ring_clk: {periods}")
+    return {clock: float(period) for clock, period in periods.items()}
+
+
+def minimum_periods(text, clock, lib_path):
+    """Every value of the minimum_period arcs of one clock pin"""
+    start = re.search(r'^\s*pin\("?%s"?\) \{' % clock, text, re.M)
+    if not start:
+        raise Unreadable(f"{lib_path} has no pin {clock}")
+    end = re.search(r'^\s*pin\(', text[start.end():], re.M)
+    group = text[start.end():start.end() + end.start()] if end else text[start.end():]
+    values = []
+    for match in re.finditer(r"timing_type : minimum_period;", group):
+        arc = group[match.end():].split("timing()", 1)[0]
+        found = re.findall(r'values\("([^"]+)"\)', arc)
+        if not found:
+            raise Unreadable(f"a minimum_period arc of {clock} in {lib_path} has no values")
+        for entry in found:
+            values += [float(value) for value in entry.split(",")]
+    if not values:
+        raise Unreadable(f"{lib_path} has no minimum_period arc on {clock}")
+    return values
+
+
+def check_liberty(corner, lib_path, netlist_ports, model_sdc):
     print(f"{corner.upper()} model {lib_path}", flush=True)
     text, library, cell, pins = read_liberty_pins(lib_path)
     first = text.split("\n", 2)[:2]
@@ -377,6 +406,14 @@ def check_liberty(corner, lib_path, netlist_ports):
     extra = sorted(pins - set(netlist_ports))
     report(f"lib {corner} ports", not missing and not extra,
            f"{len(pins)} pins for {len(netlist_ports)} netlist ports; missing {missing[:5]} extra {extra[:5]}")
+    # The model must let the chip run each clock at its period
+    unit = re.search(r'^\s*time_unit : "([^"]+)";', text, re.M)
+    if not unit or unit.group(1) != "1ps":
+        raise Unreadable(f"{lib_path} has time unit {unit.group(1) if unit else None}, not 1ps")
+    for clock, period in sorted(clock_periods(model_sdc).items()):
+        worst = max(minimum_periods(text, clock, lib_path))
+        report(f"lib {corner} minimum period {clock}", worst <= period,
+               f"{worst:.1f} ps in the model against the {period:g} ps period, {period - worst:+.1f} ps")
 
 
 def slacks(text, source):
@@ -556,6 +593,18 @@ def break_view(kind, views, work):
         moved = f"{match.group(1)}{x0:g} {y0 + 0.288:g} {x1:g} {y1 + 0.288:g} ;"
         text = text[:match.start()] + moved + text[match.end():]
         print(f"fault: thru_out_data[7] moved up by 0.288 um in {target}", flush=True)
+    elif kind == "period":
+        source = need(f"{views}/{DESIGN}_ss.lib")
+        target = f"{folder}/{DESIGN}_ss.lib"
+        with open(source) as handle:
+            text = handle.read()
+        start = re.search(r'^\s*pin\("clk"\) \{', text, re.M)
+        arc = re.compile(r'(timing_type : minimum_period;.*?values\(")([^"]+)("\))', re.S)
+        match = arc.search(text, start.end()) if start else None
+        if not match:
+            raise Unreadable("no minimum_period arc of clk in the SS model")
+        text = text[:match.start(2)] + "840.0" + text[match.end(2):]
+        print(f"fault: the minimum period of clk set to 840.0 ps in {target}", flush=True)
     else:
         source = need(f"{views}/{DESIGN}_ss.lib")
         target = f"{folder}/{DESIGN}_ss.lib"
@@ -580,7 +629,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--router", required=True, help="command that runs an OpenROAD Tcl script on the database")
     parser.add_argument("--timer", default="sta -no_splash -exit", help="open timer that reads the views")
-    parser.add_argument("--break", dest="fault", choices=("lef", "lib"), help="check a copy with a fault in it")
+    parser.add_argument("--break", dest="fault", choices=("lef", "lib", "period"),
+                        help="check a copy with a fault in it")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -593,8 +643,8 @@ def main():
     try:
         if arguments.fault == "lef":
             lef = break_view("lef", views, arguments.work)
-        elif arguments.fault == "lib":
-            libs["ss"] = break_view("lib", views, arguments.work)
+        elif arguments.fault in ("lib", "period"):
+            libs["ss"] = break_view(arguments.fault, views, arguments.work)
     except Unreadable as error:
         report("fault", False, str(error))
 
@@ -606,7 +656,8 @@ def main():
     steps.append(("abstract", lambda: check_lef(lef, f"{arguments.source}/{DESIGN}.final.def", arguments.settings)))
     if netlist_ports:
         for corner in CORNERS:
-            steps.append((f"{corner} model", lambda corner=corner: check_liberty(corner, libs[corner], netlist_ports)))
+            steps.append((f"{corner} model", lambda corner=corner: check_liberty(
+                corner, libs[corner], netlist_ports, arguments.model_sdc)))
             steps.append((f"{corner} model timing", lambda corner=corner: check_model_timing(
                 corner, libs[corner], arguments, netlist_ports, arguments.model_sdc)))
     for mode in MODES:
