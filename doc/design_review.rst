@@ -353,7 +353,7 @@ kit's SS and FF Liberty and the flow's signal wire values (32.3 ohm/um,
 0.173 fF/um), with a routed net taken as 1.25 times the distance. No ECO was
 tried on a copy of the layout. ``make spare-check`` passes on the routed
 layout with spares, and its sign-off run had not been made when the rows were
-written.
+written. Row R53 was added later, from the hand-off views of run R9.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +548,8 @@ written.
        check of run R9 measured 1.54 uW at every load, with no internal
        or switching power in the spares.
      - minor
-     - Handled. The specification gives the measured figures of R9.
+     - Handled. The specification gives the measured figures of R10,
+       the same 1.54 uW as R9.
      - ``make spare-check``, ``make spare-check-bad`` (input moved),
        ``make spare-measure-power``, ``make measure-cells``
    * - R51
@@ -575,3 +576,19 @@ written.
        eco/ that the three checks read is needed, with a bad case for a
        used spare in ``make spare-check-bad``.
      - open
+   * - R53
+     - The SS timing model of the first layout with spares (R9) gave
+       ``clk`` a minimum period of 837.6 ps, over the 833 ps clock, while
+       sign-off's parasitics met the same path by 8.2 ps: the models are
+       written on the flow's extraction, and the through bus's stage 1 to
+       stage 2 path ran through a string of eight BUFx2 repair buffers
+       (under 1.3 fF each) on it. A chip timer reading that model would
+       flag the block at 1.2 GHz. The hand-off read-back compared six port
+       paths and did not look at the minimum period.
+     - serious
+     - Handled. Release 1.4's closing stage takes out buffers between two
+       buffers within 20 um (R10: 17, the string among them), and the SS
+       model of R10 gives 824.8 ps. The read-back fails any model whose
+       minimum period of a clock exceeds its period.
+     - ``make spare-handoff`` (read-back, minimum period lines),
+       ``HANDOFF_BREAK=period`` (fails), runs B1 and R10 in the run table
