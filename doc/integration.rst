@@ -11,20 +11,25 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R8 (commit 0a30a71), the layout of release
-1.3, and from run R6 (commit a78775e), the layout of release 1.1, and every
-table names its run. R8 keeps R6's floorplan, pins and placement, restitches
-the scan chains by clock gate, builds the clock tree, routing and repair
-anew, and closes hold and the through bus's cells on sign-off's parasitics
-(9,608 bus cells at RVT). Its outline, pins and pin order are release 1.2's,
-which sign-off holds it to, so you can place release 1.3 in a chip built with
-release 1.2 (run R7). The tables of outline, pins and the supply grid keep
-R6's figures. "R8 sign-off" is the whole sign-off run on R8 and "R8 power"
-its power measurement (the run record Power of the routed layout, section
-Run R8). "R8 layout" is a query on R8's routed database with sign-off's
-parasitics and the block's own SDC, made one corner at a time (``make
-close-figures`` and ``make close-clock-report``). "R6 layout" is the same
-kind of query on R6 with the flow's extraction.
+The figures below come from run R10 (commit db37a1f), the layout of release
+1.4, from run R8 (commit 0a30a71), the layout of release 1.3, and from run R6
+(commit a78775e), the layout of release 1.1, and every table names its run.
+R10 adds 1,236 spare cells (section Spare cells and metal ECOs) to R8's
+placement, whose scan chains are restitched by clock gate on R6's floorplan,
+pins and placement, and builds the clock tree, routing and repair anew; its
+closing stage closes hold and the through bus's cells on sign-off's
+parasitics (9,545 bus cells at RVT). Its outline, pins and pin order are
+release 1.3's, which sign-off holds it to, and those are release 1.2's, so
+you can place release 1.4 in a chip built with release 1.3 or 1.2. The
+tables of outline, pins and the supply grid keep R6's figures. "R10
+sign-off" is the whole sign-off run on R10 and "R10 power" its power
+measurement (``make spare-measure-power``); "R8 sign-off" and "R8 power" are
+the same for R8 (the run record Power of the routed layout, section Run R8).
+"R10 layout" is a query on R10's routed database with sign-off's parasitics
+and the block's own SDC, made one corner at a time (``make spare-figures``),
+and "R8 layout" the same query on R8 (``make close-figures`` and ``make
+close-clock-report``). "R6 layout" is the same kind of query on R6 with the
+flow's extraction.
 
 The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
 RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
@@ -43,7 +48,7 @@ Outline and placement
    "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
    "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
    "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
-   "standard cells", "87,904 after routing (3,409 delay cells), taps and fill not counted", "R8 layout"
+   "standard cells", "88,955 after routing, 1,236 of them spares (3,356 delay cells), taps and fill not counted", "R10 layout"
    "signal layers", "M2 to M7", "R6 layout"
    "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
@@ -126,24 +131,26 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R8 layout
+.. csv-table:: Through-bus margins across an abutment, run R10 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+34.9 ps", "+67.8 ps", "102.7 ps"
-   "hold at FF", "+28.4 ps", "+13.1 ps", "41.5 ps"
+   "setup at SS", "+34.0 ps", "+64.8 ps", "98.8 ps"
+   "hold at FF", "+21.0 ps", "+13.6 ps", "34.6 ps"
 
-Releases 1.2 and 1.3 spend most of the bus's setup margin on RVT cells (the
-sum was 240.1 ps at SS in R6 and 103.4 ps in R7 under the same query), so
-keep the east unit's mean clock arrival within 41 ps after and 102 ps before
-the west unit's. The same holds where a release 1.3 unit abuts a release 1.2
-unit, whose margins are 39.1 and 29.9 ps at ``thru_out`` and 64.3 and 9.2 ps
-at ``thru_in``.
+Releases 1.2 to 1.4 spend most of the bus's setup margin on RVT cells (the
+sum was 240.1 ps at SS in R6, 103.4 ps in R7 and 102.7 ps in R8 under the
+same query), so keep the east unit's mean clock arrival within 34 ps after
+and 98 ps before the west unit's. Where units of different releases abut,
+add the west unit's ``thru_out`` margins to the east unit's ``thru_in``
+margins: R8 (release 1.3) has +34.9 and +28.4 ps at ``thru_out`` and +67.8
+and +13.1 ps at ``thru_in``, R7 (release 1.2) +39.1 and +29.9 ps and +64.3
+and +9.2 ps (setup at SS, then hold at FF).
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, runs R6 and R8 layouts
+.. csv-table:: Clock inputs, runs R6, R8 and R10 layouts
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
@@ -158,22 +165,24 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R8 layout
+.. csv-table:: Insertion delay of ``clk``, run R10 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "335.0 / 359.6 / 385.8", "50.8", "292.6 / 299.5 / 305.6", "60.1 (54.0 to 67.0)"
-   "TT, 0.7 V, 25 °C", "264.7 / 284.6 / 306.9", "42.3", "231.4 / 236.3 / 243.3", "48.3 (41.3 to 53.1)"
-   "FF, 0.77 V, 0 °C", "226.7 / 244.9 / 267.1", "40.4", "198.2 / 202.7 / 210.2", "42.2 (34.7 to 46.6)"
+   "SS, 0.63 V, 100 °C", "331.6 / 358.3 / 379.8", "48.2", "291.2 / 297.1 / 303.0", "61.1 (55.2 to 67.0)"
+   "TT, 0.7 V, 25 °C", "261.8 / 283.1 / 300.6", "38.8", "230.0 / 234.0 / 240.8", "49.1 (42.2 to 53.1)"
+   "FF, 0.77 V, 0 °C", "224.7 / 243.4 / 259.7", "35.1", "197.1 / 200.5 / 207.8", "42.9 (35.5 to 46.3)"
 
-The register figures cover 23,213 flops and the SRAM figures the 20 macros.
-R7 under the same query gave 359.6, 284.6 and 245.0 ps of mean insertion and
-47.7, 38.0 and 33.8 ps of spread. The through bus's 1,025 stage 1 registers
-are clocked ahead of the mean on purpose, 8.8 to 24.5 ps at SS and 10.8 to
-18.2 ps at FF in R8, which gives their inputs' hold check that time in place
-of delay cells. Every port register of ``clk`` is within 24.5 ps of the mean
-at SS, 22.4 ps at TT and 22.2 ps at FF in R8 (the feeder's input registers
-are the latest), inside the specification's 30 ps (sign-off allows 41.7 ps).
+The register figures cover the 23,213 functional flops and the SRAM figures
+the 20 macros; the 144 spare flops, whose clock pins are on tie cells, are
+left out. R8 under the same query gave 359.6, 284.6 and 244.9 ps of mean
+insertion and 50.8, 42.3 and 40.4 ps of spread, and R7 359.6, 284.6 and
+245.0 ps and 47.7, 38.0 and 33.8 ps. The through bus's 1,025 stage 1
+registers are clocked ahead of the mean on purpose, 9.8 to 26.6 ps at SS and
+11.4 to 18.7 ps at FF in R10, which gives their inputs' hold check that time
+in place of delay cells. Every port register of ``clk`` is within 26.6 ps of
+the mean at SS and 18.7 ps at FF in R10 (24.5 and 22.2 ps in R8), inside the
+specification's 30 ps (sign-off allows 41.7 ps).
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -181,13 +190,13 @@ table, and two handshakes with two-flop synchronisers carry the table to the
 core and the status back. Keep ``ring_clk`` running whenever the core leaves
 reset, because ``act_tready`` stays low until the table has crossed.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R8 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R10 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "138.8 / 142.1 / 145.6", "6.8"
-   "TT", "108.5 / 111.5 / 114.7", "6.2"
-   "FF", "92.2 / 95.2 / 98.3", "6.1"
+   "SS", "140.1 / 143.1 / 146.4", "6.2"
+   "TT", "109.8 / 112.6 / 115.5", "5.6"
+   "FF", "93.6 / 96.4 / 99.1", "5.5"
 
 Port timing
 -----------
@@ -203,29 +212,28 @@ the worst hold at FF, with a minimum delay of zero outside the unit. Each
 figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
 outputs' too.
 
-.. csv-table:: Port margins, run R8 layout
-   :header: "ports", "budget outside the unit", "setup slack at SS", "hold slack at FF"
-   :widths: 34, 22, 22, 22
+.. csv-table:: Port margins, runs R10 and R8 layouts
+   :header: "ports", "budget outside the unit", "setup slack at SS, R10 (R8)", "hold slack at FF, R10 (R8)"
+   :widths: 28, 20, 26, 26
 
-   "``act_*`` inputs", "333 ps", "+97.0 ps", "+3.0 ps"
-   "``act_tready``", "333 ps", "+111.6 ps", "+75.1 ps"
-   "``delta_tready``", "333 ps", "+94.0 ps", "+33.3 ps"
-   "``delta_*`` outputs", "333 ps", "+89.9 ps", "+24.0 ps"
-   "``feed_*`` inputs", "458 ps", "+33.7 ps", "+2.9 ps"
-   "``feed_tready``", "458 ps", "+132.5 ps", "+33.2 ps"
-   "``thru_in_*``", "417 ps", "+67.8 ps", "+13.1 ps"
-   "``thru_out_*``", "417 ps", "+34.9 ps", "+28.4 ps"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,099.2 ps", "+24.8 ps"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,505.5 ps", "+57.3 ps"
+   "``act_*`` inputs", "333 ps", "+98.3 ps (+97.0)", "+4.2 ps (+3.0)"
+   "``act_tready``", "333 ps", "+129.3 ps (+111.6)", "+75.1 ps (+75.1)"
+   "``delta_tready``", "333 ps", "+96.4 ps (+94.0)", "+33.8 ps (+33.3)"
+   "``delta_*`` outputs", "333 ps", "+118.6 ps (+89.9)", "+23.3 ps (+24.0)"
+   "``feed_*`` inputs", "458 ps", "+36.1 ps (+33.7)", "+4.0 ps (+2.9)"
+   "``feed_tready``", "458 ps", "+130.4 ps (+132.5)", "+44.7 ps (+33.2)"
+   "``thru_in_*``", "417 ps", "+64.8 ps (+67.8)", "+13.6 ps (+13.1)"
+   "``thru_out_*``", "417 ps", "+34.0 ps (+34.9)", "+21.0 ps (+28.4)"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,105.3 ps (+2,099.2)", "+30.4 ps (+24.8)"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,498.6 ps (+2,505.5)", "+55.8 ps (+57.3)"
 
-R8's clock tree, repair and wires are its own, so every row moved from R7
-(the same query on R7 with its sign-off parasitics). The largest moves are
-the ``delta_*`` outputs (+119.4 to +89.9 ps of setup), ``act_tready``
-(+127.3 to +111.6 ps) and the ``feed_*`` inputs (+40.3 to +33.7 ps). The
-``thru_out_*`` setup margin fell from +39.1 to +34.9 ps and the ``thru_in_*``
-one rose from +64.3 to +67.8 ps.
+R10's clock tree, repair and wires are its own, so every row moved from R8.
+The ``delta_*`` outputs' setup margin, which fell from +119.4 ps in R7 to
++89.9 ps in R8, is +118.6 ps in R10, and ``act_tready``'s +129.3 ps (R7
++127.3). The ``thru_out_*`` hold margin fell from +28.4 to +21.0 ps, which
+narrows the abutment window above.
 
-The inputs' hold margins are small on purpose. Release 1.3 pads an input path
+The inputs' hold margins are small on purpose. Releases 1.3 and 1.4 pad an input path
 only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
 outside the unit from the mean arrival, so an input's minimum budget of zero
 is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
@@ -296,10 +304,10 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.29", "0.00", "2.29", "3.3", "R8 power"
-   "partial load", "15.03", "1.94", "16.97", "24.2", "R8 power"
-   "full load (workload)", "36.93", "5.74", "42.67", "61.0", "R8 power"
-   "IR-drop load, SRAMs at full rate", "34.4", "76.7", "111.1", "158.7", "R8 sign-off"
+   "idle", "2.30", "0.00", "2.30", "3.3", "R10 power"
+   "partial load", "14.93", "1.94", "16.87", "24.1", "R10 power"
+   "full load (workload)", "36.83", "5.74", "42.57", "60.8", "R10 power"
+   "IR-drop load, SRAMs at full rate", "34.4", "76.7", "111.1", "158.7", "R10 sign-off"
 
 IR drop
 ~~~~~~~
@@ -314,11 +322,11 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "4.41 mV (0.63 %)", "16.59 mV (2.37 %)", "204.82, 82.62", "R8 sign-off"
-   "VSS", "4.97 mV (0.71 %)", "16.03 mV (2.29 %)", "204.82, 82.89", "R8 sign-off"
+   "VDD", "4.54 mV (0.65 %)", "16.46 mV (2.35 %)", "204.82, 82.62", "R10 sign-off"
+   "VSS", "4.91 mV (0.70 %)", "16.09 mV (2.30 %)", "204.82, 82.89", "R10 sign-off"
 
 Both worst points lie at one clock buffer in a channel in the middle of the
-SRAM band. The drop rests on the SRAM power estimate and is an estimate too.
+SRAM band, as in R8 (0.63 % and 0.71 %). The drop rests on the SRAM power estimate and is an estimate too.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -340,9 +348,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.29", "1.96", "6.2 %", "at most 15 %, met", "R8 power"
-   "partial load", "15.03", "4.56", "40.7 %", "at most 40 %, missed", "R8 power"
-   "full load", "36.93", "11.50", "100 %", "reference", "R8 power"
+   "idle", "2.30", "1.96", "6.2 %", "at most 15 %, met", "R10 power"
+   "partial load", "14.93", "4.56", "40.5 %", "at most 40 %, missed", "R10 power"
+   "full load", "36.83", "11.50", "100 %", "reference", "R10 power"
 
 Scan
 ----
@@ -353,7 +361,7 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, run R8 layout
+.. csv-table:: Scan chains, runs R8 and R10 layouts
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
@@ -382,18 +390,20 @@ the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R8 layout
+.. csv-table:: ``scan_en`` timing, run R10 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+209.9 ps", "a ring output register"
-   "hold at SS", "+36.7 ps", "the first stage of the core reset synchroniser"
-   "hold at FF", "+22.9 ps", "the first stage of the core reset synchroniser"
+   "setup at SS", "+153.2 ps", "a ring output register"
+   "hold at SS", "+45.0 ps", "a register of the status snapshot in the crossing"
+   "hold at FF", "+29.0 ps", "a register of the status snapshot in the crossing"
 
-R7 under the same query gave +184.6, +45.8 and +24.0 ps. The table of
+R8 under the same query gave +209.9, +36.7 and +22.9 ps, and R7 +184.6,
++45.8 and +24.0 ps. The table of
 release 1.2 came from a query of R6 on the flow's extraction (+131.4, +45.0
 and +24.3 ps). A shift simulation on the final netlist passed all 16 chains
-in R6, R7 and R8 (the run record Scan shift simulation). Capture is not
+in R6, R7, R8 and R10 (the run record Scan shift simulation for R6 to R8,
+``make scan-shift`` on R10's final netlist). Capture is not
 simulated.
 
 Spare cells and metal ECOs
@@ -476,11 +486,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R8 are built and pass the read-back. The LEF, Liberty and SDC files are
+run R10 (release 1.4) are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R8
+.. csv-table:: Hand-off views, run R10
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -501,18 +511,23 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (806.6 ps at SS, 628.1 ps at TT and 578.0 ps at FF). The early times of
+25 ps (824.8 ps at SS, 641.7 ps at TT and 593.4 ps at FF in R10; 806.6,
+628.1 and 578.0 ps in R8). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R8 models agree with it to within 1.2 ps. The
-abstract of release 1.3 is the same file as that of release 1.2.
+``ring_clk``, and the R10 models agree with it to within 0.6 ps. The
+abstract of release 1.4 is the same file as those of releases 1.3 and 1.2.
 
-The internal paths are signed off inside the unit (setup +31.5 ps at SS,
-hold +2.6 ps at FF, R8 sign-off). The models are written from the flow's
+The internal paths are signed off inside the unit (setup +31.3 ps at SS,
+hold +4.6 ps at FF, R10 sign-off). The models are written from the flow's
 own extraction, whose wires are slower than those of sign-off's extraction,
-so the minimum period of ``clk`` in the SS model, 806.6 ps, leaves 26.4 ps of
-the 833 ps.
+so the minimum period of ``clk`` in the SS model, 824.8 ps, leaves 8.2 ps of
+the 833 ps (the through bus's stage 1 to stage 2 path, at RVT by slack on
+sign-off's parasitics). The first layout with spares, R9, gave 837.6 ps here,
+over the clock period, because of a string of repair buffers on that path;
+release 1.4's closing stage takes such strings out (the run table, section
+Release 1.4).
 
 The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They

@@ -861,9 +861,9 @@ Routing                         78 tie nets, each short and inside its group.
                                 The outputs are unconnected.
 Power                           Leakage only, at every load, because no spare
                                 input is on a switching net and none is on a
-                                clock net. On run R9 their leakage is 1.54 uW
+                                clock net. On run R10 their leakage is 1.54 uW
                                 at TT at every load.
-Standard cells of the layout    88,972 on run R9, of which 1,236 spares
+Standard cells of the layout    88,955 on run R10, of which 1,236 spares
 =============================== ===============================================
 
 Checks
@@ -901,7 +901,7 @@ spare flops and the sum (23,418, 144 and 23,562). The cell check counts the
 spares among the standard cells, with a goal of at most 93,236, release 1.3's
 92,000 with the 1,236 spares on top. Its clock-gating share counts the 144
 unused spare flops as ungated, because their clocks end at a tie cell, and
-comes to 99.3 % of the flops on run R9 (23,392 of 23,562, at least
+comes to 99.3 % of the flops on run R10 (23,392 of 23,562, at least
 92 %).
 
 Power

@@ -33,6 +33,8 @@ estimates, because those views are typical-only.
    "R8", "0a30a71", "sign-off", "+31.5", "0", "+2.6 (all registers)", "[9]_", "0 router, 0 slew", "87,904 cells, 9,608 of them RVT", "power.rst, signoff.rst, scan.rst"
    "S1, S2", "before e72b868", "spare stage and detailed route", "n/a", "n/a", "n/a", "n/a", "0 router", "76 groups, 1,204 spares", "runs.rst, release 1.4"
    "R9", "e72b868", "sign-off subset [10]_", "+8.2", "0", "+3.2 (all registers)", "n/a", "0 router, 0 slew", "88,972 cells, 1,236 of them spares", "runs.rst, release 1.4"
+   "B1", "before db37a1f", "closing stage", "+25.3 [11]_", "n/a", "+4.1 [11]_", "n/a", "0 router; 5 slew misses left after 4 rounds", "not kept", "runs.rst, release 1.4"
+   "R10", "db37a1f", "sign-off", "+31.3", "0", "+4.6 (all registers)", "n/a", "0 router, 0 slew", "88,955 cells, 1,236 of them spares", "runs.rst, signoff.rst, release 1.4"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -44,6 +46,7 @@ estimates, because those views are typical-only.
 .. [8] The router's timing on sign-off's parasitics of the layout, one corner a session (``make close-figures``).
 .. [9] The congestion report of the repaired global route lists 2,280 gcell edges over the capacity as reduced by the layer adjustments (R6 rebuilt: 2,455); the detailed router left no violation and sign-off's routing check passed.
 .. [10] ``signoff run signoff/lora_delta_spare.toml --only parasitics,slack,electrical,structure,lvs,equiv,placement,frozen``: 8 of 8 checks pass. The whole sign-off runs of R9 have not been made.
+.. [11] The closing stage's own estimate on sign-off's parasitics of the routed layout before it.
 
 Release 1.4, spare cells
 ------------------------
@@ -65,46 +68,67 @@ core spare flop, and one ring cell 127.2 um from the ring group. The stage
 now adds groups until every logic cell is within 75 um of each kind that it
 needs, which added ``spare_core_0`` and ``spare_ring_1``.
 
-R9 is that layout (commit e72b868). Figures are on sign-off's parasitics of
-the final layout (the subset run of footnote 10) and the project's checks:
+R9 is that layout (commit e72b868), on which a sign-off run of eight checks
+passed (footnote 10). Its worst setup path, +8.2 ps at SS, ran from the
+through bus's stage 1 to stage 2 (``thru.gen_slice[4].stage1_data[30]``)
+through a string of eight BUFx2 SLVT buffers of the eco stage's slew repair
+(``load_slew24334`` to ``load_slew24344``, 17 to 19 ps each, each driving
+under 1.3 fF, all within 16 um) into a BUFx24 that drives 52.7 fF. On the
+router's extraction the same path missed by 4.6 ps, so the SS timing model
+of its hand-off views gave ``clk`` a minimum period of 837.6 ps, over the
+833 ps clock, while sign-off's parasitics met it. R9 was not taken further.
+
+Release 1.4's closing stage now takes out every buffer whose driver and
+only load are both buffers within 20 um of each other
+(``flow/settings_spare.tcl``, ``close_trim_span``); delay cells of the hold
+repair, clock cells, dont_touch cells and port buffers stay. B1 took them out
+inside the repairs' incremental routing session: the global route then
+routed only the 128 nets of the new hold cells, not the 1,164 nets of the
+resized bus repeaters, the detailed router began with 8,482 violations, and
+the router's extraction found 33 slew misses, of which four rounds left 5;
+the stage stopped. R10 takes them out in an incremental session of its own,
+before the swaps: 17 buffers (the string, the BUFx6f before it and eight
+others in shorter strings), after which the stage read
++32.5 ps before and +25.3 ps after the bus swaps (setup kept at 25 ps), kept
+9,545 bus cells at RVT (R9: 9,515) and needed one slew round (4 nets), as R9
+did.
+
+R10 is that layout (commit db37a1f). Figures are from its whole sign-off run
+with ``--record`` (``runs/signoff.rst``, section Run R10), the port-register
+and clock figures from ``make spare-figures`` on that run's parasitics, and
+the project's checks:
 
 .. csv-table::
-   :header: "figure", "R8 (release 1.3)", "R9"
-   :widths: 40, 25, 25
+   :header: "figure", "R8 (release 1.3)", "R9", "R10 (release 1.4)"
+   :widths: 34, 22, 22, 22
 
-   "standard cells without / with spares", "87,904", "87,736 / 88,972"
-   "delay cells", "3,409", "3,356"
-   "setup at SS (worst path)", "+31.5 ps (lane adder)", "+8.2 ps (bus stage 1 to 2)"
-   "hold at FF", "+2.6 ps", "+3.2 ps"
-   "port registers from the mean, SS", "-24.5 to +23.4 ps", "-26.5 to +23.3 ps"
-   "port registers from the mean, FF", "-18.2 to +22.2 ps", "-18.7 to +17.4 ps"
-   "delta outputs' setup margin at SS", "+89.9 ps", "+122.4 ps"
-   "idle / partial / full load (TT)", "2.29 / 15.03 / 36.93 mW", "2.30 / 15.03 / 36.93 mW"
-   "partial share", "40.7%", "40.7%"
-   "leakage at partial load", "0.369 mW", "0.376 mW (spares 1.54 uW)"
-   "SLVT share without spares", "12.3%", "12.7%"
-   "flops behind clock gates", "99.9%", "99.9% without spares, 99.3% with them"
-   "worst slew", "305.8 ps", "305.6 ps"
+   "standard cells without / with spares", "87,904", "87,736 / 88,972", "87,719 / 88,955"
+   "delay cells", "3,409", "3,356", "3,356"
+   "setup at SS (worst path)", "+31.5 ps (lane adder)", "+8.2 ps (bus stage 1 to 2)", "+31.3 ps (bus stage 1 to 2, RVT cells)"
+   "setup at SS on the router's extraction", "not read", "-4.6 ps", "+8.2 ps"
+   "minimum period of clk in the SS model", "806.6 ps", "837.6 ps", "824.8 ps"
+   "hold at FF", "+2.6 ps", "+3.2 ps", "+4.6 ps"
+   "port registers from the mean, SS", "-24.5 to +23.4 ps", "-26.5 to +23.3 ps", "-26.6 to +21.6 ps"
+   "port registers from the mean, FF", "-18.2 to +22.2 ps", "-18.7 to +17.4 ps", "-18.7 to +16.4 ps"
+   "delta outputs' setup margin at SS", "+89.9 ps", "+122.4 ps", "+118.6 ps"
+   "idle / partial / full load (TT)", "2.29 / 15.03 / 36.93 mW", "2.30 / 15.03 / 36.93 mW", "2.30 / 14.93 / 36.83 mW"
+   "partial share", "40.7%", "40.7%", "40.5%"
+   "leakage at partial load", "0.369 mW", "0.376 mW (spares 1.54 uW)", "0.376 mW (spares 1.54 uW)"
+   "SLVT share without spares", "12.3%", "12.7%", "12.7%"
+   "flops behind clock gates", "99.9%", "99.9% without spares, 99.3% with them", "99.9% without spares, 99.3% with them"
+   "worst slew", "305.8 ps", "305.6 ps", "302.1 ps"
 
-The worst setup path moved from a lane adder to the through bus's stage 1
-to stage 2 path (``thru.gen_slice[4].stage1_data[30]``). On sign-off's
-parasitics it runs through a string of eight BUFx2 SLVT repair buffers
-(``load_slew24334`` to ``load_slew24344``, 17 to 19 ps each, each driving
-under 1.3 fF) into a BUFx24 that drives 52.7 fF, whose load then sees
-303.7 ps of slew. The string is already in the routed layout before the
-closing stage, which read -0.2 ps on that endpoint after the bus swaps and
-took its setup repair back. Removing the string and buffering that net once
-is the next step; it is not done. The partial-load miss is unchanged
-(signoff/pending).
+R10's worst setup path is the through bus's stage 1 to stage 2 path of bit
+25 of slice 4, whose cells are at RVT by slack (the swaps keep 25 ps at SS
+on the stage's estimate). Partial load falls by 0.10 mW against R9 and R8,
+with the 17 buffers gone and 30 more bus cells at RVT; it stays over the
+40% limit (``signoff/pending``).
 
-Own checks on R9: ``make spare-check`` passes (1,236 spares, worst distance
+Own checks on R10: ``make spare-check`` passes (1,236 spares, worst distance
 67.8 um to a core flop against 89 um) and ``make spare-check-bad`` sees it
 fail on a removed spare and on a spare input moved onto a functional net;
 the floorplan check (16 chains, 144 spare flops on no chain), the cell check
 with goals 93,236 and 6,000, the scan shift (16 of 16 chains), the proof of
 the final netlist (``make spare-equiv``), the power check and the toggle
 check (no multiplier input of the six idle lanes toggles) pass; partial load
-stays open at 40.7%. Not run on R9: the whole sign-off runs, the four-state
-reset run (the RTL is unchanged), the clock insertion report and the
-hand-off views, so release 1.3 stays the release.
-
+stays open at 40.5%. The four-state reset run is the RTL's and unchanged.
