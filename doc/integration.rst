@@ -554,9 +554,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R8 gives SIGNOFF PASS with every check, both the
-run that wrote the record and the run with the release bars (the run record
-Whole sign-off runs, section Run R8). The unit is not signed off while
+The whole sign-off run on R10 gives SIGNOFF PASS with every check, both the
+run that wrote the record and the run with the release bars, and both
+compared the lock (the run record Whole sign-off runs, section Run R10). The unit is not signed off while
 partial-load power misses its target, and that miss is listed with its figure
 among the pending items of the sign-off configuration.
 
@@ -564,23 +564,28 @@ among the pending items of the sign-off configuration.
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "40.7 % of full load (at most 40 %)", "R8 power"
-   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R8 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R8", "R8"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R8 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R8 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.63 % VDD, 0.71 % VSS", "R8 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R8"
-   "glitch power", "left out, zero-delay activity", "not measured", "R8 power"
+   "partial-load power", "open, target missed", "40.5 % of full load (at most 40 %)", "R10 power"
+   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R10 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R10", "R10"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R10 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R10 power"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "0.65 % VDD, 0.70 % VSS", "R10 sign-off"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R10"
+   "glitch power", "left out, zero-delay activity", "not measured", "R10 power"
+   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R10"
 
 Partial load misses because of what it shares with full load. The through bus
 carries the neighbour's traffic in both runs and draws about 5.0 mW in each,
-and with the 1.70 mW clock trunk above the gates the fixed part of partial
-load comes to 7.27 mW. A decode lane adds 3.88 mW and a lane of the full load
-3.69 mW, so the share reaches 40 % only with a fixed part under about 6.8 mW.
-Release 1.1 took 0.5 mW out of the fixed part, most of it in the clock trunk,
-release 1.2 another 0.2 mW, with the bus's cells at RVT, and release 1.3
-0.1 mW, with the bus's large repeaters sized down. The largest part
+and with the 1.68 mW clock trunk above the gates the fixed part of partial
+load comes to 7.28 mW in R10. A decode lane adds 3.82 mW with its share of
+the common units and a lane of the full load 3.68 mW, so the share reaches
+40 % only with a fixed part under about 7.0 mW. Release 1.1 took 0.5 mW out
+of the fixed part, most of it in the clock trunk, release 1.2 another
+0.2 mW, with the bus's cells at RVT, and release 1.3 0.1 mW, with the bus's
+large repeaters sized down. Release 1.4 left the fixed part as it was (7.27
+mW in R8); its decode lane draws 0.06 mW less than R8's (3.88 mW), which
+took partial load from 15.03 to 14.93 mW. That 0.06 mW was not traced to
+cells. The largest part
 left is the switching of the bus's 1,024 wires across the die (about 2.3 mW),
 which spacing the wires or rebuilding their repeaters did not lower. The run
 record Power of the routed layout, sections Release 1.1 to Release 1.3,

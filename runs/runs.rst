@@ -120,9 +120,11 @@ the project's checks:
 
 R10's worst setup path is the through bus's stage 1 to stage 2 path of bit
 25 of slice 4, whose cells are at RVT by slack (the swaps keep 25 ps at SS
-on the stage's estimate). Partial load falls by 0.10 mW against R9 and R8,
-with the 17 buffers gone and 30 more bus cells at RVT; it stays over the
-40% limit (``signoff/pending``).
+on the stage's estimate). Partial load falls by 0.10 mW against R9 and R8.
+The fixed part is unchanged (7.28 mW, R8 7.27) and a decode lane with its
+share of the common units draws 3.82 mW against R8's 3.88 mW; which cells
+moved it was not traced (R10 has 17 buffers fewer and 30 more bus cells at
+RVT than R9). Partial load stays over the 40% limit (``signoff/pending``).
 
 Own checks on R10: ``make spare-check`` passes (1,236 spares, worst distance
 67.8 um to a core flop against 89 um) and ``make spare-check-bad`` sees it

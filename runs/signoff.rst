@@ -10,6 +10,99 @@ every check. The runs on R4 and R6 were started with ``--record``, which wrote
 ``signoff/lora_delta_eco.toml``, whose rows in ``runs/signoff.csv`` are named
 ``lora_delta_eco``. Release 1.3 (R8, commit 0a30a71) has
 ``signoff/lora_delta_close.toml``, with rows named ``lora_delta_close``.
+Release 1.4 (R10, commit db37a1f) has ``signoff/lora_delta_spare.toml``,
+with rows named ``lora_delta_spare``.
+
+Run R10, release 1.4
+--------------------
+
+Run R10 adds 1,236 spare cells in 78 groups to R8's restitched placement
+before the clock tree, builds the tree, routing and repair anew, and closes
+hold and the through bus's cells on sign-off's parasitics, with strings of
+buffers between close buffers taken out first (``runs/runs.rst``, section
+Release 1.4). The configuration includes the same locked limits, holds
+ports, pins, pin order and outline to R8's final DEF with a ``[frozen]``
+table, and bounds the placed cells at 93,236, release 1.3's 92,000 with the
+1,236 planned spares on top, a goal set from the plan before any sign-off
+run. R9, the same placement without the closing stage's buffer rule, passed
+a sign-off subset of eight checks and was not taken further (its SS timing
+model gave ``clk`` a minimum period over the clock period).
+
+The whole run with ``--record`` was made in the project folder on the layout
+of commit db37a1f with ``make signoff SIGNOFF_FLAGS=--record RUN=R10``
+(power, toggle check and hand-off views first, then ``signoff run
+signoff/lora_delta_spare.toml --record``, then the own checks), while a
+clean CI run went on beside it for its first 22 minutes. Sign-off took
+7,621 s and wrote 23 figures::
+
+    SIGNOFF PASS lora_delta_spare: 30 passed; not applicable: antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 9 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 71 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 108 s
+    PASS  design       14 of 14 items passed, 127 s
+    PASS  placement    4 of 4 items passed, 136 s
+    PASS  crossings    7 of 7 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 249 s
+    PASS  mutants      2 of 2 items passed, 361 s
+    PASS  frozen       4 of 4 items passed, 445 s
+    PASS  rtl          6 of 6 items passed, 445 s
+    PASS  grid         7 of 7 items passed, 448 s
+    PASS  gatesim      24 of 24 items passed, 559 s
+    PASS  macros       11 of 11 items passed, 599 s
+    PASS  lvs          7 of 7 items passed, 604 s
+    PASS  parasitics   3 of 3 items passed, 696 s
+    PASS  electrical   13 of 13 items passed, 697 s
+    PASS  corners      11 of 11 items passed, 703 s
+    PASS  slack        36 of 36 items passed, 704 s
+    PASS  power        4 of 4 items passed, 839 s
+    PASS  drc          3 of 3 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1177 s
+    PASS  routing      6 of 6 items passed, 1189 s
+    PASS  exceptions   3 of 3 items passed, 7615 s
+    PASS  constrained  19 of 19 items passed, 7616 s
+    PASS  clocks       16 of 16 items passed, 7616 s
+    PASS  sdc          21 of 21 items passed, 7621 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+31.3 ps, a through-bus stage 1 register to its stage 2 register (slice 4, bit 25, RVT cells)"
+   "output_setup/func/SS", "+65.1 ps, a through-bus stage 2 register to ``thru_out_data[145]``"
+   "hold/func/FF", "+4.6 ps, a lane 4 accumulator register to the scan input of the next on its chain"
+   "output_hold/func/FF", "+40.2 ps, ``thru_out_data[880]``"
+   "port_skew/func/SS/clk", "26.6 ps (at most 41.7), a through-bus stage 1 register, 0 of 3,431 over"
+   "port_skew/func/FF/clk", "18.7 ps (at most 41.7), the same register"
+   "frozen", "0 changes of ports, pins, pin order and outline against R8's final DEF"
+   "goals", "88,955 placed cells (at most 93,236), and the locked goals"
+   "ir", "0.65% VDD, 0.70% VSS (at most 3%)"
+   "electrical", "0 pins over, worst slew 302.1 ps of 320 ps"
+   "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
+   "coverage", "100% of lines, 99.4% of branches"
+
+The own checks after it passed: the floorplan check (16 chains, 144 spare
+flops tied low and on no chain), the cell check (88,955 cells with the
+spares, 3,356 delay cells, SLVT 12.7% without the spares, 99.3% of flops
+behind clock gates with them), the four-state reset run, the scan shift
+(16 of 16 chains), the proof of the final netlist and ``make spare-check``
+(worst distance 67.8 um to a core spare flop, 60.6 um to a gate kind, 38.4
+um to a ring flop, against 89 um).
+
+The whole run with the release bars, from a clean clone placed where the
+lock is found, is in progress.
 
 Run R8, release 1.3
 -------------------
