@@ -565,7 +565,8 @@ written. Row R53 was added later, from the hand-off views of run R9.
      - None in the plan. Only ``make spare-check`` judges the ties.
      - ``make spare-equiv``; sign-off lvs, equiv, rtl, structure,
        constrained and clocks in ``make spare-signoff``, all passed in the
-       whole run with ``--record`` on R10 (Whole sign-off runs, section
+       whole run with ``--record`` on R10 and again in the run with
+       ``--release`` from a clean clone (Whole sign-off runs, section
        Run R10)
    * - R52
      - After a metal ECO, ``make spare-check`` (an input off its tie net, an

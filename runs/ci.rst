@@ -344,3 +344,41 @@ as the project folder's. The times, in seconds from the start of ``make ci``:
    "spare-check", "1,296", "1,299", "3", "pass"
    "spare-scan-shift", "1,296", "1,305", "9", "pass"
    "spare-equiv", "1,296", "1,323", "27", "pass"
+
+
+Clean run of the release clone of R10
+-------------------------------------
+
+CI ran on a clean clone of commit 0d8c321 with an empty ``build/`` and an
+empty ``HOME``, through ``.ci/run``, on a machine with nothing else running.
+``make ci`` took 1,057 s and passed (CI PASS); the spare step took 975 s.
+The whole sign-off run with ``--release`` on R10 was then made in the same
+clone (the record of the whole sign-off runs, section Run R10). The times,
+in seconds from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "0", "0", "pass"
+   "model-check", "0", "10", "10", "pass"
+   "synth", "0", "19", "19", "pass"
+   "bench-internal", "0", "57", "57", "pass"
+   "signoff", "0", "347", "347", "pass"
+   "place", "19", "49", "30", "pass"
+   "check", "49", "56", "7", "pass"
+   "close", "49", "56", "7", "pass"
+   "finish", "49", "302", "253", "pass"
+   "early", "49", "466", "417", "pass"
+   "close-check", "56", "64", "8", "pass"
+   "spare", "56", "1,031", "975", "pass"
+   "measure-cells", "302", "309", "7", "pass"
+   "scan-shift", "302", "313", "11", "pass"
+   "equiv-final", "302", "327", "25", "pass"
+   "eco", "302", "340", "38", "pass"
+   "measure-power", "302", "697", "395", "pass"
+   "eco-equiv", "340", "362", "22", "pass"
+   "toggle-check", "697", "698", "1", "pass"
+   "spare-check", "1,031", "1,034", "3", "pass"
+   "spare-scan-shift", "1,031", "1,040", "9", "pass"
+   "spare-equiv", "1,031", "1,057", "26", "pass"

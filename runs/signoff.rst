@@ -101,8 +101,67 @@ behind clock gates with them), the four-state reset run, the scan shift
 (worst distance 67.8 um to a core spare flop, 60.6 um to a gate kind, 38.4
 um to a ring flop, against 89 um).
 
-The whole run with the release bars, from a clean clone placed where the
-lock is found, is in progress.
+The whole run with the release bars was made with ``make signoff
+SIGNOFF_FLAGS=--release RUN=R10`` in a clean clone of commit 0d8c321 (the
+record above and these documents up to this section), placed beside the
+project folder where the lock is found, on a machine with nothing else
+running. The clone started with an empty ``build/``, and its clean CI run
+(``runs/ci.rst``, section Clean run of the release clone of R10) built
+synthesis, R6, R7, release 1.3's restitched placement and R10 there; ``make
+signoff`` then ran with a new empty ``HOME``. It built R8's routed layout
+(the start of the ``[frozen]`` table), found the other layout stages'
+inputs unchanged, measured power (partial load 40.5%, open as before), ran
+the toggle check, built and read back the hand-off views, and ran the
+sign-off and the own checks. The hand-off views that the clone built are
+byte for byte the committed ones in ``handoff/`` (LEF, the three Liberty
+models and both SDC files). Sign-off took 7,298 s::
+
+    SIGNOFF PASS lora_delta_spare: 31 passed; not applicable: antenna, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 11 s
+    PASS  size         2 of 2 items passed, 53 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 94 s
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 112 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 283 s
+    PASS  mutants      2 of 2 items passed, 339 s
+    PASS  frozen       4 of 4 items passed, 421 s
+    PASS  grid         7 of 7 items passed, 439 s
+    PASS  crossings    7 of 7 items passed, 452 s
+    PASS  rtl          6 of 6 items passed, 452 s
+    PASS  macros       11 of 11 items passed, 533 s
+    PASS  gatesim      24 of 24 items passed, 534 s
+    PASS  lvs          7 of 7 items passed, 611 s
+    PASS  parasitics   3 of 3 items passed, 714 s
+    PASS  electrical   13 of 13 items passed, 714 s
+    PASS  corners      11 of 11 items passed, 716 s
+    PASS  slack        36 of 36 items passed, 720 s
+    PASS  power        4 of 4 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 963 s
+    PASS  routing      6 of 6 items passed, 1048 s
+    PASS  ir           2 of 2 items passed, 1052 s
+    PASS  exceptions   3 of 3 items passed, 7293 s
+    PASS  clocks       16 of 16 items passed, 7294 s
+    PASS  constrained  19 of 19 items passed, 7294 s
+    PASS  sdc          21 of 21 items passed, 7298 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+
+The lock check compared the locked testbench and the locked limits (2 of 2),
+and the record check compared the run's figures with the record run's
+(25 of 25 within their tolerance). Setup at SS was +31.3 ps and hold at FF
++4.6 ps (``setup_slack_ns=0.031327``, ``hold_slack_ns=0.004585``), the
+record run's figures. The own checks after it passed: the floorplan check
+(16 chains, 144 spare flops tied low and on no chain), the cell check, the
+four-state reset run, the scan shift (16 of 16 chains), the proof of the
+final netlist and ``make spare-check`` (worst distance 67.8 um to a core
+spare flop). ``make`` ended with status 0 at 2 h 25 min from its start.
 
 Run R8, release 1.3
 -------------------
