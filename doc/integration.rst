@@ -187,8 +187,12 @@ specification's 30 ps (sign-off allows 41.7 ps).
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
 table, and two handshakes with two-flop synchronisers carry the table to the
-core and the status back. Keep ``ring_clk`` running whenever the core leaves
-reset, because ``act_tready`` stays low until the table has crossed.
+core and the status back, each within the crossing bound of 32 ``ring_clk``
+cycles plus 16 ``clk`` cycles (the interface document, section Registers). Keep
+``ring_clk`` running whenever the core leaves reset, because ``act_tready`` stays
+low until the table has crossed. ``ring_clk`` can stop outside a reset once the
+crossing bound has passed since the last ring write. The status registers then
+keep their last snapshot.
 
 .. csv-table:: Insertion delay of ``ring_clk``, run R10 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
@@ -257,12 +261,12 @@ at 833 ps and checks no hold on it.
    :widths: 20, 20, 30, 30
 
    "``rst_n``", "``clk``", "16 ``clk`` cycles", "6 rising edges of ``clk``"
-   "``ring_rst_n``", "``ring_clk``", "8 ``ring_clk`` cycles", "5 rising edges of ``ring_clk``"
+   "``ring_rst_n``", "``ring_clk``", "8 ``ring_clk`` cycles and 6 ``clk`` cycles", "5 rising edges of ``ring_clk``"
 
 Either reset may be released first. After a core reset, ``feed_tready`` rises
-in the first cycle after the reset ends, and ``act_tready`` rises once the core
-copy of the slot table is loaded, within 32 ``ring_clk`` cycles after both
-resets have ended. Neither reset touches the through bus. The interface
+within 4 rising edges of ``clk`` after ``rst_n`` rises, and ``act_tready`` rises
+once the core copy of the slot table is loaded, within the crossing bound after
+both resets have ended. Neither reset touches the through bus. The interface
 document, section Resets, gives what each reset does at every port.
 
 Power

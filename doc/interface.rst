@@ -144,9 +144,14 @@ token is abandoned. The port then waits for a beat 0.
 
 * while the core is in reset, and after it until the core copy of the slot table
   is loaded (``CORE_STATUS[0]``),
-* while the port waits for beat 0 and no buffer entry is free,
-* in a cycle given to a lane that has waited 7 cycles for an activation word.
-  This is at most one cycle in 8 and can fall in the middle of a token.
+* while every one of the 32 buffer entries holds a complete token. When the
+  last entry is filled the port can still take the next beat into its register,
+  and that token then waits for a free entry.
+* in a cycle given to a lane that has waited 7 cycles for an activation word,
+  which can fall in the middle of a token. Each lane that has waited 7 cycles
+  takes one such cycle, so with several lanes waiting they follow one another
+  (``LANES`` in a row for a group), and a lane gets the macros within
+  7 + ``LANES`` cycles.
 
 Delta stream
 ------------
@@ -185,12 +190,15 @@ Beat 0 of a refill of slot s is accepted when slot s has no valid image, or when
 its entry is invalid and its reference count is zero. Until then it waits in the
 port register and ``feed_tready`` stays low. Beat 0 clears the slot's image
 valid bit, and the bit is set once the words of beat 127 are written. The words of
-every accepted beat are written within 8 cycles.
+every accepted beat are written within 8 cycles. The port takes at most one beat
+every two cycles, and fewer while gathers hold the group's banks.
 
 The port then expects beats 1 to 127 of the same slot. A beat with another index
 or slot, including a new beat 0, is taken, dropped and counted in
 ``FEED_DROPPED``. The refill is abandoned, its image stays invalid, and the port
-waits for a beat 0. ``feed_tlast`` is not used by the unit.
+waits for a beat 0. While the port waits for beat 0, a beat with another index is
+taken, dropped and counted in ``FEED_DROPPED``. ``feed_tlast`` is not used by the
+unit.
 
 Through bus
 -----------
@@ -211,7 +219,8 @@ Frames
 
 A frame is three bytes on ``ring_in_data`` in three consecutive cycles with
 ``ring_in_valid`` high. Frames may follow each other without a gap, and a cycle
-with ``ring_in_valid`` low ends any partial frame.
+with ``ring_in_valid`` low ends any partial frame. The first frame after a ring
+reset needs such a cycle before it (section Resets).
 
 ====== ================ ================================================
 Byte   Bits             Content
@@ -257,7 +266,8 @@ Unused bits read 0 and are ignored on writes. Lane enable bits at or above
 ``LANES`` read 0. Reads of unmapped addresses return 0x00. ``IMAGE[7:4]`` shows the
 ring copy of the entry valid bits. ``REFCOUNT``, ``IMAGE[3:0]``, ``ACT_DROPPED``,
 ``FEED_DROPPED`` and ``CORE_STATUS`` are read from the latest status snapshot of
-the core. A change in the core shows in them within 32 ``ring_clk`` cycles.
+the core. A change in the core shows in them within 32 ``ring_clk`` cycles plus
+16 ``clk`` cycles, the crossing bound.
 
 A write is refused (response 0xFF, ``FLAGS[0]`` set, register unchanged) when it
 is:
@@ -271,7 +281,7 @@ Writes to ``SLOT_CTRL``, the lane enables and ``FLAGS`` are always accepted.
 
 The core holds its own copy of entry valid, rank, scale and lane enables. Every
 accepted write that changes the table makes the unit send the whole table to the
-core, and the core copy holds the write within 32 ``ring_clk`` cycles of the
+core, and the core copy holds the write within the crossing bound after the
 write's byte 2, unless the core is in reset. The core keeps the last rank and
 scale sent for each slot and puts them in use in any cycle in which that slot's
 reference count is zero, so tokens already counted keep the rank and scale of
@@ -289,25 +299,25 @@ slot has a valid image and the token is counted or its slot is ready, so a token
 sent for an invalid entry waits, reserves no lane and lets tokens of other slots
 pass. Each token takes the rank and scale of its slot when it starts.
 
-An image belongs to one validation of its entry. The image is dropped, and
-``IMAGE[s]`` reads 0, as soon as the entry is invalid in the core and the count
-is zero, so every validation of an entry needs a new image, even of the same
+The image is dropped, and ``IMAGE[s]`` reads 0, as soon as the entry is invalid
+in the core and the count is zero. An image loaded after that is kept, and every
+validation after the image has been dropped needs a new image, even of the same
 adapter.
 
 Program a slot for the first time, or change its adapter, in this order:
 
 #. Write ``SLOT_CTRL`` of the slot to 0.
-#. Wait 32 ``ring_clk`` cycles, then read ``REFCOUNT`` of the slot until it is 0.
+#. Wait for the crossing bound, then read ``REFCOUNT`` of the slot until it is 0.
    Tokens counted before step 1 finish on the old image in the meantime.
 #. Stream the 128 beats of the new image on the feeder port. ``IMAGE[s]`` reads 1
    once its last words are written.
 #. Write ``SLOT_ID``, ``SLOT_RANK`` and ``SLOT_SCALE``. A refused write is retried.
 #. Write ``SLOT_CTRL`` to 1 after the last beat has been accepted.
 
-Tokens of the slot sent after step 1 wait and run on the new image with the new
-rank and scale. If step 5 comes before the image is complete, the slot waits for
-the image, and no token runs on the old one. Without the wait in step 2 a read can return a count taken before
-the core saw step 1.
+Tokens of the slot sent after the wait of step 2 wait and run on the new image
+with the new rank and scale. If step 5 comes before the image is complete, the
+slot waits for the image, and no token runs on the old one. Without the wait in
+step 2 a read can return a count taken before the core saw step 1.
 
 Where requests meet
 -------------------
@@ -322,13 +332,17 @@ Gathers to one bank at different addresses      One is granted, lane priority ro
 Feeder write against gathers to its bank        The write waits while reads hold the bank, for at most 7
                                                 cycles, then wins. Reads and writes never meet on one word,
                                                 because a slot under refill has no running token.
-Activation port write against lane reads        The port writes first. A lane that has waited 7 cycles wins
-                                                the next cycle and ``act_tready`` is low in it. They never meet
-                                                on one entry, because an entry is reused only after its token's
-                                                last read.
+Activation port write against lane reads        The port writes first. Each lane that has waited 7 cycles
+                                                takes a cycle of its own with ``act_tready`` low, so a lane gets
+                                                the macros within 7 + ``LANES`` cycles (section Activation
+                                                stream). They never meet on one entry, because an entry is
+                                                reused only after its token's last read.
 Refill against tokens of its slot               Beat 0 waits until the slot has no valid image, or its entry is
                                                 invalid and its count is zero. Tokens of the slot then wait
                                                 until the image is complete and run on the new image.
+Two refills of one slot back to back            A beat 0 of slot s taken after beat 127 of the previous refill
+                                                of s, before that refill has written its last words, starts a
+                                                new refill, and the previous image is never used.
 Slot table write against running tokens         Running tokens keep the rank and scale they took at start.
 Slot table write against waiting tokens         Field writes are refused while the entry is valid or the count
                                                 is not zero. After ``SLOT_CTRL`` is written to 0, counted
@@ -345,13 +359,13 @@ Ring write during a table transfer              The transfer carries the table a
 Resets
 ------
 
-``rst_n`` must be low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at least
-8 ``ring_clk`` cycles, with both clocks running. The specification, section Resets,
-derives these lengths. Each input is synchronised in its own domain and then
-distributed through registers. A core reset therefore takes hold at the ports
-within 6 rising edges of ``clk`` after ``rst_n`` falls, and a ring reset within 5
-rising edges of ``ring_clk``. Beats accepted in the edges before a core reset
-takes hold are discarded by it.
+``rst_n`` must be low for at least 16 ``clk`` cycles, and ``ring_rst_n`` must be low
+for at least 8 ``ring_clk`` cycles and at least 6 ``clk`` cycles, with both clocks
+running. The specification, section Resets, derives these lengths. Each input is
+synchronised in its own domain and then distributed through registers. A core
+reset therefore takes hold at the ports within 6 rising edges of ``clk`` after
+``rst_n`` falls, and a ring reset within 5 rising edges of ``ring_clk``. Beats
+accepted in the edges before a core reset takes hold are discarded by it.
 
 =================================== ============================================= ==============================================
 Seen at                             Core reset alone                              Ring reset alone
@@ -359,32 +373,38 @@ Seen at                             Core reset alone                            
 ``act_tready``, ``feed_tready``     Low during reset                              Not affected
 ``delta_tvalid``                    Low during reset, blocks in flight are lost   Not affected
 Tokens and images                   Every token in the unit is lost and every     Counted tokens finish on their image, rank and
-                                    image becomes invalid                         scale. Each image is then dropped. Uncounted
-                                                                                  tokens wait for a new image and entry.
+                                    image becomes invalid                         scale. Each image of a valid entry is then
+                                                                                  dropped once its counted tokens have finished.
+                                                                                  An image loaded while its entry was invalid
+                                                                                  is kept. Uncounted tokens wait until their
+                                                                                  slot is ready again.
 Slot table                          Core copy cleared and reloaded from the       Registers return to their reset values, and
                                     ring copy, which is kept                      the core copy follows, so every entry becomes
                                                                                   invalid
 Ring frames                         Forwarded and executed. Status registers      Bytes arriving during reset are neither
-                                    show the snapshot from before the reset       forwarded nor executed. ``ring_out_valid``
-                                    until the first one after it                  is low.
+                                    show the cleared core within the crossing     forwarded nor executed. ``ring_out_valid``
+                                    bound after the reset takes hold.             is low.
 ``ACT_DROPPED``, ``FEED_DROPPED``   Cleared                                       Read 0 until the next snapshot
 Through bus                         Not affected                                  Not affected
 =================================== ============================================= ==============================================
 
-The first access after a core reset is taken as follows. ``feed_tready`` rises in
-the first cycle after the reset ends, and the port expects beat 0 of an image.
-``act_tready`` rises once the core copy of the table is loaded, within 32
-``ring_clk`` cycles after the reset ends (or after the ring reset ends, if that is
+The first access after a core reset is taken as follows. ``feed_tready`` rises
+within 4 rising edges of ``clk`` after ``rst_n`` rises, and the port expects beat 0
+of an image. ``act_tready`` rises once the core copy of the table is loaded, within
+the crossing bound after the reset ends (or after the ring reset ends, if that is
 later), and the port expects beat 0 of a token. Before sending tokens you can
 reload the images at once: beat 0 is accepted because no image is valid. Tokens
 sent before their image is complete wait for it and are not counted, so you can
 also change a slot's adapter first with the sequence of section Using a slot.
 
 After a ring reset the first byte certain to be taken is sampled at the fifth
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The reset table reaches
-the core, so every entry becomes invalid there too, and each image is dropped
-once its counted tokens have finished. Program every slot again with the whole
-sequence of section Using a slot, image included.
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A run of bytes that began
+during the reset is neither forwarded nor executed up to the next cycle with
+``ring_in_valid`` low, so leave ``ring_in_valid`` low for a cycle before the first
+frame after a ring reset. The reset table reaches the core, so every entry becomes
+invalid there too, and the images are dropped or kept as the table above gives.
+Program every slot again with the whole sequence of section Using a slot, image
+included.
 
 When both resets are asserted together the unit starts from the reset values of
 both domains. The order in which they are released is free, and ``act_tready``

@@ -62,8 +62,11 @@ Each of the 32 entries holds one token as 32 words of 128 bits. Activation word 
 port beat b therefore writes one 128-bit word into each of the four macros at
 address {E, b}, so the port can take a beat every cycle. The lanes read one word
 per cycle, broadcast on a 128-bit bus with a capture strobe per lane. Port writes
-take the macros first, but a lane request that has waited 7 cycles wins the next
-cycle, so a lane waits at most 8 cycles for a word.
+take the macros first, but a lane request that has waited 7 cycles reserves the
+next cycle, in which the port neither writes nor takes a beat. Such requests take
+one reserved cycle each in rotating order. A lane requests its next word only
+after the grant of the current one, so at most ``LANES`` requests wait, and a lane
+gets the macros within 7 + ``LANES`` cycles.
 
 A prefill tile fills 16 entries while the other 16 serve the lanes. An entry is
 freed when its token's shrink has issued its last product, because the expand
@@ -134,8 +137,9 @@ C = max(3, ceil(r/2)).
 Each accumulator therefore adds its products in element order, as the reference
 model does. The pipeline stages are issue, multiply, align, add, normalise and
 round, and scale and round to BF16. A lane stalls as a whole for a missing factor
-word, a missing activation word, or a full output register at the first issue of
-a block's last j. In-flight products always complete.
+word, a missing activation word, or an output register still claimed by the
+previous block at the first issue of a block's last j. In-flight products always
+complete.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -143,7 +147,7 @@ Cycle counts
 ========== ======= ============= ============= ================== ============
 Rank r     C       Shrink cycles Expand cycles Products per cycle Useful share
 ========== ======= ============= ============= ================== ============
-1          3       768           128           0.57               29 %
+1          3       768           224           0.52               26 %
 2          3       768           256           1.00               50 %
 3          3       768           384           1.33               67 %
 4          3       768           512           1.60               80 %
@@ -154,6 +158,12 @@ Rank r     C       Shrink cycles Expand cycles Products per cycle Useful share
 16         8       2,048         2,048         2.00               100 %
 odd r >= 7 (r+1)/2 256(r+1)/2    128r          2r/(r+0.5)         r/(r+0.5)
 ========== ======= ============= ============= ================== ============
+
+At rank 1 a block waits at its first issue until the collector has taken the
+previous block, 14 cycles a block. In a group the collector takes one lane's block
+per cycle, so at ranks 1 and 2 a group of L lanes takes 13 + L cycles a block (at
+least 16 at rank 2), and 8 lanes take 1,131 cycles at rank 1 and 1,139 at rank 2
+from the last beat 7 to the last block (4 lanes: 1,059 and 1,067).
 
 A token makes 512r useful products. Between the shrink and the expand the lane
 waits about 8 cycles for the last h values to leave the adder pipeline, and a
@@ -189,9 +199,12 @@ Tokens of the next tile fill the lanes that a tile's last pass leaves free, so a
 other lane counts a tile costs about 16 x 4,104 / LANES cycles, and the goal
 tile_cycles x LANES / 8 <= 8,600 holds at every LANES from 4 to 10.
 
-``mac_util_pct`` is the number of useful products divided by 2 x LANES x cycles, over
-the sustained mixed workload (prefill tiles and decode groups over four adapters
-of ranks 8 to 16, with refills during the run). It must reach 75 %. The schedule
+``mac_util_pct`` is the number of useful products divided by 2 x LANES x cycles,
+from the first activation beat to the last delta block of the sustained mixed
+workload. That workload is eight rounds over slots of ranks 16, 12, 10 and 8, each
+round one tile of 16 or 8 tokens (in turn) of the next slot not under refill and
+four decode tokens of random slots. Slot 3 is refilled at rank 14 and slot 2 at
+rank 9 part way, and ``delta_tready`` stays high. It must reach 75 %. The schedule
 itself wastes only the bubbles of odd ranks (r/(r+0.5), at least 94 % for ranks 9
 to 15) and about 8 cycles per token, so the remaining losses come from stalls on
 bank conflicts, refills and the delta port.
@@ -251,14 +264,14 @@ its entry is valid or its count is not zero. No token waiting for the old image 
 then latch the new rank or scale.
 
 A slot's image is dropped (its valid bit cleared) in the first cycle in which its
-entry is invalid in the core copy and its count is zero. An image therefore belongs
-to one validation of its entry. A host that writes the entry valid again before
-the new image has arrived gets a slot that waits for that image, and tokens can
-never run on the old factors with the new rank and scale. The status snapshot
-shows the image invalid from the cycle of the drop, so a read of ``REFCOUNT`` equal
-to 0 is never followed by a read of ``IMAGE`` taken before the drop. An image
-whose refill completes while its entry is invalid and its count is zero is kept
-until the entry is next written invalid and the count is zero.
+entry is invalid in the core copy and its count is zero. A host that writes the
+entry valid again after the drop, before the new image has arrived, gets a slot
+that waits for that image, and tokens can never run on the old factors with the
+new rank and scale. The status snapshot shows the image invalid from the cycle of
+the drop, so a read of ``REFCOUNT`` equal to 0 is never followed by a read of
+``IMAGE`` taken before the drop. An image whose refill completes while its entry
+is invalid and its count is zero is kept until the entry is next written invalid
+and the count is zero.
 
 The feeder takes beat 0 of a refill of slot s when the slot's image is not valid,
 or when its entry is invalid and its count is zero. Beat 0 clears the image valid
@@ -275,13 +288,15 @@ at a zero count. After a ring reset it keeps counted tokens on the rank and scal
 of their image, and the new values take over once those tokens have finished.
 
 A prefill token starts only when its tile is closed in the buffer, so the tokens of
-a tile start together and share factor reads.
+a tile that find free lanes in one dispatch round start together and share factor
+reads.
 
 The host's sequence for a refill is given in the interface document, section
-Using a slot. The count that the ring side shows is a snapshot, up to 32 ring
-cycles old, and the host waits that long after invalidating an entry before it
-trusts a count of zero. The feeder's own check uses the core's count, so a stale
-read can delay the refill but never corrupt a running token.
+Using a slot. The count that the ring side shows is a snapshot, up to the crossing
+bound old (interface document, section Registers), and the host waits that long
+after invalidating an entry before it trusts a count of zero. The feeder's own
+check uses the core's count, so a stale read can delay the refill but never
+corrupt a running token.
 
 Number formats
 --------------
@@ -359,8 +374,9 @@ entry invalid, rank 16, scale 0, every lane enabled), clears the framing and
 ``FLAGS``, and zeroes the ring's copy of the core status until the next snapshot.
 The changed table is then sent to the core, so that the two copies agree after
 every ring reset. Running and counted tokens finish on their image, rank and
-scale. Each slot's image is then dropped as its count reaches zero, and tokens
-that arrive later wait until you load a new image and validate the entry again.
+scale. The image of each valid entry is then dropped as its count reaches zero,
+an image loaded while its entry was invalid is kept (section Slot life cycle), and
+tokens that arrive later wait until their slot is ready again.
 The word that carries the table across is not reset and changes only while no
 transfer is in flight, so a ring reset in any cycle of a transfer gives the core
 either the old table or the new one. Ring bytes that arrive during the reset are
@@ -392,8 +408,15 @@ from the reset until a full transfer has arrived, whatever state the ring side w
 in. The 16 cycles leave 9 cycles of margin for the reset tree.
 
 The ring reset needs one edge lost to metastability, two synchroniser flops, one
-distribution stage and one edge with reset asserted, 5 ``ring_clk`` cycles. The
-specified minimum is 8.
+distribution stage and one edge with reset asserted, 5 ``ring_clk`` cycles. It also
+cuts any table request in flight. The request that the reset cuts must be answered
+and its acknowledge cleared before the next transfer starts, or a slow core can
+miss the next request and keep its old table. The core answers each edge of the
+request within 4 ``clk`` cycles (one edge lost, two synchroniser flops and the
+acknowledge register), so the reset must also last 6 ``clk`` cycles, which keeps
+2 cycles of margin. The specified minimum is 8 ``ring_clk`` cycles and 6 ``clk``
+cycles. At the rated clocks the 8 ``ring_clk`` cycles are 48 ``clk`` cycles and
+cover both.
 
 Clocks and crossings
 --------------------
@@ -417,14 +440,17 @@ the sending side can never change them while the other side samples. The data
 paths are constrained to one period of the receiving clock, well inside the
 synchroniser's two cycles.
 
-One full handshake takes about 1 ring cycle for the request, 4 ``clk`` cycles (less
-than one ring cycle) on the core side, 3 ring cycles to synchronise the
-acknowledge, and the same again for the return to zero, about 10 ring cycles. A
-table write that arrives just after a transfer has started waits for it and then
-reaches the core 2 to 3 ring cycles into the next one, about 15 ring cycles in the
-worst case. A status change is caught by the next snapshot and delivered in about
-the same time. The interface document's bound of 32 ``ring_clk`` cycles for both
-directions keeps a factor of two over this.
+One full handshake takes about 1 ring cycle for the request, up to 4 ``clk`` cycles
+on the core side (one edge lost, two synchroniser flops and the answer), 3 ring
+cycles to synchronise the acknowledge, and the same again for the return to zero,
+about 8 ``clk`` and 10 ring cycles. A table write that arrives just after a
+transfer has started waits for it and then reaches the core up to 4 ``clk`` and 3
+ring cycles into the next one, about 12 ``clk`` and 15 ring cycles in the worst
+case. A status change is caught by the next snapshot and delivered in about the
+same time. The interface document's crossing bound of 32 ``ring_clk`` cycles plus
+16 ``clk`` cycles for both directions counts both clocks, because no ratio between
+them is required, and keeps a factor of two over the ring cycles and 4 ``clk``
+cycles over the core side.
 
 Timing budgets
 --------------
