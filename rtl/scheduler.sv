@@ -57,6 +57,7 @@ module scheduler #(
   logic                queue_clk;
   logic [3:0]          ready_counted;
   logic [3:0]          ready_uncounted;
+  logic [3:0]          ready_current;
   logic [DEPTH:0]      tail;
   logic [DEPTH-1:0]    eligible;
   logic [DEPTH-1:0]    same_slot;
@@ -115,8 +116,11 @@ module scheduler #(
 
   // Slot state one cycle late
   // Eligibility reads these copies to keep the slot inputs off the pick path.
-  // A slot counts as ready to the feeder while either copy shows it ready, so
-  // no refill can start under a pick made from the late copy.
+  // An uncounted token also needs the entry valid in the current cycle,
+  // because a table transfer that lands in this cycle can invalidate the slot
+  // and change its rank and scale while the late copy still shows it ready.
+  // The entry is one flop per slot, so the current term adds one gate beside
+  // the slot select.
   always_ff @(posedge control_clk) begin
     if (rst) begin
       ready_counted <= 4'd0;
@@ -127,12 +131,17 @@ module scheduler #(
     end
   end
 
-  assign slot_ready = (entry_valid & image_valid) | ready_uncounted;
+  assign ready_current = ready_uncounted & entry_valid;
+
+  // Show the feeder the current slot state
+  // Every pick needs the slot ready in the current cycle, so a refill that
+  // this state admits never starts under a pick.
+  assign slot_ready = entry_valid & image_valid;
 
   // Eligible tokens
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = queue_valid[i] & (queue_counted[i] ? ready_counted[queue_slot[i]] : ready_uncounted[queue_slot[i]]) & (queue_decode[i] | queue_tile[i]);
+      eligible[i] = queue_valid[i] & (queue_counted[i] ? ready_counted[queue_slot[i]] : ready_current[queue_slot[i]]) & (queue_decode[i] | queue_tile[i]);
       same_slot[i] = queue_slot[i] == round_slot;
     end
   end
@@ -435,12 +444,14 @@ module scheduler #(
     // Take new rank and scale only at a zero count
     // A ring reset sends rank 16 and scale 0 while counted tokens of the old
     // image may still wait, so those tokens keep the values they were sent for.
+    // A token picked in this cycle is counted only in the next one, so the
+    // values are also kept while an uncounted token of the slot can be picked.
     // The gate opens only when the core copy differs from the values in use.
     assign use_change = (rank[5*s +: 5] != rank_held) | (scale[4*s +: 4] != scale_held);
 
     clock_gate use_gate (
       .clk(clk),
-      .enable(rst | (count_zero[s] & use_change)),
+      .enable(rst | (count_zero[s] & ~ready_current[s] & use_change)),
       .scan_en(scan_en),
       .gclk(use_clk)
     );
