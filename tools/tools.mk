@@ -88,3 +88,52 @@ scan-shift:
 	@echo "simulating, log in build/scan/run.log"
 	@status=0; timeout $(SCAN_TIMEOUT_S) $(SIM_CMD) $(SCAN_SIM_FLAGS) -f build/scan/files.f > build/scan/run.log 2>&1 || status=$$?; \
 	  python3 scripts/scan_shift.py check build/scan/run.log --status $$status
+
+# Table transfer against the pick of a waiting token
+# The RTL runs with 8 and 4 lanes, a netlist with its 8. TRANSFER_RTL_DIR
+# points the RTL runs at another copy of the RTL, for example one exported
+# from an older commit with git archive into build/transfer_pick.
+TRANSFER_RTL_DIR ?= rtl
+TRANSFER_NETLIST ?= build/spare/final/lora_delta.final.v
+TRANSFER_BUILD := build/transfer_pick
+TRANSFER_RTL_WORK := $(TRANSFER_BUILD)/$(subst /,_,$(TRANSFER_RTL_DIR))
+TRANSFER_SOURCES := model/lora_model_pkg.sv tests/cases/transfer_pick_tb.sv
+TRANSFER_RTL_TIMEOUT_S := 300
+TRANSFER_NETLIST_TIMEOUT_S := 900
+TRANSFER_SIM_FLAGS := --timescale 1ns/1ps --top transfer_pick_tb
+
+# Run the bench once and judge it: name, log, time limit, simulator arguments
+# Only the simulator's own exit status and the bench's pass line pass a run,
+# and the run ends with the verdict. Lines of single cases go to the log alone.
+define transfer_run
+echo "transfer pick: $(1), log in $(2)"; \
+start=$$(date +%s); \
+timeout $(3) $(SIM_CMD) $(TRANSFER_SIM_FLAGS) $(4) 2>&1 | tee $(2) | grep --line-buffered -v -e '^case ' -e '^TRANSFER PICK '; \
+status=$${PIPESTATUS[0]}; \
+verdict=$$(grep '^TRANSFER PICK ' $(2) | tail -1); \
+if [ $$status -eq 124 ]; then verdict="TRANSFER PICK FAIL: timed out after $(3) s"; \
+elif [ $$status -ne 0 ]; then verdict="TRANSFER PICK FAIL: the simulator exited with status $$status"; \
+elif [ -z "$$verdict" ]; then verdict="TRANSFER PICK FAIL: no verdict in the log"; fi; \
+case "$$verdict" in "TRANSFER PICK PASS"*) ;; *) failed=1 ;; esac; \
+echo "$$verdict ($(1), $$(( $$(date +%s) - start )) s)"
+endef
+
+.PHONY: transfer-pick transfer-pick-netlist
+transfer-pick transfer-pick-netlist: SHELL := /bin/bash
+
+transfer-pick:
+	@mkdir -p $(TRANSFER_RTL_WORK)
+	@failed=0; \
+	for lanes in 8 4; do \
+	  $(call transfer_run,RTL of $(TRANSFER_RTL_DIR) with $$lanes lanes,$(TRANSFER_RTL_WORK)/lanes_$$lanes.log,$(TRANSFER_RTL_TIMEOUT_S),--threads 2 --build-threads 2 -G LANES=$$lanes $(sort $(wildcard $(TRANSFER_RTL_DIR)/*.sv)) tb/models/*.v $(TRANSFER_SOURCES)); \
+	done; \
+	exit $$failed
+
+# The netlist runs from X on the kit's cell models, with their specify blocks off
+transfer-pick-netlist:
+	@python3 scripts/gate_models.py --netlist $(TRANSFER_NETLIST) --work $(TRANSFER_BUILD)/netlist \
+	  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models tb/models $(TRANSFER_SOURCES) || \
+	  { echo "TRANSFER PICK FAIL: no models for $(TRANSFER_NETLIST)"; exit 1; }
+	@failed=0; \
+	$(call transfer_run,netlist $(TRANSFER_NETLIST),$(TRANSFER_BUILD)/netlist/run.log,$(TRANSFER_NETLIST_TIMEOUT_S),-nospecify --threads 4 --build-threads 4 +define+NETLIST -f $(TRANSFER_BUILD)/netlist/files.f); \
+	exit $$failed
