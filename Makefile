@@ -11,7 +11,7 @@ FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 
-.PHONY: all runs-picture bench-internal measure-cells measure-power toggle-check power-trace vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
+.PHONY: all slack-gate slack-gate-bad power-check-bad runs-picture bench-internal measure-cells measure-power toggle-check power-trace vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
 
 # Run a stage only when the content of its inputs has changed
@@ -89,8 +89,27 @@ ECO_INPUTS := $(FLOW)/5_route.odb flow/eco.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
 $(FLOW)/6_eco.odb: $(ECO_INPUTS) FORCE
 	$(call stage,eco,$(ECO_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/eco.tcl)
 
+# Worst setup at SS and hold at FF of the repaired layout on its own
+# extraction, held to signoff/pending before the layout is finished
+# The report is kept by the sum of its inputs, and the verdict is given anew
+# on every run, since it follows the pending list.
+PENDING := signoff/pending
+SLACK_INPUTS := $(FLOW)/6_eco.odb $(FLOW)/6_eco.spef scripts/slack_gate.tcl $(FLOW_COMMON)
+$(FLOW)/6_eco_slack.rpt: $(FLOW)/6_eco.odb FORCE
+	$(call stage,slack,$(SLACK_INPUTS),env GATE_DB=$(FLOW)/6_eco.odb GATE_SPEF=$(FLOW)/6_eco.spef GATE_REPORT=$@ \
+	  $(PNR_CMD) $(PNR_FLAGS) scripts/slack_gate.tcl)
+slack-gate: $(FLOW)/6_eco_slack.rpt
+	@$(PYTHON) scripts/slack_gate.py --report $< --pending $(PENDING) \
+	  --setup-key lora_delta_flow_setup --hold-key lora_delta_flow_hold
+
+# The gate's verdict on made-up reports and pending rows in build/gate_test:
+# each miss without its row or beyond its row's figure, a bad row, and a
+# missing or unparsed report must fail, and a listed miss must pass
+slack-gate-bad:
+	$(PYTHON) scripts/gate_bad_inputs.py slack
+
 FINISH_INPUTS := $(FLOW)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(FLOW_COMMON)
-$(FLOW)/lora_delta.gds: $(FINISH_INPUTS) FORCE
+$(FLOW)/lora_delta.gds: $(FINISH_INPUTS) slack-gate FORCE
 	$(call stage,finish,$(FINISH_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
 
 ROUTED_PICTURE_INPUTS := $(FLOW)/lora_delta.gds flow/picture_routed.tcl
@@ -126,6 +145,12 @@ measure-cells:
 measure-power: $(FLOW)/lora_delta.gds
 	$(PYTHON) scripts/measure_power.py --db $(FLOW)/lora_delta.final.odb --spef $(FLOW)/6_eco.spef \
 	  --netlist $(FLOW)/lora_delta.final.v --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
+
+# The power check's verdict on made-up reports and pending rows in
+# build/gate_test: an idle miss, a partial share over the row's figure and a
+# row without a figure must fail
+power-check-bad:
+	$(PYTHON) scripts/gate_bad_inputs.py power
 
 # Toggles at the multiplier inputs of the lanes that stay idle in the partial
 # run, from its activity (after measure-power). TOGGLE_BREAK=N adds toggles to

@@ -14,7 +14,7 @@ CLOSE_CONFIG := signoff/lora_delta_close.toml
 CLOSE_LAYOUT := $(CLOSE_FINAL)/lora_delta
 CLOSE_COMMON := $(FLOW_COMMON) $(CLOSE_SETTINGS)
 
-.PHONY: close-place close-cts close-route close-routed close-parasitics close-layout close-measure-power \
+.PHONY: close-place close-cts close-route close-routed close-parasitics close-slack-gate close-layout close-measure-power \
         close-toggle-check close-equiv close-handoff close-split close-figures close-clock-report close-signoff
 
 # Chains restitched on R6's placement
@@ -78,9 +78,19 @@ $(CLOSE_FINAL)/6_eco.odb: $(CLOSE_SPEF_DIR)/FF.spef FORCE
 	$(call stage,close,$(CLOSE_FINAL_INPUTS),env $(CLOSE_FINAL_ENV) CLOSE_START=$(CLOSE)/lora_delta.final.odb \
 	  CLOSE_SPEF_DIR=$(CLOSE_SPEF_DIR) $(PNR_CMD) $(PNR_FLAGS) flow/close.tcl)
 
+# Setup and hold of the closed layout on its own extraction, against the pending list
+CLOSE_SLACK_INPUTS := $(CLOSE_FINAL)/6_eco.odb $(CLOSE_FINAL)/6_eco.spef scripts/slack_gate.tcl $(CLOSE_COMMON)
+$(CLOSE_FINAL)/6_eco_slack.rpt: private FLOW := $(CLOSE_FINAL)
+$(CLOSE_FINAL)/6_eco_slack.rpt: $(CLOSE_FINAL)/6_eco.odb FORCE
+	$(call stage,slack,$(CLOSE_SLACK_INPUTS),env FLOW_VTS="$(CLOSE_VTS)" GATE_DB=$(CLOSE_FINAL)/6_eco.odb \
+	  GATE_SPEF=$(CLOSE_FINAL)/6_eco.spef GATE_REPORT=$@ $(PNR_CMD) $(PNR_FLAGS) scripts/slack_gate.tcl)
+close-slack-gate: $(CLOSE_FINAL)/6_eco_slack.rpt
+	@$(PYTHON) scripts/slack_gate.py --report $< --pending $(PENDING) \
+	  --setup-key lora_delta_close_setup --hold-key lora_delta_close_hold
+
 CLOSE_FINISH_INPUTS := $(CLOSE_FINAL)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON)
 $(CLOSE_FINAL)/lora_delta.gds: private FLOW := $(CLOSE_FINAL)
-$(CLOSE_FINAL)/lora_delta.gds: $(CLOSE_FINAL)/6_eco.odb FORCE
+$(CLOSE_FINAL)/lora_delta.gds: $(CLOSE_FINAL)/6_eco.odb close-slack-gate FORCE
 	$(call stage,finish,$(CLOSE_FINISH_INPUTS),env $(CLOSE_FINAL_ENV) $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
 
 close-layout: $(CLOSE_FINAL)/lora_delta.gds

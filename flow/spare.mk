@@ -14,7 +14,7 @@ SPARE_CONFIG := signoff/lora_delta_spare.toml
 SPARE_LAYOUT := $(SPARE_FINAL)/lora_delta
 SPARE_PLAN := flow/spare_plan.tcl
 
-.PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-layout spare-check \
+.PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-slack-gate spare-layout spare-check \
         spare-check-bad spare-measure-power spare-toggle-check spare-equiv spare-handoff spare-figures spare-signoff
 
 # Spare groups on release 1.3's restitched placement
@@ -73,9 +73,19 @@ $(SPARE_FINAL)/6_eco.odb: $(SPARE_SPEF_DIR)/FF.spef FORCE
 	$(call stage,close,$(SPARE_FINAL_INPUTS),env $(SPARE_FINAL_ENV) CLOSE_START=$(SPARE)/lora_delta.final.odb \
 	  CLOSE_SPEF_DIR=$(SPARE_SPEF_DIR) $(PNR_CMD) $(PNR_FLAGS) flow/close.tcl)
 
+# Setup and hold of the closed layout on its own extraction, against the pending list
+SPARE_SLACK_INPUTS := $(SPARE_FINAL)/6_eco.odb $(SPARE_FINAL)/6_eco.spef scripts/slack_gate.tcl $(CLOSE_COMMON)
+$(SPARE_FINAL)/6_eco_slack.rpt: private FLOW := $(SPARE_FINAL)
+$(SPARE_FINAL)/6_eco_slack.rpt: $(SPARE_FINAL)/6_eco.odb FORCE
+	$(call stage,slack,$(SPARE_SLACK_INPUTS),env FLOW_VTS="$(CLOSE_VTS)" GATE_DB=$(SPARE_FINAL)/6_eco.odb \
+	  GATE_SPEF=$(SPARE_FINAL)/6_eco.spef GATE_REPORT=$@ $(PNR_CMD) $(PNR_FLAGS) scripts/slack_gate.tcl)
+spare-slack-gate: $(SPARE_FINAL)/6_eco_slack.rpt
+	@$(PYTHON) scripts/slack_gate.py --report $< --pending $(PENDING) \
+	  --setup-key lora_delta_spare_setup --hold-key lora_delta_spare_hold
+
 SPARE_FINISH_INPUTS := $(SPARE_FINAL)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON) $(SPARE_SETTINGS)
 $(SPARE_FINAL)/lora_delta.gds: private FLOW := $(SPARE_FINAL)
-$(SPARE_FINAL)/lora_delta.gds: $(SPARE_FINAL)/6_eco.odb FORCE
+$(SPARE_FINAL)/lora_delta.gds: $(SPARE_FINAL)/6_eco.odb spare-slack-gate FORCE
 	$(call stage,finish,$(SPARE_FINISH_INPUTS),env $(SPARE_FINAL_ENV) $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
 
 spare-layout: $(SPARE_FINAL)/lora_delta.gds

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import decimal
 import glob
 import gzip
 import json
@@ -56,6 +57,9 @@ tracing_off -file "*/power_window.sv"
 
 
 PENDING_KEY = "lora_delta_measure_power"
+# The pending row passes the partial-load share alone, up to the figure that
+# it gives in these words
+PENDING_FIGURE = re.compile(r"(?<!\S)partial-load standard-cell power (\d+(?:\.\d+)?)% of full load\b")
 
 
 def stop(message):
@@ -194,6 +198,97 @@ def read_breakdown(path):
     return table
 
 
+# Standard-cell power of a run, mW, from its power report
+def read_cells(path):
+    if not os.path.isfile(path):
+        stop(f"missing power report {path}")
+    try:
+        with open(path) as handle:
+            groups = json.load(handle)
+        cells = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
+        clock = 1000 * groups["Clock"]["total"]
+        view = 1000 * groups["Macro"]["total"]
+    except (ValueError, KeyError, TypeError) as error:
+        stop(f"unparsed power report {path}: {error!r}")
+    return {"cells": cells, "clock": clock, "view": view}
+
+
+# Read the partial-load share that the pending row lets pass, None without a row
+def pending_partial(path):
+    if not os.path.isfile(path):
+        stop(f"missing pending list {path}")
+    with open(path) as handle:
+        rows = [line.strip() for line in handle if line.split()[:1] == [PENDING_KEY]]
+    if not rows:
+        return None
+    if len(rows) > 1:
+        stop(f"{len(rows)} rows {PENDING_KEY} in {path}, where one gives the figure")
+    match = PENDING_FIGURE.search(rows[0])
+    if not match:
+        stop(f"row {PENDING_KEY} in {path} gives no figure as 'partial-load standard-cell power N% of full load'")
+    return decimal.Decimal(match.group(1))
+
+
+# Judge the idle and partial-load shares of full load
+# A miss passes only where it is the partial-load share alone, and that share
+# at the row's digits is no more than the row's figure, since the row gives
+# the measured share to those digits.
+def judge(cells, stage, source, spares_passed, pending):
+    allowed = pending_partial(pending)
+    full = cells["workload"]
+    if full <= 0:
+        stop(f"full-load standard-cell power is {full:.3f} mW")
+    failures = []
+    shares = {}
+    for name, limit in (("idle", IDLE_LIMIT_PCT), ("partial", PARTIAL_LIMIT_PCT)):
+        shares[name] = 100 * cells[name] / full
+        passed = shares[name] <= limit
+        print(f"{'PASS' if passed else 'FAIL'} {name} power: standard cells {cells[name]:.2f} mW is "
+              f"{shares[name]:.1f}% of full load {full:.2f} mW (limit {limit:.0f}%), {stage}, {source}", flush=True)
+        if not passed:
+            failures.append(name)
+    if not spares_passed:
+        print("power check FAILED: " + ", ".join(failures + ["spare cells"]), flush=True)
+        return 1
+    if not failures:
+        if allowed is not None:
+            print(f"note: row {PENDING_KEY} in {pending} lists a partial-load miss that this layout does not have",
+                  flush=True)
+        print("power check passed", flush=True)
+        return 0
+
+    # Let the listed partial-load miss pass up to the row's figure
+    if allowed is None:
+        print(f"power check FAILED: {', '.join(failures)}, no row {PENDING_KEY} in {pending}", flush=True)
+        return 1
+    if "idle" in failures:
+        print(f"FAIL idle power: row {PENDING_KEY} in {pending} passes only the partial-load share", flush=True)
+        print("power check FAILED: " + ", ".join(failures), flush=True)
+        return 1
+    step = decimal.Decimal(1).scaleb(allowed.as_tuple().exponent)
+    share = decimal.Decimal(repr(shares["partial"])).quantize(step, rounding=decimal.ROUND_HALF_UP)
+    if share > allowed:
+        print(f"FAIL partial power: {share}% of full load is over the {allowed}% of row {PENDING_KEY} in {pending}",
+              flush=True)
+        print("power check FAILED: partial", flush=True)
+        return 1
+    print(f"power check OPEN: partial load {share}% of full load, listed as {PENDING_KEY} up to {allowed}% "
+          f"in {pending}", flush=True)
+    return 0
+
+
+# Judge the reports of an earlier measurement without running it again
+def judge_reports(reports, pending):
+    print(f"judging the power reports in {reports}, without simulation or analysis", flush=True)
+    cells = {}
+    for name in RUNS:
+        figures = read_cells(f"{reports}/{name}.json")
+        cells[name] = figures["cells"]
+        print(f"{name:10} cells {figures['cells']:8.2f} mW, clock {figures['clock']:8.2f} mW", flush=True)
+    print("spare cells: not judged, since the netlist is not read", flush=True)
+    return judge(cells, "from reports", reports, True, pending)
+
+
 def total(rows, **match):
     return sum(r["internal"] + r["switching"] + r["leakage"] for r in rows
                if all(r[key] == value for key, value in match.items()))
@@ -269,13 +364,19 @@ def main():
     parser.add_argument("--db", default="build/flow/lora_delta.final.odb")
     parser.add_argument("--spef", help="extracted parasitics; wires are estimated from placement when not given")
     parser.add_argument("--netlist", help="gate-level Verilog; written from the database when not given")
-    parser.add_argument("--router", required=True, help="command that runs an OpenROAD Tcl script")
-    parser.add_argument("--verilate", required=True, help="command that builds a simulation with Verilator's options")
+    parser.add_argument("--router", help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--verilate", help="command that builds a simulation with Verilator's options")
     parser.add_argument("--limits", default="signoff/lora_delta.limits.toml")
     parser.add_argument("--work", default="build/measure")
     parser.add_argument("--pending", default="signoff/pending",
-                        help="open items; a miss listed under lora_delta_measure_power is reported as open")
+                        help="open items; the partial-load miss listed under lora_delta_measure_power is reported as open")
+    parser.add_argument("--judge", metavar="REPORTS",
+                        help="judge the power reports already in this folder, and measure nothing")
     arguments = parser.parse_args()
+    if arguments.judge:
+        return judge_reports(arguments.judge, arguments.pending)
+    if not arguments.router or not arguments.verilate:
+        parser.error("--router and --verilate are needed to measure")
 
     work = arguments.work
     os.makedirs(f"{work}/reports", exist_ok=True)
@@ -412,8 +513,7 @@ def main():
     results = {}
     breakdowns = {}
     for name in RUNS:
-        with open(f"{reports}/{name}.json") as handle:
-            groups = json.load(handle)
+        figures = read_cells(f"{reports}/{name}.json")
         annotated = re.search(rf"run {name}:.*?\nsaif\s+(\d+)\nunannotated\s+(\d+)", log, re.S)
         if not annotated:
             stop(f"no activity annotation for {name} in {work}/power.log")
@@ -425,9 +525,8 @@ def main():
             for line in handle:
                 instance, master, density = line.split()
                 sram += sram_mw[master] * float(density) * period_ns * 1e-9 / 2
-        cell_mw = 1000 * (groups["Total"]["total"] - groups["Macro"]["total"])
-        results[name] = {"cells": cell_mw, "clock": 1000 * groups["Clock"]["total"], "sram": sram,
-                         "view": 1000 * groups["Macro"]["total"], "covered": covered}
+        results[name] = {"cells": figures["cells"], "clock": figures["clock"], "sram": sram,
+                         "view": figures["view"], "covered": covered}
         breakdown_path = f"{reports}/{name}.units.csv"
         if not os.path.isfile(breakdown_path):
             stop(f"missing breakdown {breakdown_path}")
@@ -452,33 +551,7 @@ def main():
     for name in ("idle", "partial"):
         print(f"{name} with the SRAM estimate: {with_sram[name]:.2f} mW is "
               f"{100 * with_sram[name] / with_sram['workload']:.1f}% of {with_sram['workload']:.2f} mW (estimate)")
-    failures = []
-    full = results["workload"]["cells"]
-    for name, limit in (("idle", IDLE_LIMIT_PCT), ("partial", PARTIAL_LIMIT_PCT)):
-        share = 100 * results[name]["cells"] / full
-        passed = share <= limit
-        print(f"{'PASS' if passed else 'FAIL'} {name} power: standard cells {results[name]['cells']:.2f} mW is "
-              f"{share:.1f}% of full load {full:.2f} mW (limit {limit:.0f}%), {stage}, {database}", flush=True)
-        if not passed:
-            failures.append(name)
-    if not spares_passed:
-        print("power check FAILED: " + ", ".join(failures + ["spare cells"]), flush=True)
-        return 1
-    if not failures:
-        print("power check passed", flush=True)
-        return 0
-
-    # Let a miss that is listed as open pass CI, and say so
-    listed = False
-    if os.path.isfile(arguments.pending):
-        with open(arguments.pending) as handle:
-            listed = any(line.split()[:1] == [PENDING_KEY] for line in handle)
-    if listed:
-        print(f"power check OPEN: {', '.join(failures)} missed, listed as {PENDING_KEY} in {arguments.pending}",
-              flush=True)
-        return 0
-    print("power check FAILED: " + ", ".join(failures), flush=True)
-    return 1
+    return judge({name: results[name]["cells"] for name in RUNS}, stage, database, spares_passed, arguments.pending)
 
 
 if __name__ == "__main__":
