@@ -36,6 +36,8 @@ endef
 include flow/handoff.mk
 
 # Release 1.2, the ECO on run R6
+# Its swap list names R6's cells as the RTL of commit 212679e synthesizes
+# them, so it runs at that commit and neither CI nor the release runs it here.
 include eco/eco.mk
 
 # Release 1.3, restitched and closed on sign-off's parasitics
@@ -215,9 +217,10 @@ CI_SIGNOFF_THREADS := 4
 CI_EARLY_THREADS := 2
 CI_BENCH_THREADS := 2
 
-CI_STEPS := signoff synth place finish bench-internal xcheck model-check \
-            early check measure-cells scan-shift equiv-final measure-power toggle-check \
-            eco eco-equiv close close-check spare spare-check spare-scan-shift spare-equiv
+CI_STEPS := signoff synth place finish bench-internal xcheck model-check transfer-pick \
+            slack-gate-bad power-check-bad early check measure-cells scan-shift equiv-final \
+            close close-check spare spare-check spare-scan-shift spare-equiv transfer-pick-netlist \
+            measure-power toggle-check
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -260,6 +263,16 @@ ci-xcheck:
 ci-model-check:
 	@$(CI_STEP) model-check $(MAKE) model-check
 
+ci-transfer-pick:
+	@$(CI_STEP) transfer-pick $(MAKE) transfer-pick
+
+# The gates' verdicts on made-up reports
+ci-slack-gate-bad:
+	@$(CI_STEP) slack-gate-bad $(MAKE) slack-gate-bad
+
+ci-power-check-bad:
+	@$(CI_STEP) power-check-bad $(MAKE) power-check-bad
+
 # Synthesis and layout, one stage after another
 ci-synth:
 	@$(CI_STEP) synth $(MAKE) synth
@@ -290,25 +303,12 @@ ci-scan-shift: ci-finish
 ci-equiv-final: ci-finish
 	@$(CI_STEP) equiv-final $(MAKE) -o $(NETLIST) equiv-final
 
-ci-measure-power: ci-finish
-	@$(CI_STEP) measure-power $(MAKE) -o $(FLOW)/lora_delta.gds measure-power
-
-ci-toggle-check: ci-measure-power
-	@$(CI_STEP) toggle-check $(MAKE) toggle-check
-
-# The ECO of release 1.2 on the finished layout, and its proof
-ci-eco: ci-finish
-	@$(CI_STEP) eco $(MAKE) -o $(FLOW)/lora_delta.gds eco-layout
-
-# The proof of the synthesized netlist runs in one folder, so after equiv-final
-ci-eco-equiv: ci-eco ci-equiv-final
-	@$(CI_STEP) eco-equiv $(MAKE) -o $(FLOW)/lora_delta.gds -o $(ECO_BUILD)/lora_delta.gds -o $(NETLIST) eco-equiv
-
-# Release 1.3's restitched placement, and release 1.4's layout from it
-# through the spare stage and the closing stage on sign-off's parasitics, with
-# the spare check, the scan shift and the proof. The scan shift and the proof
-# each use one folder, so they follow the runs of R6 and the ECO. Release
-# 1.3's routed layout is built from its own commit.
+# Release 1.3's restitched placement, and the release layout from it through
+# the spare stage and the closing stage on sign-off's parasitics, with the
+# spare check, the scan shift, the proof, the table-transfer bench on its
+# netlist and its power. The scan shift and the proof each use one folder, so
+# they follow the runs of R6. Release 1.3's routed layout is built only for
+# the whole sign-off, which holds the release to its pins.
 ci-close: ci-place
 	@$(CI_STEP) close $(MAKE) -o $(FLOW)/3_place.odb close-place
 
@@ -324,8 +324,17 @@ ci-spare-check: ci-spare
 ci-spare-scan-shift: ci-spare ci-scan-shift
 	@$(CI_STEP) spare-scan-shift $(MAKE) scan-shift SCAN_NETLIST=$(SPARE_LAYOUT).final.v SCAN_CHAINS=$(CLOSE)/scan_chains.txt
 
-ci-spare-equiv: ci-spare ci-eco-equiv
+ci-spare-equiv: ci-spare ci-equiv-final
 	@$(CI_STEP) spare-equiv $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds -o $(NETLIST) spare-equiv
+
+ci-transfer-pick-netlist: ci-spare
+	@$(CI_STEP) transfer-pick-netlist $(MAKE) transfer-pick-netlist TRANSFER_NETLIST=$(SPARE_LAYOUT).final.v
+
+ci-measure-power: ci-spare
+	@$(CI_STEP) measure-power $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-measure-power
+
+ci-toggle-check: ci-measure-power
+	@$(CI_STEP) toggle-check $(MAKE) spare-toggle-check
 
 # Whole sign-off of the release, release 1.4's layout with spares (flow/spare.mk)
 # The hand-off views are built first, since sign-off holds the committed

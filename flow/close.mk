@@ -158,7 +158,8 @@ close-clock-report: $(CLOSE_FINAL)/lora_delta.gds
 CLOSE_CELL_GOALS := --max-cells 92000 --max-delay-cells 6000
 
 # Whole sign-off of release 1.3, after R7 (which [frozen] starts from) and
-# the closed layout are built
+# the closed layout are built. R7 is release 1.2's ECO, so this runs at
+# commit 212679e.
 close-signoff: eco-layout close-layout
 	$(MAKE) close-measure-power
 	$(MAKE) close-toggle-check
