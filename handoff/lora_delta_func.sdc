@@ -35,8 +35,8 @@ set_load 5 [all_outputs]
 if {![info exists handoff_corner]} {
   set handoff_corner ss
 }
-set clk_arrival [dict get {ss 355.8 tt 280.4 ff 240.5} $handoff_corner]
-set ring_clk_arrival [dict get {ss 140.3 tt 110.2 ff 94.1} $handoff_corner]
+set clk_arrival [dict get {ss 327.6 tt 254.7 ff 215.9} $handoff_corner]
+set ring_clk_arrival [dict get {ss 157.8 tt 124.6 ff 107.1} $handoff_corner]
 
 # clk: activation in
 set act_inputs [get_ports {act_tvalid act_tdata[*] act_tuser[*] act_tlast}]

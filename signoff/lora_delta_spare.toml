@@ -1,4 +1,4 @@
-# LoRA delta unit, release 1.4: release 1.3 with ECO spare cells in the base layers
+# LoRA delta unit, release 1.5: release 1.3's flow with ECO spare cells in the base layers
 include = "signoff/lora_delta.limits.toml"
 design = "design.json"
 
@@ -15,14 +15,14 @@ synth = "build/synth/lora_delta.v"
 def = "$layout/lora_delta.final.def"
 gds = "$layout/lora_delta.gds"
 
-# Release 1.4 drops into a chip built with release 1.3 (run R8). It starts
-# from release 1.3's restitched placement and adds the spare groups before
-# the clock tree, so the tree, routing and repair are built anew; only the
-# block's outline and pins are kept.
+# The release drops into a chip built with release 1.3 or 1.4. It starts
+# from release 1.3's restitched placement of this RTL (run R8's flow) and
+# adds the spare groups before the clock tree, so the tree, routing and
+# repair are built anew; only the block's outline and pins are kept.
 [frozen]
 start = "build/close/final/lora_delta.final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 keeps release 1.3's outline, pins and pin order; spare groups are added to its placement before the clock tree, which is built anew with the routing and repair"
+reason = "the release keeps the outline, pins and pin order of releases 1.3 and 1.4; spare groups are added to the restitched placement before the clock tree, which is built anew with the routing and repair"
 
 # Placed cells: release 1.3's bound of 92,000 with the 1,236 planned spare
 # cells on top (Specification, section Spare cells)
