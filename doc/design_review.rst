@@ -595,3 +595,56 @@ written. Row R53 was added later, from the hand-off views of run R9.
        minimum period of a clock exceeds its period.
      - ``make spare-handoff`` (read-back, minimum period lines),
        ``HANDOFF_BREAK=period`` (fails), runs B1 and R10 in the run table
+
+Release 1.5
+-----------
+
+Rows R54 to R56 come from release 1.4's layout and CI. Each was mended in
+release 1.5 and is covered by a check that fails on the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R54
+     - A token that waits uncounted for a new image is picked in the cycle
+       in which a table transfer invalidates its slot (a ring reset, or
+       ``SLOT_CTRL`` = 0 with new rank and scale in one transfer). The pick
+       reads the slot state one cycle late, and the reference count sees the
+       pick a cycle later still, so in that cycle the scheduler takes the new
+       rank and scale and the feeder drops the image. The token runs with
+       rank 16 on an image loaded for rank 5 (every output 0x7FC0), or on an
+       image that a refill overwrites.
+     - serious
+     - Handled. An uncounted token also needs its entry valid in the
+       current cycle, rank and scale are not taken over in a cycle in which
+       such a token can be picked, and the feeder sees the current slot
+       state. A drop needs the entry invalid in the current cycle, so it
+       cannot meet a pick.
+     - ``make transfer-pick`` on the RTL (8 and 4 lanes) and
+       ``make transfer-pick-netlist`` on the final netlist, both in CI; the
+       RTL of release 1.4 fails 9 of 378 cases
+   * - R55
+     - CI could not fail on negative slack: its sign-off step runs no timing
+       and the flow's stages report slack without stopping on it. R9 missed
+       setup at SS by 4.6 ps on the router's extraction and CI passed.
+     - serious
+     - Handled. A gate after the base flow's ECO stage and after each
+       closing stage reads the saved layout with its own extraction and
+       stops the flow on negative setup at SS or hold at FF, unless a row of
+       ``signoff/pending`` gives that miss and a figure it meets.
+     - ``make finish``, ``make spare-layout`` (in CI), ``make
+       slack-gate-bad``
+   * - R56
+     - The power check passed every miss whenever ``signoff/pending`` had
+       its row, whatever failed and by how much, so CI's base-flow layout
+       passed at 41.2% against a row of 40.5%.
+     - serious
+     - Handled. The row passes only the partial-load share, up to the share
+       it gives, and any other miss fails.
+     - ``make spare-measure-power`` (in CI), ``make power-check-bad``
