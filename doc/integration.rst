@@ -11,31 +11,30 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R10 (commit db37a1f), the layout of release
-1.4, from run R8 (commit 0a30a71), the layout of release 1.3, and from run R6
+The figures below come from run R11 (commit 3919e62), the layout of release
+1.5, from run R10 (commit db37a1f), the layout of release 1.4, and from run R6
 (commit a78775e), the layout of release 1.1, and every table names its run.
-R10 adds 1,236 spare cells (section Spare cells and metal ECOs) to R8's
-placement, whose scan chains are restitched by clock gate on R6's floorplan,
-pins and placement, and builds the clock tree, routing and repair anew; its
-closing stage closes hold and the through bus's cells on sign-off's
-parasitics (9,545 bus cells at RVT). Its outline, pins and pin order are
-release 1.3's, which sign-off holds it to, and those are release 1.2's, so
-you can place release 1.4 in a chip built with release 1.3 or 1.2. The
-tables of outline, pins and the supply grid keep R6's figures. "R10
-sign-off" is the whole sign-off run on R10 and "R10 power" its power
-measurement (``make spare-measure-power``); "R8 sign-off" and "R8 power" are
-the same for R8 (the run record Power of the routed layout, section Run R8).
-"R10 layout" is a query on R10's routed database with sign-off's parasitics
-and the block's own SDC, made one corner at a time (``make spare-figures``),
-and "R8 layout" the same query on R8 (``make close-figures`` and ``make
-close-clock-report``). "R6 layout" is the same kind of query on R6 with the
-flow's extraction.
+R11 runs release 1.4's flow on the RTL of release 1.5 from synthesis on: the
+base flow's floorplan, pins and placement, the scan chains restitched by clock
+gate, 1,236 spare cells (section Spare cells and metal ECOs), and a new clock
+tree, routing and repair. Its closing stage closes hold and the through bus's
+cells on sign-off's parasitics (9,463 bus cells at RVT). Its outline, pins and
+pin order are those of releases 1.4, 1.3 and 1.2, which sign-off holds it to,
+so you can place release 1.5 in a chip built with any of them. The tables of
+outline, pins and the supply grid keep R6's figures. "R11 power" is the power
+measurement on R11 (``make spare-measure-power``), and "R11 sign-off" is
+sign-off's timing and electrical checks on R11. "R10 sign-off" is the whole
+sign-off run on R10. "R11 layout" is a query on R11's routed database with
+sign-off's parasitics and the block's own SDC, made one corner at a time
+(``make spare-figures``), and "R10 layout" the same query on R10. "R6 layout"
+is the same kind of query on R6 with the flow's extraction.
 
 The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
 RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
 abstract blocks those layers over the whole die as it does M1 to M9.
 The unit is not signed off yet, because partial-load power misses its target
-(see Open items and estimates).
+and two port registers of the through bus lie outside the specification's
+30 ps window at SS (see Open items and estimates).
 
 Outline and placement
 ---------------------
@@ -48,7 +47,7 @@ Outline and placement
    "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
    "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
    "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
-   "standard cells", "88,955 after routing, 1,236 of them spares (3,356 delay cells), taps and fill not counted", "R10 layout"
+   "standard cells", "88,495 after routing, 1,236 of them spares (2,843 delay cells), taps and fill not counted", "R11 layout"
    "signal layers", "M2 to M7", "R6 layout"
    "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
@@ -131,31 +130,32 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R10 layout
+.. csv-table:: Through-bus margins across an abutment, run R11 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+34.0 ps", "+64.8 ps", "98.8 ps"
-   "hold at FF", "+21.0 ps", "+13.6 ps", "34.6 ps"
+   "setup at SS", "+19.0 ps", "+31.2 ps", "50.2 ps"
+   "hold at FF", "+27.1 ps", "+7.4 ps", "34.5 ps"
 
-Releases 1.2 to 1.4 spend most of the bus's setup margin on RVT cells (the
-sum was 240.1 ps at SS in R6, 103.4 ps in R7 and 102.7 ps in R8 under the
-same query), so keep the east unit's mean clock arrival within 34 ps after
-and 98 ps before the west unit's. Where units of different releases abut,
-add the west unit's ``thru_out`` margins to the east unit's ``thru_in``
-margins: R8 (release 1.3) has +34.9 and +28.4 ps at ``thru_out`` and +67.8
-and +13.1 ps at ``thru_in``, R7 (release 1.2) +39.1 and +29.9 ps and +64.3
-and +9.2 ps (setup at SS, then hold at FF).
+Releases 1.2 to 1.5 spend most of the bus's setup margin on RVT cells, and
+R11's placement and tree leave less of it than R10 did (98.8 ps), so keep
+the east unit's mean clock arrival within 34 ps after and 50 ps before the
+west unit's. Where units of different releases abut, add the west unit's
+``thru_out`` margins to the east unit's ``thru_in`` margins: R10 (release
+1.4) has +34.0 and +21.0 ps at ``thru_out`` and +64.8 and +13.6 ps at
+``thru_in``, R8 (release 1.3) +34.9 and +28.4 ps and +67.8 and +13.1 ps, R7
+(release 1.2) +39.1 and +29.9 ps and +64.3 and +9.2 ps (setup at SS, then
+hold at FF).
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, runs R6, R8 and R10 layouts
+.. csv-table:: Clock inputs, runs R6 and R11 layouts
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
-   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,728 buffers from the core centre"
-   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "34 buffers beside the ring logic in the west half"
+   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,648 buffers from the core centre"
+   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "55 buffers beside the ring logic in the west half"
 
 Both clocks carry 25 ps setup and 8 ps hold uncertainty. The insertion delays
 below run from the clock pin, driven by a BUFx2 as the SDC assumes, to the
@@ -165,24 +165,29 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R10 layout
+.. csv-table:: Insertion delay of ``clk``, run R11 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "331.6 / 358.3 / 379.8", "48.2", "291.2 / 297.1 / 303.0", "61.1 (55.2 to 67.0)"
-   "TT, 0.7 V, 25 °C", "261.8 / 283.1 / 300.6", "38.8", "230.0 / 234.0 / 240.8", "49.1 (42.2 to 53.1)"
-   "FF, 0.77 V, 0 °C", "224.7 / 243.4 / 259.7", "35.1", "197.1 / 200.5 / 207.8", "42.9 (35.5 to 46.3)"
+   "SS, 0.63 V, 100 °C", "293.0 / 330.3 / 354.1", "61.1", "267.3 / 274.5 / 281.0", "55.8 (49.2 to 62.9)"
+   "TT, 0.7 V, 25 °C", "228.9 / 257.4 / 276.3", "47.4", "209.5 / 213.9 / 218.5", "43.5 (38.9 to 47.9)"
+   "FF, 0.77 V, 0 °C", "194.7 / 218.7 / 237.1", "42.4", "178.3 / 181.5 / 186.8", "37.2 (31.9 to 40.3)"
 
 The register figures cover the 23,213 functional flops and the SRAM figures
 the 20 macros; the 144 spare flops, whose clock pins are on tie cells, are
-left out. R8 under the same query gave 359.6, 284.6 and 244.9 ps of mean
-insertion and 50.8, 42.3 and 40.4 ps of spread, and R7 359.6, 284.6 and
-245.0 ps and 47.7, 38.0 and 33.8 ps. The through bus's 1,025 stage 1
-registers are clocked ahead of the mean on purpose, 9.8 to 26.6 ps at SS and
-11.4 to 18.7 ps at FF in R10, which gives their inputs' hold check that time
-in place of delay cells. Every port register of ``clk`` is within 26.6 ps of
-the mean at SS and 18.7 ps at FF in R10 (24.5 and 22.2 ps in R8), inside the
-specification's 30 ps (sign-off allows 41.7 ps).
+left out. R11's mean insertion is 28.0 ps shorter at SS than R10's
+(358.3 ps), so a chip that mixes the two releases balances its tree to each
+unit's own figure. The through bus's 1,025 stage 1 registers are clocked
+ahead of the mean on purpose, 6.3 to 37.3 ps at SS and 4.5 to 23.9 ps at FF
+in R11, which gives their inputs' hold check that time in place of delay
+cells. Every port register of ``clk`` is within 23.9 ps of the mean at FF in
+R11, inside the specification's 30 ps, but two of them miss it at SS. The
+registers of bits 36 and 47 of the bus's slice 1 arrive 37.2 and 37.3 ps
+ahead of the mean at SS, because R11's placement put them at (5.5, 89.1) um,
+67 um from their pins, where the tree gives each a leaf buffer of its own.
+Every other port register is within 25.6 ps at SS (R10: 26.6 ps for all).
+Sign-off allows 41.7 ps and passes, and the miss is listed among the pending
+items (see Open items and estimates).
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -194,13 +199,13 @@ low until the table has crossed. ``ring_clk`` can stop outside a reset once the
 crossing bound has passed since the last ring write. The status registers then
 keep their last snapshot.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R10 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R11 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "140.1 / 143.1 / 146.4", "6.2"
-   "TT", "109.8 / 112.6 / 115.5", "5.6"
-   "FF", "93.6 / 96.4 / 99.1", "5.5"
+   "SS", "156.1 / 157.8 / 160.1", "4.1"
+   "TT", "122.9 / 124.9 / 127.1", "4.2"
+   "FF", "105.3 / 107.4 / 110.2", "4.9"
 
 Port timing
 -----------
@@ -216,36 +221,34 @@ the worst hold at FF, with a minimum delay of zero outside the unit. Each
 figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
 outputs' too.
 
-.. csv-table:: Port margins, runs R10 and R8 layouts
-   :header: "ports", "budget outside the unit", "setup slack at SS, R10 (R8)", "hold slack at FF, R10 (R8)"
+.. csv-table:: Port margins, runs R11 and R10 layouts
+   :header: "ports", "budget outside the unit", "setup slack at SS, R11 (R10)", "hold slack at FF, R11 (R10)"
    :widths: 28, 20, 26, 26
 
-   "``act_*`` inputs", "333 ps", "+98.3 ps (+97.0)", "+4.2 ps (+3.0)"
-   "``act_tready``", "333 ps", "+129.3 ps (+111.6)", "+75.1 ps (+75.1)"
-   "``delta_tready``", "333 ps", "+96.4 ps (+94.0)", "+33.8 ps (+33.3)"
-   "``delta_*`` outputs", "333 ps", "+118.6 ps (+89.9)", "+23.3 ps (+24.0)"
-   "``feed_*`` inputs", "458 ps", "+36.1 ps (+33.7)", "+4.0 ps (+2.9)"
-   "``feed_tready``", "458 ps", "+130.4 ps (+132.5)", "+44.7 ps (+33.2)"
-   "``thru_in_*``", "417 ps", "+64.8 ps (+67.8)", "+13.6 ps (+13.1)"
-   "``thru_out_*``", "417 ps", "+34.0 ps (+34.9)", "+21.0 ps (+28.4)"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,105.3 ps (+2,099.2)", "+30.4 ps (+24.8)"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,498.6 ps (+2,505.5)", "+55.8 ps (+57.3)"
+   "``act_*`` inputs", "333 ps", "+135.8 ps (+98.3)", "+3.3 ps (+4.2)"
+   "``act_tready``", "333 ps", "+214.6 ps (+129.3)", "+77.1 ps (+75.1)"
+   "``delta_tready``", "333 ps", "+84.9 ps (+96.4)", "+36.2 ps (+33.8)"
+   "``delta_*`` outputs", "333 ps", "+106.9 ps (+118.6)", "+29.5 ps (+23.3)"
+   "``feed_*`` inputs", "458 ps", "+29.9 ps (+36.1)", "+12.5 ps (+4.0)"
+   "``feed_tready``", "458 ps", "+134.9 ps (+130.4)", "+51.9 ps (+44.7)"
+   "``thru_in_*``", "417 ps", "+31.2 ps (+64.8)", "+7.4 ps (+13.6)"
+   "``thru_out_*``", "417 ps", "+19.0 ps (+34.0)", "+27.1 ps (+21.0)"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,069.0 ps (+2,105.3)", "+37.0 ps (+30.4)"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,471.1 ps (+2,498.6)", "+51.1 ps (+55.8)"
 
-R10's clock tree, repair and wires are its own, so every row moved from R8.
-The ``delta_*`` outputs' setup margin, which fell from +119.4 ps in R7 to
-+89.9 ps in R8, is +118.6 ps in R10, and ``act_tready``'s +129.3 ps (R7
-+127.3). The ``thru_out_*`` hold margin fell from +28.4 to +21.0 ps, which
-narrows the abutment window above.
+R11's placement, clock tree, repair and wires are its own, so every row moved
+from R10. The through bus's setup margins fell most, which narrows the
+abutment window above.
 
-The inputs' hold margins are small on purpose. Releases 1.3 and 1.4 pad an input path
+The inputs' hold margins are small on purpose. Releases 1.3 to 1.5 pad an input path
 only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
 outside the unit from the mean arrival, so an input's minimum budget of zero
 is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
 arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (82.1 ps together at FF) bound the ``ring_clk``
-skew between two consecutive units on the ring.
+of ``ring_out`` and ``ring_in`` (88.1 ps together at FF in R11) bound the
+``ring_clk`` skew between two consecutive units on the ring.
 
 Resets
 ------
@@ -308,9 +311,9 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.30", "0.00", "2.30", "3.3", "R10 power"
-   "partial load", "14.93", "1.94", "16.87", "24.1", "R10 power"
-   "full load (workload)", "36.83", "5.74", "42.57", "60.8", "R10 power"
+   "idle", "2.24", "0.00", "2.24", "3.2", "R11 power"
+   "partial load", "15.30", "1.94", "17.24", "24.6", "R11 power"
+   "full load (workload)", "36.43", "5.74", "42.17", "60.2", "R11 power"
    "IR-drop load, SRAMs at full rate", "34.4", "76.7", "111.1", "158.7", "R10 sign-off"
 
 IR drop
@@ -352,9 +355,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.30", "1.96", "6.2 %", "at most 15 %, met", "R10 power"
-   "partial load", "14.93", "4.56", "40.5 %", "at most 40 %, missed", "R10 power"
-   "full load", "36.83", "11.50", "100 %", "reference", "R10 power"
+   "idle", "2.24", "1.89", "6.1 %", "at most 15 %, met", "R11 power"
+   "partial load", "15.30", "4.82", "42.0 %", "at most 40 %, missed", "R11 power"
+   "full load", "36.43", "11.00", "100 %", "reference", "R11 power"
 
 Scan
 ----
@@ -365,7 +368,7 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, runs R8 and R10 layouts
+.. csv-table:: Scan chains, runs R8, R10 and R11 layouts
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
@@ -374,9 +377,9 @@ and a chain of odd length returns its input inverted.
    "15", "``ring_clk``", "205", "inverted"
 
 Release 1.3 orders each chain by clock gate: the flops behind one gate follow
-one another, ordered by location, and a chain changes gate at 492 of the
-23,418 flops, so neighbours share a clock branch and the shift path needs
-almost no delay cells (188 in R8, against 9,173 in R7). The chain lengths
+one another, ordered by location, and a chain changes gate at 491 of the
+23,418 flops in R11, so neighbours share a clock branch and the shift path
+needs almost no delay cells (188 in R8). The chain lengths
 are those of earlier releases.
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. The clock
@@ -394,27 +397,25 @@ the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R10 layout
+.. csv-table:: ``scan_en`` timing, run R11 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+153.2 ps", "a ring output register"
-   "hold at SS", "+45.0 ps", "a register of the status snapshot in the crossing"
-   "hold at FF", "+29.0 ps", "a register of the status snapshot in the crossing"
+   "setup at SS", "+199.0 ps", "a ring output register"
+   "hold at SS", "+69.6 ps", "a register of the activation buffer's drop counter"
+   "hold at FF", "+45.2 ps", "an activation input port register"
 
-R8 under the same query gave +209.9, +36.7 and +22.9 ps, and R7 +184.6,
-+45.8 and +24.0 ps. The table of
-release 1.2 came from a query of R6 on the flow's extraction (+131.4, +45.0
-and +24.3 ps). A shift simulation on the final netlist passed all 16 chains
-in R6, R7, R8 and R10 (the run record Scan shift simulation for R6 to R8,
-``make scan-shift`` on R10's final netlist). Capture is not
-simulated.
+R10 under the same query gave +153.2, +45.0 and +29.0 ps. A shift simulation
+on the final netlist passed all 16 chains in R6, R7, R8 and R10 (the run
+record Scan shift simulation for R6 to R8, ``make scan-shift`` on R10's final
+netlist). Capture is not simulated.
 
 Spare cells and metal ECOs
 --------------------------
 
-Release 1.4 places 1,236 spare cells in 78 groups in the unit's base layers,
-so that you can fix its logic after tape-out with metal and via masks only.
+Releases 1.4 and 1.5 place 1,236 spare cells in 78 groups in the unit's base
+layers, so that you can fix its logic after tape-out with metal and via masks
+only.
 The specification, section Spare cells, gives the plan, the group size and
 the distance bound. Every cell is LVT and carries the suffix
 ``_ASAP7_75t_L``.
@@ -490,11 +491,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R10 (release 1.4) are built and pass the read-back. The LEF, Liberty and SDC files are
+run R11 (release 1.5) are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R10
+.. csv-table:: Hand-off views, run R11
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -515,31 +516,31 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (824.8 ps at SS, 641.7 ps at TT and 593.4 ps at FF in R10; 806.6,
-628.1 and 578.0 ps in R8). The early times of
+25 ps (814.1 ps at SS, 636.3 ps at TT and 589.0 ps at FF in R11, against
+824.8, 641.7 and 593.4 ps in R10). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R10 models agree with it to within 0.6 ps. The
-abstract of release 1.4 is the same file as those of releases 1.3 and 1.2.
+``ring_clk``, and the R11 models agree with it to within 0.8 ps. The
+abstract of release 1.5 is the same file as those of releases 1.4, 1.3 and
+1.2.
 
-The internal paths are signed off inside the unit (setup +31.3 ps at SS,
-hold +4.6 ps at FF, R10 sign-off). The models are written from the flow's
+The internal paths are signed off inside the unit (setup +28.5 ps at SS,
+hold +3.8 ps at FF, R11 sign-off). The models are written from the flow's
 own extraction, whose wires are slower than those of sign-off's extraction,
-so the minimum period of ``clk`` in the SS model, 824.8 ps, leaves 8.2 ps of
-the 833 ps (the through bus's stage 1 to stage 2 path, at RVT by slack on
-sign-off's parasitics). The first layout with spares, R9, gave 837.6 ps here,
-over the clock period, because of a string of repair buffers on that path;
-release 1.4's closing stage takes such strings out (the run table, section
-Release 1.4).
+so the minimum period of ``clk`` in the SS model, 814.1 ps, leaves 18.9 ps
+of the 833 ps. The closing stage takes out strings of repair buffers that
+once pushed this figure over the clock period (837.6 ps in R9, the run table,
+section Release 1.4).
 
 The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
 count every port budget from the mean clock arrival at the registers, the
 midpoint of the early and late arrival. They hold that arrival as a figure for
-each corner, which matches the register mean of section Clocks to within
-0.1 ps. The block's own SDC, which the layout and sign-off use and which gives
-the margins of section Port timing, names a reference register instead, and
+each corner, taken on the flow's extraction, so it lies up to 2.8 ps below
+the register mean of section Clocks (327.6 against 330.3 ps at SS in R11).
+The block's own SDC, which the layout and sign-off use and which gives the
+margins of section Port timing, names a reference register instead, and
 the timer derates that register's arrival, late for the maximum delays and
 early for the minimum delays. The inputs therefore show more setup and hold
 slack under the hand-off SDC than in section Port timing, and the outputs
@@ -560,37 +561,40 @@ it moves in the tables above, each of which names its run.
 
 The whole sign-off run on R10 gives SIGNOFF PASS with every check, both the
 run that wrote the record and the run with the release bars, and both
-compared the lock (the run record Whole sign-off runs, section Run R10). The unit is not signed off while
-partial-load power misses its target, and that miss is listed with its figure
-among the pending items of the sign-off configuration.
+compared the lock (the run record Whole sign-off runs, section Run R10). On
+R11, sign-off's timing and electrical checks pass (36 of 36 and 13 of 13
+items). The unit is not signed off while partial-load power and the
+port-register window at SS miss their targets, and both misses are listed
+with their figures among the pending items of the sign-off configuration.
 
 .. csv-table:: Open items and estimates
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "40.5 % of full load (at most 40 %)", "R10 power"
-   "sign-off", "not signed off while partial-load power is open", "placement, electrical, timing and IR drop pass", "R10 sign-off"
+   "partial-load power", "open, target missed", "42.0 % of full load (at most 40 %)", "R11 power"
+   "port-register window", "open, specification's 30 ps missed at SS", "37.3 ps at SS, 23.9 ps at FF (sign-off's 41.7 ps passes)", "R11 layout"
+   "sign-off", "not signed off while partial-load power and the port-register window are open", "placement, electrical, timing and IR drop pass", "R10 sign-off"
    "scan", "capture not simulated", "16 of 16 chains shift on R10", "R10"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R10 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R10 power"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R11 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R11 power"
    "IR drop", "estimate, SRAMs at the full-rate figures", "0.65 % VDD, 0.70 % VSS", "R10 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R10"
-   "glitch power", "left out, zero-delay activity", "not measured", "R10 power"
-   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R10"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R11"
+   "glitch power", "left out, zero-delay activity", "not measured", "R11 power"
+   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R11"
+   "metal ECOs with spares", "no trial ECO, no timing budget for an ECO net, no bound for a spare flop's clock branch or a weak functional driver, groups placed by the tile rule", "design review rows R37, R39, R41, R44 to R46 and R49", "R11"
 
-Partial load misses because of what it shares with full load. The through bus
-carries the neighbour's traffic in both runs and draws about 5.0 mW in each,
-and with the 1.68 mW clock trunk above the gates the fixed part of partial
-load comes to 7.28 mW in R10. A decode lane adds 3.82 mW with its share of
-the common units and a lane of the full load 3.68 mW, so the share reaches
-40 % only with a fixed part under about 7.0 mW. Release 1.1 took 0.5 mW out
-of the fixed part, most of it in the clock trunk, release 1.2 another
-0.2 mW, with the bus's cells at RVT, and release 1.3 0.1 mW, with the bus's
-large repeaters sized down. Release 1.4 left the fixed part as it was (7.27
-mW in R8); its decode lane draws 0.06 mW less than R8's (3.88 mW), which
-took partial load from 15.03 to 14.93 mW. That 0.06 mW was not traced to
-cells. The largest part
-left is the switching of the bus's 1,024 wires across the die (about 2.3 mW),
-which spacing the wires or rebuilding their repeaters did not lower. The run
-record Power of the routed layout, sections Release 1.1 to Release 1.3,
-gives the breakdown and every lever that was tried.
+Partial load misses because of what it shares with full load and because of
+the clock trees of its two busy lanes. The through bus carries the
+neighbour's traffic in both runs and draws about 5.1 mW in each. The fixed
+part of partial load, the idle power (2.24 mW, of which the free-running
+clock trunk draws 1.61 mW) and the bus's traffic (5.06 mW), comes to 7.30 mW
+in R11. A decode lane adds 4.00 mW with its share of the common units and a
+lane of the full load 3.63 mW, so the share reaches 40 % only with a fixed
+part under about 6.1 mW. The gated clock trees of lanes 0 and 1, the two
+lanes of the partial run, draw 2.15 mW in partial load in R11 (R10:
+1.86 mW), because each lane's flops spread over 100 to 170 um of the die's
+width and its tree follows the placement. The largest single part of the
+fixed part is the switching of the bus's 1,024 wires across the die (about
+2.3 mW), which spacing the wires or rebuilding their repeaters did not
+lower. The run record Power of the routed layout gives the breakdown and
+every lever that was tried.

@@ -777,16 +777,16 @@ A region is a set of units found by the leading part of their instance names.
 Cells of no unit (repair and hold buffers and the top-level synthesized
 cells) belong to no region, and the groups of region ``core`` serve them
 where no unit's group reaches. The group counts below are those that the
-spare stage gives on release 1.3's placement.
+spare stage gives on the placement of run R11.
 
 ====================== ================================ ========== ============ ======
 Region                 Instances                        Group      Flops on     Groups
 ====================== ================================ ========== ============ ======
 ``lane0`` to ``lane7`` ``lane[0]`` to ``lane[7]``       full       ``clk``      50
-``xbar``               ``arbiter``, ``banks``           full       ``clk``      4
-``sched``              ``sched``, ``crossing``,         full       ``clk``      5
+``xbar``               ``arbiter``, ``banks``           full       ``clk``      3
+``sched``              ``sched``, ``crossing``,         full       ``clk``      7
                        ``core_reset``
-``feed``               ``feed``                         full       ``clk``      5
+``feed``               ``feed``                         full       ``clk``      4
 ``act``                ``activation``, ``collector``    full       ``clk``      5
 ``ring``               ``ring``, ``ring_reset``,        full       ``ring_clk`` 2
                        ``slots``
@@ -794,7 +794,7 @@ Region                 Instances                        Group      Flops on     
 ``core``               cells of no unit                 full       ``clk``      1
 ====================== ================================ ========== ============ ======
 
-Lanes 0 to 7 get 7, 4, 7, 7, 5, 7, 6 and 7 groups. The ``xbar`` groups stand
+Lanes 0 to 7 get 7, 5, 9, 6, 7, 5, 6 and 5 groups. The ``xbar`` groups stand
 in the crossbar and arbiter band above the macros. The ring's spare flops are
 clocked by ``ring_clk`` once used, and they are the only spare flops that a
 ring fix may take. The through bus's two-cycle latency is fixed by the
@@ -808,14 +808,14 @@ stage then measures, for every logic cell, the distance to the nearest spare
 of each kind that the cell needs. While a cell lies beyond 75 um, it adds a
 group at the centre of the uncovered cells of that cell's tile, named after
 the region that holds most of them (``core`` where none does, ``ring`` for a
-ring cell). On release 1.3's placement this added ``spare_core_0`` for 377
-cells of no unit in the south-west corner (up to 104.6 um away) and
-``spare_ring_1`` for one ring cell 126.6 um from ``spare_ring_0``. The
+ring cell). On R11's placement this added ``spare_core_0`` for 505 cells in
+the south-west corner (up to 112.1 um away) and ``spare_ring_1`` for two ring
+cells there (up to 161.8 um away). The
 planning bound is 14 um inside the check's 89 um, which covers the
-legaliser's displacement (10.7 um at most) and the cells that the tree and
-repair stages add beside their nets. The groups are legalised into free
-sites with every design cell held. The
-instance names are ``spare_<region>_<group>_<kind>_<index>`` (for example
+legaliser's displacement (6.3 um at most on R11, 10.7 um on R10) and the
+cells that the tree and repair stages add beside their nets. The groups are
+legalised into free sites with every design cell held. The instance names
+are ``spare_<region>_<group>_<kind>_<index>`` (for example
 ``spare_lane3_1_nand2_0``), with the groups of a region numbered from west to
 east. The tie cell of a group is ``spare_<region>_<group>_tie_0``, and its
 output drives the tie net ``spare_<region>_<group>_lo``. Every spare and every
@@ -887,9 +887,9 @@ Routing                         78 tie nets, each short and inside its group.
                                 The outputs are unconnected.
 Power                           Leakage only, at every load, because no spare
                                 input is on a switching net and none is on a
-                                clock net. On run R10 their leakage is 1.54 uW
+                                clock net. On run R11 their leakage is 1.54 uW
                                 at TT at every load.
-Standard cells of the layout    88,955 on run R10, of which 1,236 spares
+Standard cells of the layout    88,495 on run R11, of which 1,236 spares
 =============================== ===============================================
 
 Checks
@@ -927,7 +927,7 @@ spare flops and the sum (23,418, 144 and 23,562). The cell check counts the
 spares among the standard cells, with a goal of at most 93,236, release 1.3's
 92,000 with the 1,236 spares on top. Its clock-gating share counts the 144
 unused spare flops as ungated, because their clocks end at a tie cell, and
-comes to 99.3 % of the flops on run R10 (23,392 of 23,562, at least
+comes to 99.3 % of the flops on run R11 (23,392 of 23,562, at least
 92 %).
 
 Power

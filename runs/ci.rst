@@ -29,29 +29,33 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "signoff", "sign-off of the sources (lock, design, bench, coverage and mutants) into ``build/ci/signoff``", "at once", "4"
    "bench-internal", "the testbench with the checks inside the unit", "at once", "2"
    "xcheck", "the four-state reset run", "at once", "1"
+   "transfer-pick", "the table-transfer bench on the RTL with 8 and 4 lanes", "at once", "2"
+   "slack-gate-bad", "the slack gate on made-up reports and pending rows", "at once", "1"
+   "power-check-bad", "the power check on made-up reports and pending rows", "at once", "1"
    "model-check", "the reference model's directed check", "at once", "1"
    "synth", "synthesis", "at once", "4"
    "place", "floorplan, scan replacement and placement", "synth", "8"
-   "finish", "clock trees, routing, repair, final database and GDS", "place", "8"
+   "finish", "clock trees, routing, repair, the slack gate, final database and GDS", "place", "8"
    "early", "``signoff run --early`` on the placed DEF, into ``build/ci/early``", "place", "2"
    "check", "floorplan and scan targets of the placed design", "place", "1"
    "measure-cells", "SLVT share and clock gating of the final layout", "finish", "1"
    "scan-shift", "shift through all 16 chains of the final netlist", "finish", "2"
    "equiv-final", "equivalence of the final netlist with the RTL", "finish", "4"
-   "measure-power", "idle, partial and full-load power of the final layout", "finish", "3"
-   "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
-   "eco", "the release 1.2 ECO on the final layout, and its final database and GDS", "finish", "8"
-   "eco-equiv", "equivalence of the ECO's final netlist with the RTL", "eco, equiv-final", "4"
    "close", "release 1.3's chains restitched on R6's placement", "place", "8"
    "close-check", "chain rules on release 1.3's restitched placement", "close", "1"
-   "spare", "release 1.4's layout: spare stage, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``) and the closing stage", "close", "8, then 4"
-   "spare-check", "the spares of release 1.4's final layout against the plan", "spare", "8"
-   "spare-scan-shift", "shift through all 16 chains of release 1.4's final netlist", "spare, scan-shift", "2"
-   "spare-equiv", "equivalence of release 1.4's final netlist with the RTL", "spare, eco-equiv", "4"
+   "spare", "the release layout: spare stage, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``), the closing stage and the slack gate", "close", "8, then 4"
+   "spare-check", "the spares of the release layout against the plan", "spare", "8"
+   "spare-scan-shift", "shift through all 16 chains of the release layout's final netlist", "spare, scan-shift", "2"
+   "spare-equiv", "equivalence of the release layout's final netlist with the RTL", "spare, equiv-final", "4"
+   "transfer-pick-netlist", "the table-transfer bench on the release layout's final netlist", "spare", "4"
+   "measure-power", "idle, partial and full-load power of the release layout, held to its pending row", "spare", "3"
+   "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
 
-Since release 1.4 the close step builds only release 1.3's restitched
-placement, which release 1.4 starts from; release 1.3's routed layout, its
-scan shift and its proof are built from its own commit (2964831).
+The close step builds only the restitched placement that the release
+layout starts from. Since release 1.5 power is measured on the release
+layout, whose figure the pending row gives, and no longer on R6, and release
+1.2's ECO and its proof are left out: its swap list names the cells of R6 as
+commit 212679e synthesizes them, so it runs at that commit.
 
 The flow runs as one chain (synth, place, finish), so no stage runs twice or
 beside itself. A step that reads a database of the flow calls make with
@@ -382,3 +386,47 @@ in seconds from the start of ``make ci``:
    "spare-check", "1,031", "1,034", "3", "pass"
    "spare-scan-shift", "1,031", "1,040", "9", "pass"
    "spare-equiv", "1,031", "1,057", "26", "pass"
+
+Clean run of release 1.5
+------------------------
+
+CI ran on a clean clone of commit 3919e62 (R11's hand-off views) with an
+empty ``build/`` and an empty ``HOME``, through ``.ci/run``, with nothing
+else of weight on the machine. ``make ci`` took 1,688 s and passed (CI PASS).
+The spare step built R11 byte for byte (the final DEF and the synthesized
+netlist have the sums of the project folder's build), and the whole sign-off
+run of R11 was then made in the same clone (the record of the whole sign-off
+runs, section Run R11). The times, in seconds from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start (s)", "end (s)", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "1", "1", "pass"
+   "slack-gate-bad", "0", "2", "2", "pass"
+   "power-check-bad", "0", "2", "2", "pass"
+   "model-check", "0", "13", "13", "pass"
+   "transfer-pick", "0", "15", "15", "pass"
+   "synth", "0", "25", "25", "pass"
+   "bench-internal", "0", "69", "69", "pass"
+   "place", "25", "76", "51", "pass"
+   "check", "76", "84", "8", "pass"
+   "close", "76", "87", "11", "pass"
+   "close-check", "87", "95", "8", "pass"
+   "finish", "76", "369", "293", "pass"
+   "measure-cells", "369", "376", "7", "pass"
+   "scan-shift", "369", "378", "9", "pass"
+   "equiv-final", "369", "399", "30", "pass"
+   "signoff", "0", "468", "468", "pass"
+   "early", "76", "598", "522", "pass"
+   "spare", "87", "1,164", "1,077", "pass"
+   "spare-check", "1,164", "1,167", "3", "pass"
+   "spare-scan-shift", "1,164", "1,174", "10", "pass"
+   "spare-equiv", "1,164", "1,193", "29", "pass"
+   "transfer-pick-netlist", "1,164", "1,255", "91", "pass"
+   "measure-power", "1,164", "1,688", "524", "pass"
+   "toggle-check", "1,688", "1,688", "0", "pass"
+
+The longest chain is now synthesis, placement, the restitch, the spare step
+and the power measurement of the release layout, 1,688 s.
+

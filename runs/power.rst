@@ -623,6 +623,46 @@ delay cells than R7, and every load draws less: idle 2.29 against 2.31 mW,
 partial 15.03 against 15.13 and full load 36.93 against 37.03. The
 partial-load share fell from 40.9% to 40.7%, still above 40%.
 
+Release 1.5: run R11
+--------------------
+
+R11 is release 1.4's flow on the RTL with the scheduler mend (design review
+row R54), laid out anew from synthesis. The idle target is met and the
+partial-load target is missed by 2.0 points, against 0.5 point on R10::
+
+    PASS idle power: standard cells 2.24 mW is 6.1% of full load 36.43 mW (limit 15%), routed, build/spare/final/lora_delta.final.odb
+    FAIL partial power: standard cells 15.30 mW is 42.0% of full load 36.43 mW (limit 40%), routed, build/spare/final/lora_delta.final.odb
+
+R10 was rebuilt from commit 212679e on the same machine for the comparison
+(``make spare-layout`` and ``make spare-measure-power``), and gave its
+recorded 2.30, 14.93 and 36.83 mW again.
+
+.. csv-table:: R10 and R11 by unit, mW
+   :header: "unit", "R10 idle", "R10 partial", "R10 workload", "R11 idle", "R11 partial", "R11 workload"
+   :widths: 40, 8, 8, 8, 8, 8, 8
+
+   "through bus (``thru``)", "0.04", "5.02", "5.14", "0.04", "5.10", "5.21"
+   "lanes 0 and 1 (busy in ``partial``)", "0.07", "6.81", "6.54", "0.07", "7.11", "6.83"
+   "lanes 2 to 7", "0.21", "0.22", "20.65", "0.20", "0.22", "19.99"
+   "top level, the free-running clock trunk", "1.68", "1.69", "1.70", "1.61", "1.61", "1.62"
+   "crossbar and return buses (``xbar``)", "0.03", "0.40", "1.10", "0.02", "0.38", "1.01"
+   "arbiter", "0.08", "0.54", "0.99", "0.09", "0.58", "1.05"
+   "scheduler, feeder, activation buffer, collector, banks", "0.16", "0.26", "0.72", "0.17", "0.27", "0.71"
+   "crossing, ring, slots, resets, spares", "0.04", "0.04", "0.04", "0.04", "0.04", "0.04"
+
+Of the 0.30 mW that lanes 0 and 1 add in ``partial``, 0.29 mW is their
+clock trees behind the lane gates (1.86 against 2.15 mW); their registers,
+logic and buffers draw the same (4.95 and 4.96 mW). The gated trees of the
+eight lanes, identical in logic, draw 0.86 to 1.40 mW at full load on R10
+and 0.78 to 1.12 mW on R11, because each lane's flops spread over 100 to
+170 um of the die's width and the tree follows the placement: R11's
+placement gave lanes 0 and 1 trees of 160 and 152 buffers (R10: 140 and
+133) and lane 2 one of 128 (R10: 209). Lowering every lane alike would not
+help, since with partial load under a quarter of full load the share rises
+when each lane draws less. The fixed part is 7.30 mW (idle 2.24 and the
+bus's traffic 5.06, R10 7.28), a decode lane 4.00 mW with its share of the
+common units (R10 3.82) and a full-load lane 3.63 mW (R10 3.68).
+
 Run R8
 ------
 
@@ -775,7 +815,7 @@ gates of R4 answer that. R4's tree has 1,691 buffers, because every lane
 gate's output is the root of its own tree, and its full-load clock power is
 higher by about 3.3 mW.
 
-When a miss is listed as ``lora_delta_measure_power`` in ``signoff/pending``
-the script reports it as open and exits 0, so that CI passes with the listed
-miss. An unlisted miss, a failed run or a missing report exits 1; before the
-pending row existed, the R4 measurement exited 1 on the partial miss.
+The row ``lora_delta_measure_power`` in ``signoff/pending`` lets the script
+report one miss as open and exit 0: the partial-load share, up to the share
+that the row gives. Any other miss, a share above the row's, a row without a
+share, a failed run or a missing report exits 1 (``make power-check-bad``).

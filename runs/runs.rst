@@ -35,6 +35,7 @@ estimates, because those views are typical-only.
    "R9", "e72b868", "sign-off subset [10]_", "+8.2", "0", "+3.2 (all registers)", "n/a", "0 router, 0 slew", "88,972 cells, 1,236 of them spares", "runs.rst, release 1.4"
    "B1", "before db37a1f", "closing stage", "+25.3 [11]_", "n/a", "+4.1 [11]_", "n/a", "0 router; 5 slew misses left after 4 rounds", "not kept", "runs.rst, release 1.4"
    "R10", "db37a1f", "sign-off", "+31.3", "0", "+4.6 (all registers)", "n/a", "0 router, 0 slew", "88,955 cells, 1,236 of them spares", "runs.rst, signoff.rst, release 1.4"
+   "R11", "3919e62", "sign-off", "+28.5", "0", "+3.8 (all registers)", "n/a", "0 router, 0 slew", "88,495 cells, 1,236 of them spares", "runs.rst, signoff.rst, power.rst, release 1.5"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -134,3 +135,62 @@ with goals 93,236 and 6,000, the scan shift (16 of 16 chains), the proof of
 the final netlist (``make spare-equiv``), the power check and the toggle
 check (no multiplier input of the six idle lanes toggles) pass; partial load
 stays open at 40.5%. The four-state reset run is the RTL's and unchanged.
+
+Release 1.5, the scheduler mend
+-------------------------------
+
+Release 1.5 mends the pick of a waiting token in the cycle in which a table
+transfer invalidates its slot (design review row R54, commit 961eb3f), adds
+a slack gate to the flow and holds the power check's pending row to its own
+miss and figure (rows R55 and R56). The RTL changed after the freeze, so the
+layout was made anew by release 1.4's flow rather than by a metal ECO on R10:
+the spare cells would serve the logic, but the plan keeps no record of used
+spares yet (row R52), and the checks of spares, chains and scan would fail
+on every used one.
+
+R11 is that layout (hand-off views in commit 3919e62). Synthesis gives 137
+cells more than for release 1.4's RTL (70,846), and the placement, the tree
+and every later stage differ from R10's. Figures are from the project's
+checks and the sign-off run's slack and electrical checks on R11
+(``runs/signoff.csv`` and ``runs/signoff.rst``, section Run R11), the port
+and clock figures from ``make spare-figures`` on sign-off's parasitics:
+
+.. csv-table::
+   :header: "figure", "R10 (release 1.4)", "R11 (release 1.5)"
+   :widths: 40, 30, 30
+
+   "standard cells without / with spares", "87,719 / 88,955", "87,259 / 88,495"
+   "delay cells", "3,356", "2,843"
+   "setup at SS (worst path)", "+31.3 ps (bus stage 1 to 2)", "+28.5 ps (lane 1 adder to rounding)"
+   "setup / hold on the flow's extraction (slack gate)", "not gated", "+17.3 ps SS / +3.1 ps FF"
+   "hold at FF", "+4.6 ps", "+3.8 ps"
+   "port registers from the mean, SS", "-26.6 to +21.6 ps", "-37.3 to +18.7 ps"
+   "port registers from the mean, FF", "-18.7 to +16.4 ps", "-23.9 to +10.5 ps"
+   "mean clock arrival at SS", "358.3 ps", "330.2 ps"
+   "minimum period of clk in the SS model", "824.8 ps", "814.1 ps"
+   "idle / partial / full load (TT)", "2.30 / 14.93 / 36.83 mW", "2.24 / 15.30 / 36.43 mW"
+   "partial share", "40.5%", "42.0%"
+   "worst slew", "302.1 ps", "285.8 ps"
+   "worst distance to a spare", "67.8 um", "72.5 um"
+
+Two figures moved the wrong way, both with the new placement. Partial load
+rose by 0.37 mW, 0.29 mW of it in the clock trees behind the gates of lanes
+0 and 1, the two lanes of the partial run (``runs/power.rst``, section
+Release 1.5). The port-register window at SS widened to 37.3 ps, over the
+specification's 30 ps though inside sign-off's 41.7 ps, at two through-bus
+input registers of slice 1 (bits 36 and 47): the placement put them at
+(5.5, 89.1) um, above the macro band and 67 um from their pins, where R10
+had them beside the pins. The slice's clock gate sits between them and its
+other 62 registers, and the tree gives each of the two a leaf buffer with
+one load, 37 ps ahead of the mean; every other port register lies within
+25.6 ps. Both stand in ``signoff/pending``.
+
+The slack gate passed after the base flow's ECO stage (R6 of this RTL: setup
++17.1 ps at SS, hold +0.8 ps at FF) and after the closing stages of R8 and
+R11. ``make transfer-pick`` passes on the RTL with 8 and 4 lanes and ``make
+transfer-pick-netlist`` on R11's final netlist (378 cases each); release
+1.4's RTL fails 9 of the 378 cases. Own checks on R11: the spare check, the
+floorplan and cell checks, the scan shift (16 of 16 chains), the proof of the
+final netlist, the toggle check and the power check (open at 42.0%, the
+row's figure) pass.
+
