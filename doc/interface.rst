@@ -284,8 +284,8 @@ accepted write that changes the table makes the unit send the whole table to the
 core, and the core copy holds the write within the crossing bound after the
 write's byte 2, unless the core is in reset. The core keeps the last rank and
 scale sent for each slot and puts them in use in any cycle in which that slot's
-reference count is zero, so tokens already counted keep the rank and scale of
-their image. A lane whose enable is cleared finishes its token and then gets no
+reference count is zero and no waiting token of the slot can start, so tokens
+keep the rank and scale of their image. A lane whose enable is cleared finishes its token and then gets no
 new one. With every lane disabled no token starts.
 
 Using a slot

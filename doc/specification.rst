@@ -215,7 +215,10 @@ Scheduler
 Complete tokens enter an arrival-ordered queue. A decode token is eligible when
 its slot's image is valid and the token is counted or its slot's entry is valid. A
 prefill token needs the same and a closed tile, which is the case when a prefill
-token at or after it in the queue carries ``act_tlast``.
+token at or after it in the queue carries ``act_tlast``. The pick reads the slot's image
+and entry valid bits one cycle late, to keep them off its path, and a token that
+is not counted also needs its entry valid in the current cycle, so a table
+transfer that invalidates the slot stops its pick in the same cycle.
 
 Whenever a lane is free and enabled and an eligible token exists, the scheduler
 runs a dispatch round. It picks one token per cycle and holds it for the lowest
@@ -282,8 +285,11 @@ starts until the image is complete. The first condition lets you reload images
 after a core reset while the table is already valid and tokens wait.
 
 The core keeps the last rank and scale sent for each slot apart from the ones in
-use, and moves them into use in any cycle in which the slot's count is zero. In
-normal use this changes nothing, because the ring side accepts field writes only
+use, and moves them into use in any cycle in which the slot's count is zero,
+unless the slot was ready in the cycle before and its entry is still valid. A
+waiting token can start in such a cycle and is counted only in the next, so it
+keeps the rank and scale of the image it starts on. In normal use this changes
+nothing, because the ring side accepts field writes only
 at a zero count. After a ring reset it keeps counted tokens on the rank and scale
 of their image, and the new values take over once those tokens have finished.
 
