@@ -22,9 +22,8 @@ cells on sign-off's parasitics (9,463 bus cells at RVT). Its outline, pins and
 pin order are those of releases 1.4, 1.3 and 1.2, which sign-off holds it to,
 so you can place release 1.5 in a chip built with any of them. The tables of
 outline, pins and the supply grid keep R6's figures. "R11 power" is the power
-measurement on R11 (``make spare-measure-power``), and "R11 sign-off" is
-sign-off's timing and electrical checks on R11. "R10 sign-off" is the whole
-sign-off run on R10. "R11 layout" is a query on R11's routed database with
+measurement on R11 (``make spare-measure-power``), and "R11 sign-off" the
+whole sign-off run on R11. "R11 layout" is a query on R11's routed database with
 sign-off's parasitics and the block's own SDC, made one corner at a time
 (``make spare-figures``), and "R10 layout" the same query on R10. "R6 layout"
 is the same kind of query on R6 with the flow's extraction.
@@ -314,7 +313,7 @@ power of its own view.
    "idle", "2.24", "0.00", "2.24", "3.2", "R11 power"
    "partial load", "15.30", "1.94", "17.24", "24.6", "R11 power"
    "full load (workload)", "36.43", "5.74", "42.17", "60.2", "R11 power"
-   "IR-drop load, SRAMs at full rate", "34.4", "76.7", "111.1", "158.7", "R10 sign-off"
+   "IR-drop load, SRAMs at full rate", "34.0", "76.7", "110.7", "158.2", "R11 sign-off"
 
 IR drop
 ~~~~~~~
@@ -329,11 +328,12 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "4.54 mV (0.65 %)", "16.46 mV (2.35 %)", "204.82, 82.62", "R10 sign-off"
-   "VSS", "4.91 mV (0.70 %)", "16.09 mV (2.30 %)", "204.82, 82.89", "R10 sign-off"
+   "VDD", "5.36 mV (0.77 %)", "15.64 mV (2.23 %)", "160.81, 69.12", "R11 sign-off"
+   "VSS", "4.69 mV (0.67 %)", "16.31 mV (2.33 %)", "75.22, 93.15", "R11 sign-off"
 
-Both worst points lie at one clock buffer in a channel in the middle of the
-SRAM band, as in R8 (0.63 % and 0.71 %). The drop rests on the SRAM power estimate and is an estimate too.
+Both worst points lie at clock buffers, the one of VDD in a channel of the
+SRAM band and the one of VSS just above the band (R10: 0.65 % and 0.70 %).
+The drop rests on the SRAM power estimate and is an estimate too.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -406,9 +406,9 @@ pin within the slacks below.
    "hold at FF", "+45.2 ps", "an activation input port register"
 
 R10 under the same query gave +153.2, +45.0 and +29.0 ps. A shift simulation
-on the final netlist passed all 16 chains in R6, R7, R8 and R10 (the run
-record Scan shift simulation for R6 to R8, ``make scan-shift`` on R10's final
-netlist). Capture is not simulated.
+on the final netlist passed all 16 chains in R6, R7, R8, R10 and R11 (the run
+record Scan shift simulation for R6 to R8, ``make scan-shift`` on the final
+netlists of R10 and R11). Capture is not simulated.
 
 Spare cells and metal ECOs
 --------------------------
@@ -559,11 +559,9 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R10 gives SIGNOFF PASS with every check, both the
-run that wrote the record and the run with the release bars, and both
-compared the lock (the run record Whole sign-off runs, section Run R10). On
-R11, sign-off's timing and electrical checks pass (36 of 36 and 13 of 13
-items). The unit is not signed off while partial-load power and the
+The whole sign-off run on R11 gives SIGNOFF PASS with every check and
+compared the lock (the run record Whole sign-off runs, section Run R11). The
+unit is not signed off while partial-load power and the
 port-register window at SS miss their targets, and both misses are listed
 with their figures among the pending items of the sign-off configuration.
 
@@ -573,11 +571,11 @@ with their figures among the pending items of the sign-off configuration.
 
    "partial-load power", "open, target missed", "42.0 % of full load (at most 40 %)", "R11 power"
    "port-register window", "open, specification's 30 ps missed at SS", "37.3 ps at SS, 23.9 ps at FF (sign-off's 41.7 ps passes)", "R11 layout"
-   "sign-off", "not signed off while partial-load power and the port-register window are open", "placement, electrical, timing and IR drop pass", "R10 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R10", "R10"
+   "sign-off", "not signed off while partial-load power and the port-register window are open", "SIGNOFF PASS, 30 checks, lock compared", "R11 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R11", "R11"
    "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R11 sign-off"
    "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R11 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.65 % VDD, 0.70 % VSS", "R10 sign-off"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "0.77 % VDD, 0.67 % VSS", "R11 sign-off"
    "GDS", "SRAMs are abstract views", "no SRAM geometry", "R11"
    "glitch power", "left out, zero-delay activity", "not measured", "R11 power"
    "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R11"

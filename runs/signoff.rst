@@ -11,7 +11,97 @@ every check. The runs on R4 and R6 were started with ``--record``, which wrote
 ``lora_delta_eco``. Release 1.3 (R8, commit 0a30a71) has
 ``signoff/lora_delta_close.toml``, with rows named ``lora_delta_close``.
 Release 1.4 (R10, commit db37a1f) has ``signoff/lora_delta_spare.toml``,
-with rows named ``lora_delta_spare``.
+with rows named ``lora_delta_spare``, and release 1.5 (R11) signs off with
+the same configuration, whose rows now hold R11's figures.
+
+Run R11, release 1.5
+--------------------
+
+Run R11 is release 1.4's flow on the RTL of release 1.5, from synthesis to
+the closing stage (``runs/runs.rst``, section Release 1.5). The configuration
+is release 1.4's, ``signoff/lora_delta_spare.toml``: the same locked limits,
+ports, pins, pin order and outline held to R8's final DEF of the same RTL by
+the ``[frozen]`` table, and the placed cells bounded at 93,236.
+
+The whole run was made with ``make signoff SIGNOFF_FLAGS=--record RUN=R11``
+in a clean clone of commit ebc5be2 (R11's hand-off views, the pending rows
+and the design review rows), placed beside the project folder where the lock
+is found, with an empty ``HOME``. The clone's clean CI run had built
+synthesis, R6, the restitched placement and R11 there
+(``runs/ci.rst``, section Clean run of release 1.5); ``make signoff`` then
+built R8, measured R11's power, ran the toggle check and rebuilt the hand-off
+views (the committed ones equal them, ``rebuilt`` 6 of 6), and ran the
+sign-off and the own checks. Nothing else of weight ran on the machine.
+Sign-off took 6,773 s and wrote 23 figures::
+
+    SIGNOFF PASS lora_delta_spare: 30 passed; not applicable: antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 16 s
+    PASS  size         2 of 2 items passed, 60 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  bench        16 of 16 items passed, 110 s
+    PASS  design       14 of 14 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 280 s
+    PASS  mutants      2 of 2 items passed, 385 s
+    PASS  grid         7 of 7 items passed, 401 s
+    PASS  placement    4 of 4 items passed, 444 s
+    PASS  frozen       4 of 4 items passed, 468 s
+    PASS  macros       11 of 11 items passed, 481 s
+    PASS  crossings    7 of 7 items passed, 501 s
+    PASS  rtl          6 of 6 items passed, 532 s
+    PASS  lvs          7 of 7 items passed, 667 s
+    PASS  gatesim      24 of 24 items passed, 736 s
+    PASS  electrical   13 of 13 items passed, 757 s
+    PASS  parasitics   3 of 3 items passed, 760 s
+    PASS  corners      11 of 11 items passed, 765 s
+    PASS  slack        36 of 36 items passed, 770 s
+    PASS  power        4 of 4 items passed, 961 s
+    PASS  routing      6 of 6 items passed, 1045 s
+    PASS  drc          3 of 3 items passed, 1086 s
+    PASS  ir           2 of 2 items passed, 1202 s
+    PASS  exceptions   3 of 3 items passed, 6769 s
+    PASS  clocks       16 of 16 items passed, 6770 s
+    PASS  constrained  19 of 19 items passed, 6770 s
+    PASS  sdc          21 of 21 items passed, 6773 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+28.5 ps, lane 1's adder to its rounding register"
+   "output_setup/func/SS", "+51.1 ps, a through-bus stage 2 register to ``thru_out_data[435]``"
+   "hold/func/FF", "+3.8 ps, the status snapshot to the scan input of a lane 6 register"
+   "output_hold/func/FF", "+43.6 ps, ``thru_out_data[26]``"
+   "port_skew/func/SS/clk", "37.3 ps (at most 41.7), the through-bus stage 1 register of slice 1, bit 47, 0 of 3,433 over"
+   "port_skew/func/FF/clk", "24.0 ps (at most 41.7), the same register"
+   "frozen", "0 changes of ports, pins, pin order and outline against R8's final DEF"
+   "goals", "88,495 placed cells (at most 93,236), and the locked goals"
+   "ir", "0.77% VDD (5.36 mV), 0.67% VSS (4.69 mV) (at most 3%)"
+   "electrical", "0 pins over, worst slew 285.8 ps of 320 ps"
+   "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
+   "coverage", "100% of lines, 99.4% of branches"
+
+The port-register figure at SS passes sign-off's 41.7 ps but is over the
+specification's 30 ps, and it stands in ``signoff/pending`` with its cause.
+The own checks after it passed: the floorplan check on R11's placement with
+spares (16 chains, 144 spare flops tied low and on no chain), the cell check
+(88,495 cells with the spares, 2,843 delay cells), the four-state reset run,
+the scan shift (16 of 16 chains), the proof of the final netlist and ``make
+spare-check`` (worst distance 72.5 um, against 89 um). The power check
+reported partial load open at 42.0%, the pending row's figure. No run with
+the release bars was made on R11; this run wrote the record, so its figures
+are the ones a later run is held to.
 
 Run R10, release 1.4
 --------------------
