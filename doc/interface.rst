@@ -127,8 +127,11 @@ A tile is a run of 1 to 16 prefill tokens of one slot, closed by ``act_tlast`` o
 beat 7 of its last token. Decode tokens may be sent between the tokens of a
 tile. ``act_tlast`` is ignored on decode tokens and on beats 0 to 6. A prefill
 token is not started until its tile is closed, so the host must close a tile
-after at most 16 prefill tokens. If the 32 buffer entries fill with prefill
-tokens of an unclosed tile, the port stalls until a core reset. A tile whose
+after at most 16 prefill tokens. A counted prefill token whose slot's entry
+becomes invalid in the core starts without waiting for its tile to close, and
+the rest of that tile arrives uncounted and waits for the new image. If the 32
+buffer entries fill with prefill tokens of an unclosed tile, the port stalls
+until a core reset. A tile whose
 tokens carry different slots is computed correctly but its tokens do not share
 factor reads.
 
@@ -308,7 +311,8 @@ Program a slot for the first time, or change its adapter, in this order:
 
 #. Write ``SLOT_CTRL`` of the slot to 0.
 #. Wait for the crossing bound, then read ``REFCOUNT`` of the slot until it is 0.
-   Tokens counted before step 1 finish on the old image in the meantime.
+   Tokens counted before step 1 finish on the old image in the meantime, those of
+   an unclosed tile too.
 #. Stream the 128 beats of the new image on the feeder port. ``IMAGE[s]`` reads 1
    once its last words are written.
 #. Write ``SLOT_ID``, ``SLOT_RANK`` and ``SLOT_SCALE``. A refused write is retried.

@@ -215,7 +215,10 @@ Scheduler
 Complete tokens enter an arrival-ordered queue. A decode token is eligible when
 its slot's image is valid and the token is counted or its slot's entry is valid. A
 prefill token needs the same and a closed tile, which is the case when a prefill
-token at or after it in the queue carries ``act_tlast``. The pick reads the slot's image
+token at or after it in the queue carries ``act_tlast``. A counted prefill token is
+also taken as closed once its slot's entry is invalid in the core, because tokens
+waiting for the slot's new image can fill the buffer ahead of the tile's end while
+the refill waits for its count. The pick reads the slot's image
 and entry valid bits one cycle late, to keep them off its path, and a token that
 is not counted also needs its entry valid in the current cycle, so a table
 transfer that invalidates the slot stops its pick in the same cycle.
@@ -260,7 +263,9 @@ which needs a ready slot. A token sent between the invalidation of an entry and
 the refill, or after a core reset before its image, therefore cannot hold a
 refill or an invalidation back, and a counted token always has a valid image.
 Tokens counted before the invalidation still run, on the old image, and the
-feeder cannot overwrite that image while the count is not zero.
+feeder cannot overwrite that image while the count is not zero. A counted prefill
+token of a tile that is still open runs then too, without its tile's end, so the
+tile is split across the refill.
 
 Field writes to a slot (``SLOT_ID``, ``SLOT_RANK``, ``SLOT_SCALE``) are refused while
 its entry is valid or its count is not zero. No token waiting for the old image can

@@ -51,6 +51,8 @@ module scheduler #(
   logic [DEPTH-1:0]    next_decode;
   logic [DEPTH-1:0]    next_tile;
   logic [DEPTH-1:0]    next_counted;
+  logic [DEPTH-1:0]    tile_release;
+  logic [DEPTH-1:0]    tile_closed;
   logic [DEPTH-1:0]    insert_here;
   logic [4:0]          rank_use [4];
   logic [3:0]          scale_use [4];
@@ -189,11 +191,23 @@ module scheduler #(
     end
   end
 
+  // Release counted prefill tokens of an invalid entry
+  // Their tile end can be held off for good by a full buffer of tokens that
+  // wait for the slot's new image, and the refill waits for their count. Once
+  // the entry is invalid they start on the old image without the tile end, and
+  // the rest of the tile arrives uncounted for the new image.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      tile_release[i] = queue_valid[i] & queue_counted[i] & ~queue_decode[i] & ~queue_tile[i] & ~entry_valid[queue_slot[i]];
+  end
+
+  assign tile_closed = queue_tile | tile_release;
+
   // Close the queue over the picked token
   always_comb begin
     next_valid = (queue_valid & ~remove_mask) | ((queue_valid >> 1) & remove_mask);
     next_decode = (queue_decode & ~remove_mask) | ((queue_decode >> 1) & remove_mask);
-    next_tile = (queue_tile & ~remove_mask) | ((queue_tile >> 1) & remove_mask);
+    next_tile = (tile_closed & ~remove_mask) | ((tile_closed >> 1) & remove_mask);
     next_counted = (queue_counted & ~remove_mask) | ((queue_counted >> 1) & remove_mask);
     for (int i = 0; i < DEPTH - 1; i++) begin
       next_entry[i] = remove_mask[i] ? queue_entry[i+1] : queue_entry[i];
@@ -213,7 +227,7 @@ module scheduler #(
 
   clock_gate queue_gate (
     .clk(clk),
-    .enable(tok_valid | pick | rst),
+    .enable(tok_valid | pick | rst | (|tile_release)),
     .scan_en(scan_en),
     .gclk(queue_clk)
   );
