@@ -137,3 +137,56 @@ transfer-pick-netlist:
 	@failed=0; \
 	$(call transfer_run,netlist $(TRANSFER_NETLIST),$(TRANSFER_BUILD)/netlist/run.log,$(TRANSFER_NETLIST_TIMEOUT_S),-nospecify --threads 4 --build-threads 4 +define+NETLIST -f $(TRANSFER_BUILD)/netlist/files.f); \
 	exit $$failed
+
+# Open tile against an adapter change
+# The RTL runs with 8 and 4 lanes, a netlist with its 8. OPEN_TILE_RTL_DIR
+# points the RTL runs at another copy of the RTL, for example one exported
+# from an older commit with git archive.
+OPEN_TILE_RTL_DIR ?= rtl
+OPEN_TILE_NETLIST ?= build/spare/final/lora_delta.final.v
+OPEN_TILE_BUILD := build/open_tile
+OPEN_TILE_RTL_WORK := $(OPEN_TILE_BUILD)/$(subst /,_,$(OPEN_TILE_RTL_DIR))
+OPEN_TILE_SOURCES := model/lora_model_pkg.sv tests/cases/open_tile_tb.sv
+OPEN_TILE_RTL_TIMEOUT_S := 300
+OPEN_TILE_NETLIST_TIMEOUT_S := 900
+OPEN_TILE_SIM_FLAGS := --timescale 1ns/1ps --top open_tile_tb
+
+# Run the bench once and judge it: name, log, time limit, simulator arguments
+# The bench ends a failing run with an error, so a non-zero exit keeps the
+# bench's own fail line and adds the status. A pass line passes the run only
+# with a zero exit status.
+define open_tile_run
+echo "open tile: $(1), log in $(2)"; \
+start=$$(date +%s); \
+timeout $(3) $(SIM_CMD) $(OPEN_TILE_SIM_FLAGS) $(4) 2>&1 | tee $(2) | grep --line-buffered -v -e '^OPEN TILE '; \
+status=$${PIPESTATUS[0]}; \
+verdict=$$(grep '^OPEN TILE ' $(2) | tail -1); \
+if [ $$status -eq 124 ]; then verdict="OPEN TILE FAIL: timed out after $(3) s"; \
+elif [ -z "$$verdict" ]; then verdict="OPEN TILE FAIL: no verdict in the log, the simulator exited with status $$status"; \
+elif [ $$status -ne 0 ]; then \
+  case "$$verdict" in "OPEN TILE PASS"*) verdict="OPEN TILE FAIL: the simulator exited with status $$status after the pass line" ;; \
+  *) verdict="$$verdict, simulator status $$status" ;; esac; \
+fi; \
+case "$$verdict" in "OPEN TILE PASS"*) ;; *) failed=1 ;; esac; \
+echo "$$verdict ($(1), $$(( $$(date +%s) - start )) s)"
+endef
+
+.PHONY: open-tile open-tile-netlist
+open-tile open-tile-netlist: SHELL := /bin/bash
+
+open-tile:
+	@mkdir -p $(OPEN_TILE_RTL_WORK)
+	@failed=0; \
+	for lanes in 8 4; do \
+	  $(call open_tile_run,RTL of $(OPEN_TILE_RTL_DIR) with $$lanes lanes,$(OPEN_TILE_RTL_WORK)/lanes_$$lanes.log,$(OPEN_TILE_RTL_TIMEOUT_S),--threads 2 --build-threads 2 -G LANES=$$lanes $(sort $(wildcard $(OPEN_TILE_RTL_DIR)/*.sv)) tb/models/*.v $(OPEN_TILE_SOURCES)); \
+	done; \
+	exit $$failed
+
+# The netlist runs from X on the kit's cell models, with their specify blocks off
+open-tile-netlist:
+	@python3 scripts/gate_models.py --netlist $(OPEN_TILE_NETLIST) --work $(OPEN_TILE_BUILD)/netlist \
+	  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models tb/models $(OPEN_TILE_SOURCES) || \
+	  { echo "OPEN TILE FAIL: no models for $(OPEN_TILE_NETLIST)"; exit 1; }
+	@failed=0; \
+	$(call open_tile_run,netlist $(OPEN_TILE_NETLIST),$(OPEN_TILE_BUILD)/netlist/run.log,$(OPEN_TILE_NETLIST_TIMEOUT_S),-nospecify --threads 4 --build-threads 4 +define+NETLIST -f $(OPEN_TILE_BUILD)/netlist/files.f); \
+	exit $$failed
