@@ -217,10 +217,10 @@ CI_SIGNOFF_THREADS := 4
 CI_EARLY_THREADS := 2
 CI_BENCH_THREADS := 2
 
-CI_STEPS := signoff synth place finish bench-internal xcheck model-check transfer-pick \
+CI_STEPS := signoff synth place finish bench-internal xcheck model-check transfer-pick open-tile \
             slack-gate-bad power-check-bad early check measure-cells scan-shift equiv-final \
             close close-check spare spare-check spare-scan-shift spare-equiv transfer-pick-netlist \
-            measure-power toggle-check
+            open-tile-netlist port-registers measure-power toggle-check
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -266,6 +266,9 @@ ci-model-check:
 ci-transfer-pick:
 	@$(CI_STEP) transfer-pick $(MAKE) transfer-pick
 
+ci-open-tile:
+	@$(CI_STEP) open-tile $(MAKE) open-tile
+
 # The gates' verdicts on made-up reports
 ci-slack-gate-bad:
 	@$(CI_STEP) slack-gate-bad $(MAKE) slack-gate-bad
@@ -305,8 +308,8 @@ ci-equiv-final: ci-finish
 
 # Release 1.3's restitched placement, and the release layout from it through
 # the spare stage and the closing stage on sign-off's parasitics, with the
-# spare check, the scan shift, the proof, the table-transfer bench on its
-# netlist and its power. The scan shift and the proof each use one folder, so
+# spare check, the scan shift, the proof, the table-transfer and open-tile
+# benches on its netlist and its power. The scan shift and the proof each use one folder, so
 # they follow the runs of R6. Release 1.3's routed layout is built only for
 # the whole sign-off, which holds the release to its pins.
 ci-close: ci-place
@@ -329,6 +332,12 @@ ci-spare-equiv: ci-spare ci-equiv-final
 
 ci-transfer-pick-netlist: ci-spare
 	@$(CI_STEP) transfer-pick-netlist $(MAKE) transfer-pick-netlist TRANSFER_NETLIST=$(SPARE_LAYOUT).final.v
+
+ci-open-tile-netlist: ci-spare
+	@$(CI_STEP) open-tile-netlist $(MAKE) open-tile-netlist OPEN_TILE_NETLIST=$(SPARE_LAYOUT).final.v
+
+ci-port-registers: ci-spare
+	@$(CI_STEP) port-registers $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-port-registers
 
 ci-measure-power: ci-spare
 	@$(CI_STEP) measure-power $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-measure-power
