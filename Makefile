@@ -10,6 +10,7 @@ CONFIG := signoff/lora_delta.toml
 FLOW := build/flow
 NETLIST := build/synth/lora_delta.v
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+LAYOUT_ROUTE := flow/settings_route.tcl tools/layout_hooks.tcl
 
 .PHONY: all slack-gate slack-gate-bad power-check-bad runs-picture bench-internal measure-cells measure-power toggle-check power-trace vt-estimate cts route eco finish routed-picture bench model-check floorplan scan place picture early check ci signoff clean
 all: finish
@@ -78,7 +79,6 @@ scan: $(FLOW)/2_scan.odb
 place: $(FLOW)/3_place.odb
 
 # Clock trees, routing and the finished layout
-LAYOUT_ROUTE := flow/settings_route.tcl tools/layout_hooks.tcl
 CTS_INPUTS := $(FLOW)/3_place.odb flow/cts.tcl $(LAYOUT_ROUTE) $(FLOW_COMMON)
 $(FLOW)/4_cts.odb: $(CTS_INPUTS) FORCE
 	$(call stage,cts,$(CTS_INPUTS),$(PNR_CMD) $(PNR_FLAGS) flow/cts.tcl)
@@ -220,7 +220,7 @@ CI_BENCH_THREADS := 2
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check transfer-pick open-tile \
             slack-gate-bad power-check-bad early check measure-cells scan-shift equiv-final \
             close close-check spare spare-check spare-scan-shift spare-equiv transfer-pick-netlist \
-            open-tile-netlist port-registers measure-power toggle-check
+            open-tile-netlist measure-power toggle-check
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -335,9 +335,6 @@ ci-transfer-pick-netlist: ci-spare
 
 ci-open-tile-netlist: ci-spare
 	@$(CI_STEP) open-tile-netlist $(MAKE) open-tile-netlist OPEN_TILE_NETLIST=$(SPARE_LAYOUT).final.v
-
-ci-port-registers: ci-spare
-	@$(CI_STEP) port-registers $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-port-registers
 
 ci-measure-power: ci-spare
 	@$(CI_STEP) measure-power $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-measure-power

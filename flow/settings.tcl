@@ -94,3 +94,13 @@ set scan_chains 16
 set ring_clock_port ring_clk
 set core_clock_port clk
 set chain_columns 4
+# Registers of these ports start at their pins, this far inside the core
+# edge (um). The feeder's registers are left to the placer, because the strip
+# under the bank pairs cannot hold them beside their port buffers.
+set held_port_registers {act_* delta_* thru_*}
+set port_register_inset 0.5
+# Each port register's clock within this many ps of the mean at every corner
+# (specification, Timing budgets), and each functional one within this many
+# um of its pins
+set port_window 30
+set port_reach 20
