@@ -15,7 +15,8 @@ SPARE_LAYOUT := $(SPARE_FINAL)/lora_delta
 SPARE_PLAN := flow/spare_plan.tcl
 
 .PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-slack-gate spare-layout spare-check \
-        spare-check-bad spare-measure-power spare-toggle-check spare-equiv spare-handoff spare-figures spare-signoff
+        spare-check-bad spare-measure-power spare-toggle-check spare-equiv spare-handoff spare-figures spare-signoff \
+        spare-port-registers
 
 # Spare groups on release 1.3's restitched placement
 SPARE_PLACE_INPUTS := $(CLOSE)/3_place.odb flow/spare_insert.tcl $(SPARE_PLAN) $(CLOSE_COMMON)
@@ -137,6 +138,23 @@ spare-figures: $(SPARE_FINAL)/lora_delta.gds
 	    > $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log 2>&1 || { tail -20 $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log; exit 1; }; \
 	  grep -hE "^$$corner " $(SPARE_FIGURES_OUT)/clock_insertion_$$corner.log; \
 	done
+
+# Port registers of the release layout against their pins and the mean clock
+# arrival at SS, TT and FF. PORT_SPEF_DIR names a folder of parasitics by
+# corner (SS.spef, TT.spef, FF.spef); without it the closing stage's own
+# extraction stands for every corner.
+PORT_SPEF_DIR ?=
+PORT_OUT := $(SPARE_FINAL)/port_registers
+spare-port-registers: $(SPARE_FINAL)/lora_delta.gds
+	@mkdir -p $(PORT_OUT)
+	@failed=0; \
+	for corner in ss tt ff; do \
+	  spef=$(if $(PORT_SPEF_DIR),$(PORT_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef,$(SPARE_FINAL)/6_eco.spef); \
+	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(SPARE_LAYOUT).final.odb TIMING_SPEF=$$spef \
+	    $(PNR_CMD) $(PNR_FLAGS) scripts/port_registers.tcl > $(PORT_OUT)/$$corner.log 2>&1 || failed=1; \
+	  grep -hE "^($$corner |FAIL|PASS|Error)" $(PORT_OUT)/$$corner.log | head -40; \
+	done; \
+	exit $$failed
 
 # Goals of the release's cell counts: release 1.3's bounds with the 1,236
 # planned spare cells on top (sign-off's placed_cells has the same bound)
