@@ -160,9 +160,9 @@ spare-port-registers: $(SPARE_FINAL)/lora_delta.gds
 # planned spare cells on top (sign-off's placed_cells has the same bound)
 SPARE_CELL_GOALS := --max-cells 93236 --max-delay-cells 6000
 
-# Whole sign-off of release 1.4, after R8 (which [frozen] starts from) and
-# the layout with spares are built
-spare-signoff: close-layout spare-layout
+# Whole sign-off of the release, after release 1.3's routed layout of this
+# RTL (which [frozen] starts from) and the layout with spares are built
+spare-signoff: close-routed spare-layout
 	$(MAKE) spare-measure-power
 	$(MAKE) spare-toggle-check
 	$(MAKE) spare-handoff RUN=$(RUN)

@@ -1,4 +1,4 @@
-# LoRA delta unit, release 1.5: release 1.3's flow with ECO spare cells in the base layers
+# LoRA delta unit, release 1.6: release 1.3's flow with ECO spare cells in the base layers
 include = "signoff/lora_delta.limits.toml"
 design = "design.json"
 
@@ -18,9 +18,12 @@ gds = "$layout/lora_delta.gds"
 # The release drops into a chip built with release 1.3 or 1.4. It starts
 # from release 1.3's restitched placement of this RTL (run R8's flow) and
 # adds the spare groups before the clock tree, so the tree, routing and
-# repair are built anew; only the block's outline and pins are kept.
+# repair are built anew; only the block's outline and pins are kept. The
+# start is release 1.3's routed layout of this RTL before its closing stage,
+# which moves no pin, because on this RTL that stage leaves router
+# violations and its final layout is not built.
 [frozen]
-start = "build/close/final/lora_delta.final.def"
+start = "build/close/lora_delta.final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the release keeps the outline, pins and pin order of releases 1.3 and 1.4; spare groups are added to the restitched placement before the clock tree, which is built anew with the routing and repair"
 
