@@ -36,8 +36,8 @@ set_load 5 [all_outputs]
 if {![info exists handoff_corner]} {
   set handoff_corner ss
 }
-set clk_arrival [dict get {ss 327.6 tt 254.7 ff 215.9} $handoff_corner]
-set ring_clk_arrival [dict get {ss 157.8 tt 124.6 ff 107.1} $handoff_corner]
+set clk_arrival [dict get {ss 306.8 tt 242.9 ff 209.4} $handoff_corner]
+set ring_clk_arrival [dict get {ss 153.7 tt 121.0 ff 103.7} $handoff_corner]
 
 # Functional ports
 # The neighbours' delays do not change with the clock, so the functional
