@@ -648,3 +648,63 @@ release 1.5 and is covered by a check that fails on the case.
      - Handled. The row passes only the partial-load share, up to the share
        it gives, and any other miss fails.
      - ``make spare-measure-power`` (in CI), ``make power-check-bad``
+
+Release 1.6
+-----------
+
+Rows R57 to R60 come from release 1.5's RTL and layout. R57 is mended and
+covered by a check that fails on the case; R58 to R60 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R57
+     - An adapter change never completes when an open tile's counted tokens
+       wait behind a full buffer. Tokens that wait for the slot's new image
+       fill the 32 entries ahead of the tile's end, the counted tokens wait
+       for that end, and the refill waits for their count, so ``REFCOUNT``
+       stays at 1 until a core reset. A ring reset behind an open tile gives
+       the same.
+     - serious
+     - Handled. A counted prefill token is taken as closed once its slot's
+       entry is invalid in the core, so it starts on the old image and the
+       rest of its tile waits for the new one.
+     - ``make open-tile`` on the RTL (8 and 4 lanes) and
+       ``make open-tile-netlist`` on the final netlist, both in CI; the RTL
+       of release 1.5 fails 6 of 8 cases
+   * - R58
+     - R11's placement put two through-bus input registers 67 um from their
+       pins, 37.3 ps ahead of the mean clock at SS, and left port registers
+       of every bus up to 163 um from their pins.
+     - moderate
+     - Partly handled. The registers of ``act``, ``delta`` and ``thru`` start
+       at their pins, fixed through global placement, and lie within 10.4 um
+       of them in R12. The feeder's registers are left to the placer (up to
+       53.2 um in R12), and the through-bus inputs still arrive up to
+       34.6 ps ahead of the mean at SS. Open in ``signoff/pending``.
+     - ``make spare-port-registers`` (fails on R11 and on R12)
+   * - R59
+     - The repair stages that route changed nets again after the routing
+       stage (the ECO stage and the closing stage) left M6 shorts in the
+       bank channels in six of eight trial layouts of the mended RTL, and
+       release 1.3's closing stage leaves 79 violations on it. The through
+       bus crosses the channels on M6, where the channel logic also needs
+       M6.
+     - moderate
+     - Open. Keeping a third of M6 back over the band overflowed global
+       routing. R12 is the layout that closed.
+     - runs K1 to K8 in the run record, release 1.6
+   * - R60
+     - Partial-load power stays over 40% of full load (40.7% in R12).
+       Lowering every lane's power alike raises the share, because two of
+       the eight lanes (a quarter) run in partial load, while partial load
+       is about 40% of full load.
+     - moderate
+     - Open in ``signoff/pending``, with its cause.
+     - ``make spare-measure-power`` (in CI)

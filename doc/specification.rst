@@ -604,6 +604,10 @@ centre, the activation port registers along the north-west edge and the delta
 port registers along the north-east edge. The four return buses and the activation
 read bus run east to west along the top of the band, under the lanes.
 
+Every port register of the ``act``, ``delta`` and ``thru`` ports starts global
+placement at the centre of its pins, fixed, and detailed placement then legalises
+it beside them. The feeder's registers are left to the placer.
+
 The through bus keeps off the crossbar's layers. Its stage 1 stands in a strip
 along the west edge and stage 2 in a strip along the east edge, and its wires run
 straight across on M6, with M7 for jogs. The crossbar, return buses and lane logic

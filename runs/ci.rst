@@ -30,6 +30,7 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "bench-internal", "the testbench with the checks inside the unit", "at once", "2"
    "xcheck", "the four-state reset run", "at once", "1"
    "transfer-pick", "the table-transfer bench on the RTL with 8 and 4 lanes", "at once", "2"
+   "open-tile", "the open-tile bench on the RTL with 8 and 4 lanes", "at once", "2"
    "slack-gate-bad", "the slack gate on made-up reports and pending rows", "at once", "1"
    "power-check-bad", "the power check on made-up reports and pending rows", "at once", "1"
    "model-check", "the reference model's directed check", "at once", "1"
@@ -48,6 +49,7 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "spare-scan-shift", "shift through all 16 chains of the release layout's final netlist", "spare, scan-shift", "2"
    "spare-equiv", "equivalence of the release layout's final netlist with the RTL", "spare, equiv-final", "4"
    "transfer-pick-netlist", "the table-transfer bench on the release layout's final netlist", "spare", "4"
+   "open-tile-netlist", "the open-tile bench on the release layout's final netlist", "spare", "4"
    "measure-power", "idle, partial and full-load power of the release layout, held to its pending row", "spare", "3"
    "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
 
