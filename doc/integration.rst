@@ -11,29 +11,33 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R11 (commit 3919e62), the layout of release
-1.5, from run R10 (commit db37a1f), the layout of release 1.4, and from run R6
+The figures below come from run R12 (commit 69aca41), the layout of release
+1.6, from run R11 (commit 3919e62), the layout of release 1.5, and from run R6
 (commit a78775e), the layout of release 1.1, and every table names its run.
-R11 runs release 1.4's flow on the RTL of release 1.5 from synthesis on: the
-base flow's floorplan, pins and placement, the scan chains restitched by clock
-gate, 1,236 spare cells (section Spare cells and metal ECOs), and a new clock
-tree, routing and repair. Its closing stage closes hold and the through bus's
-cells on sign-off's parasitics (9,463 bus cells at RVT). Its outline, pins and
-pin order are those of releases 1.4, 1.3 and 1.2, which sign-off holds it to,
-so you can place release 1.5 in a chip built with any of them. The tables of
-outline, pins and the supply grid keep R6's figures. "R11 power" is the power
-measurement on R11 (``make spare-measure-power``), and "R11 sign-off" the
-whole sign-off run on R11. "R11 layout" is a query on R11's routed database with
-sign-off's parasitics and the block's own SDC, made one corner at a time
-(``make spare-figures``), and "R10 layout" the same query on R10. "R6 layout"
-is the same kind of query on R6 with the flow's extraction.
+R12 is laid out on the RTL of release 1.6 from synthesis on: the base flow's
+floorplan, pins and placement, the scan chains restitched by clock gate, 1,240
+spare cells (section Spare cells and metal ECOs), and a new clock tree, routing
+and repair. The placement starts every port register of ``act``, ``delta`` and
+``thru`` at its pins and leaves the feeder's registers to the placer. The
+closing stage closes hold and the through bus's cells on sign-off's
+parasitics. Sign-off holds the outline, pins and pin order to release 1.3's
+routed layout of this RTL, taken before that flow's closing stage. They are
+those of releases 1.2 to 1.5, and the abstract is the same file. The tables of
+outline, pins and the supply grid keep R6's figures. "R12 power" is the power
+measurement on R12 (``make spare-measure-power``). "R12 layout" is a query on
+R12's routed database with sign-off's parasitics and the block's own SDC, made
+one corner at a time (``make spare-figures`` and
+``make spare-port-registers``), and "R11 layout" the same query on R11.
+"R12 sign-off" is the whole sign-off run on R12. "R6 layout" is the
+same kind of query on R6 with the flow's extraction.
 
 The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
 RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
 abstract blocks those layers over the whole die as it does M1 to M9.
-The unit is not signed off yet, because partial-load power misses its target
-and two port registers of the through bus lie outside the specification's
-30 ps window at SS (see Open items and estimates).
+The unit is not signed off yet, because partial-load power misses its target,
+the through bus's input registers lie outside the specification's 30 ps
+window at SS, and the feeder's port registers are not at their pins (see Open
+items and estimates).
 
 Outline and placement
 ---------------------
@@ -46,7 +50,7 @@ Outline and placement
    "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
    "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
    "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
-   "standard cells", "88,495 after routing, 1,236 of them spares (2,843 delay cells), taps and fill not counted", "R11 layout"
+   "standard cells", "90,064 after routing, 1,240 of them spares (5,995 delay cells), taps and fill not counted", "R12 layout"
    "signal layers", "M2 to M7", "R6 layout"
    "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
@@ -129,32 +133,43 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R11 layout
+.. csv-table:: Through-bus margins across an abutment, run R12 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+19.0 ps", "+31.2 ps", "50.2 ps"
-   "hold at FF", "+27.1 ps", "+7.4 ps", "34.5 ps"
+   "setup at SS", "+173.4 ps", "+68.7 ps", "242.1 ps"
+   "hold at FF", "+23.6 ps", "+22.7 ps", "46.3 ps"
 
-Releases 1.2 to 1.5 spend most of the bus's setup margin on RVT cells, and
-R11's placement and tree leave less of it than R10 did (98.8 ps), so keep
-the east unit's mean clock arrival within 34 ps after and 50 ps before the
-west unit's. Where units of different releases abut, add the west unit's
-``thru_out`` margins to the east unit's ``thru_in`` margins: R10 (release
-1.4) has +34.0 and +21.0 ps at ``thru_out`` and +64.8 and +13.6 ps at
-``thru_in``, R8 (release 1.3) +34.9 and +28.4 ps and +67.8 and +13.1 ps, R7
-(release 1.2) +39.1 and +29.9 ps and +64.3 and +9.2 ps (setup at SS, then
-hold at FF).
+Between two units of release 1.6, keep the east unit's mean clock arrival
+within 46 ps after and 242 ps before the west unit's. These sums are larger
+than those of release 1.5 (50.2 and 34.5 ps in R11), release 1.4 (98.8 and
+34.6 ps in R10) and release 1.3 (102.7 and 41.5 ps in R8). A row of release
+1.6 units therefore works under any skew that a chip built with release 1.3,
+1.4 or 1.5 allows, so release 1.6 drops into such a chip when it replaces
+every unit of a row and the chip's tree is balanced to its own insertion delay
+(section Clocks).
+
+Where units of different releases abut, add the west unit's ``thru_out``
+margins to the east unit's ``thru_in`` margins: R11 (release 1.5) has +19.0
+and +27.1 ps at ``thru_out`` and +31.2 and +7.4 ps at ``thru_in``, R10
+(release 1.4) +34.0 and +21.0 ps and +64.8 and +13.6 ps, R8 (release 1.3)
++34.9 and +28.4 ps and +67.8 and +13.1 ps, R7 (release 1.2) +39.1 and
++29.9 ps and +64.3 and +9.2 ps (setup at SS, then hold at FF). A mixed row
+does not always keep the older release's window. A release 1.6 unit west of a
+release 1.5 unit leaves a hold sum of 31.0 ps (34.5 ps between two release
+1.5 units), and west of a release 1.3 unit 36.7 ps (41.5 ps), so check the
+skew at each such abutment. Every other pairing of release 1.6 with release
+1.3, 1.4 or 1.5 keeps at least the older release's own sums.
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, runs R6 and R11 layouts
+.. csv-table:: Clock inputs, runs R6 and R12 layouts
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
-   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,648 buffers from the core centre"
-   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "55 buffers beside the ring logic in the west half"
+   "``clk``", "south edge, M5, x 18.492 um", "1.2 GHz (833 ps)", "100 MHz", "1,471 buffers from the core centre"
+   "``ring_clk``", "south edge, M5, x 20.604 um", "200 MHz, asynchronous to ``clk``", "100 MHz", "67 buffers beside the ring logic in the west half"
 
 Both clocks carry 25 ps setup and 8 ps hold uncertainty. The insertion delays
 below run from the clock pin, driven by a BUFx2 as the SDC assumes, to the
@@ -164,29 +179,34 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R11 layout
+.. csv-table:: Insertion delay of ``clk``, run R12 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "293.0 / 330.3 / 354.1", "61.1", "267.3 / 274.5 / 281.0", "55.8 (49.2 to 62.9)"
-   "TT, 0.7 V, 25 °C", "228.9 / 257.4 / 276.3", "47.4", "209.5 / 213.9 / 218.5", "43.5 (38.9 to 47.9)"
-   "FF, 0.77 V, 0 °C", "194.7 / 218.7 / 237.1", "42.4", "178.3 / 181.5 / 186.8", "37.2 (31.9 to 40.3)"
+   "SS, 0.63 V, 100 °C", "273.3 / 308.0 / 420.4", "147.1", "243.1 / 258.3 / 272.6", "49.7 (35.4 to 64.9)"
+   "TT, 0.7 V, 25 °C", "215.3 / 244.4 / 349.8", "134.4", "188.7 / 205.6 / 218.7", "38.8 (25.7 to 55.7)"
+   "FF, 0.77 V, 0 °C", "184.7 / 211.1 / 312.0", "127.3", "159.5 / 177.8 / 190.3", "33.3 (20.8 to 51.6)"
 
 The register figures cover the 23,213 functional flops and the SRAM figures
-the 20 macros; the 144 spare flops, whose clock pins are on tie cells, are
-left out. R11's mean insertion is 28.0 ps shorter at SS than R10's
-(358.3 ps), so a chip that mixes the two releases balances its tree to each
-unit's own figure. The through bus's 1,025 stage 1 registers are clocked
-ahead of the mean on purpose, 6.3 to 37.3 ps at SS and 4.5 to 23.9 ps at FF
-in R11, which gives their inputs' hold check that time in place of delay
-cells. Every port register of ``clk`` is within 23.9 ps of the mean at FF in
-R11, inside the specification's 30 ps, but two of them miss it at SS. The
-registers of bits 36 and 47 of the bus's slice 1 arrive 37.2 and 37.3 ps
-ahead of the mean at SS, because R11's placement put them at (5.5, 89.1) um,
-67 um from their pins, where the tree gives each a leaf buffer of its own.
-Every other port register is within 25.6 ps at SS (R10: 26.6 ps for all).
-Sign-off allows 41.7 ps and passes, and the miss is listed among the pending
-items (see Open items and estimates).
+the 20 macros. The 148 spare flops, whose clock pins are on tie cells, are
+left out. The spread is large because of about 80 write-holding registers of
+the feeder (``feed.hold[12]`` and ``feed.hold[6]``), which arrive up to
+420 ps at SS against the mean of 308 ps. Every other register lies between
+273 and 350 ps at SS. These registers are internal, and sign-off's timing of
+them passes. R12's mean insertion is 22.3 ps shorter at SS than R11's
+(330.3 ps), so a chip that mixes the two releases balances its tree to each
+unit's own figure.
+
+The through bus's 1,025 stage 1 registers are clocked ahead of the mean on
+purpose, which gives their inputs' hold check that time in place of delay
+cells. They arrive 26.3 to 34.6 ps ahead of the mean at SS, 17.7 to 29.0 ps
+at TT and 12.9 to 26.4 ps at FF, so at SS they miss the specification's
+30 ps window. Sign-off allows 41.7 ps and passes, and the miss is listed
+among the pending items (see Open items and estimates). Every other port
+register of ``clk`` is within 25.6 ps of the mean at every corner. The
+registers of ``act``, ``delta`` and ``thru`` lie within 10.4 um of their
+pins. The feeder's registers lie up to 53.2 um from theirs, over the 20 um
+that ``make spare-port-registers`` allows, and this miss is pending too.
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -198,13 +218,13 @@ low until the table has crossed. ``ring_clk`` can stop outside a reset once the
 crossing bound has passed since the last ring write. The status registers then
 keep their last snapshot.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R11 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R12 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
-   "SS", "156.1 / 157.8 / 160.1", "4.1"
-   "TT", "122.9 / 124.9 / 127.1", "4.2"
-   "FF", "105.3 / 107.4 / 110.2", "4.9"
+   "SS", "150.9 / 153.4 / 155.1", "4.2"
+   "TT", "118.8 / 121.0 / 122.5", "3.7"
+   "FF", "101.7 / 103.9 / 105.7", "4.0"
 
 Port timing
 -----------
@@ -220,33 +240,34 @@ the worst hold at FF, with a minimum delay of zero outside the unit. Each
 figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
 outputs' too.
 
-.. csv-table:: Port margins, runs R11 and R10 layouts
-   :header: "ports", "budget outside the unit", "setup slack at SS, R11 (R10)", "hold slack at FF, R11 (R10)"
+.. csv-table:: Port margins, runs R12 and R11 layouts
+   :header: "ports", "budget outside the unit", "setup slack at SS, R12 (R11)", "hold slack at FF, R12 (R11)"
    :widths: 28, 20, 26, 26
 
-   "``act_*`` inputs", "333 ps", "+135.8 ps (+98.3)", "+3.3 ps (+4.2)"
-   "``act_tready``", "333 ps", "+214.6 ps (+129.3)", "+77.1 ps (+75.1)"
-   "``delta_tready``", "333 ps", "+84.9 ps (+96.4)", "+36.2 ps (+33.8)"
-   "``delta_*`` outputs", "333 ps", "+106.9 ps (+118.6)", "+29.5 ps (+23.3)"
-   "``feed_*`` inputs", "458 ps", "+29.9 ps (+36.1)", "+12.5 ps (+4.0)"
-   "``feed_tready``", "458 ps", "+134.9 ps (+130.4)", "+51.9 ps (+44.7)"
-   "``thru_in_*``", "417 ps", "+31.2 ps (+64.8)", "+7.4 ps (+13.6)"
-   "``thru_out_*``", "417 ps", "+19.0 ps (+34.0)", "+27.1 ps (+21.0)"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,069.0 ps (+2,105.3)", "+37.0 ps (+30.4)"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,471.1 ps (+2,498.6)", "+51.1 ps (+55.8)"
+   "``act_*`` inputs", "333 ps", "+103.8 ps (+135.8)", "+16.3 ps (+3.3)"
+   "``act_tready``", "333 ps", "+159.4 ps (+214.6)", "+100.7 ps (+77.1)"
+   "``delta_tready``", "333 ps", "+94.6 ps (+84.9)", "+33.9 ps (+36.2)"
+   "``delta_*`` outputs", "333 ps", "+136.7 ps (+106.9)", "+14.2 ps (+29.5)"
+   "``feed_*`` inputs", "458 ps", "+4.3 ps (+29.9)", "+33.3 ps (+12.5)"
+   "``feed_tready``", "458 ps", "+100.4 ps (+134.9)", "+65.4 ps (+51.9)"
+   "``thru_in_*``", "417 ps", "+68.7 ps (+31.2)", "+22.7 ps (+7.4)"
+   "``thru_out_*``", "417 ps", "+173.4 ps (+19.0)", "+23.6 ps (+27.1)"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,085.4 ps (+2,069.0)", "+5.7 ps (+37.0)"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,461.1 ps (+2,471.1)", "+30.0 ps (+51.1)"
 
-R11's placement, clock tree, repair and wires are its own, so every row moved
-from R10. The through bus's setup margins fell most, which narrows the
-abutment window above.
+The feeder inputs have the least setup margin, because their registers stand
+away from their pins (section Clocks) and their paths are padded for hold. On
+the flow's own extraction, from which the timing models are written, the worst of
+them misses setup at SS by 0.4 ps (see Open items and estimates).
 
-The inputs' hold margins are small on purpose. Releases 1.3 to 1.5 pad an input path
-only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
+The inputs' hold margins are small on purpose. The closing stage pads an input
+path only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
 outside the unit from the mean arrival, so an input's minimum budget of zero
 is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or ``thru_in_*``
 arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (88.1 ps together at FF in R11) bound the
+of ``ring_out`` and ``ring_in`` (35.7 ps together at FF in R12) bound the
 ``ring_clk`` skew between two consecutive units on the ring.
 
 Resets
@@ -310,10 +331,10 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.24", "0.00", "2.24", "3.2", "R11 power"
-   "partial load", "15.30", "1.94", "17.24", "24.6", "R11 power"
-   "full load (workload)", "36.43", "5.74", "42.17", "60.2", "R11 power"
-   "IR-drop load, SRAMs at full rate", "34.0", "76.7", "110.7", "158.2", "R11 sign-off"
+   "idle", "2.02", "0.00", "2.02", "2.9", "R12 power"
+   "partial load", "14.52", "1.94", "16.46", "23.5", "R12 power"
+   "full load (workload)", "35.64", "5.74", "41.38", "59.1", "R12 power"
+   "IR-drop load, SRAMs at full rate", "33.2", "76.7", "109.9", "157.0", "R12 sign-off"
 
 IR drop
 ~~~~~~~
@@ -328,11 +349,11 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "5.36 mV (0.77 %)", "15.64 mV (2.23 %)", "160.81, 69.12", "R11 sign-off"
-   "VSS", "4.69 mV (0.67 %)", "16.31 mV (2.33 %)", "75.22, 93.15", "R11 sign-off"
+   "VDD", "7.23 mV (1.03 %)", "13.77 mV (1.97 %)", "160.76, 36.18", "R12 sign-off"
+   "VSS", "7.05 mV (1.01 %)", "13.95 mV (1.99 %)", "160.76, 36.45", "R12 sign-off"
 
-Both worst points lie at clock buffers, the one of VDD in a channel of the
-SRAM band and the one of VSS just above the band (R10: 0.65 % and 0.70 %).
+Both worst points lie at one clock buffer in a channel of the SRAM band
+(R11: 0.77 % and 0.67 %, at clock buffers in and just above the band).
 The drop rests on the SRAM power estimate and is an estimate too.
 
 Power figures
@@ -355,9 +376,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.24", "1.89", "6.1 %", "at most 15 %, met", "R11 power"
-   "partial load", "15.30", "4.82", "42.0 %", "at most 40 %, missed", "R11 power"
-   "full load", "36.43", "11.00", "100 %", "reference", "R11 power"
+   "idle", "2.02", "1.70", "5.7 %", "at most 15 %, met", "R12 power"
+   "partial load", "14.52", "4.12", "40.7 %", "at most 40 %, missed", "R12 power"
+   "full load", "35.64", "10.30", "100 %", "reference", "R12 power"
 
 Scan
 ----
@@ -368,7 +389,7 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, runs R8, R10 and R11 layouts
+.. csv-table:: Scan chains, runs R8 and R10 to R12 layouts
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
@@ -397,25 +418,24 @@ the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R11 layout
+.. csv-table:: ``scan_en`` timing, run R12 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+199.0 ps", "a ring output register"
-   "hold at SS", "+69.6 ps", "a register of the activation buffer's drop counter"
-   "hold at FF", "+45.2 ps", "an activation input port register"
+   "setup at SS", "+164.4 ps", "the first stage of the ring reset synchroniser"
+   "hold at SS", "+69.2 ps", "a control register of the feeder"
+   "hold at FF", "+35.0 ps", "the same feeder register"
 
-R10 under the same query gave +153.2, +45.0 and +29.0 ps. A shift simulation
-on the final netlist passed all 16 chains in R6, R7, R8, R10 and R11 (the run
-record Scan shift simulation for R6 to R8, ``make scan-shift`` on the final
-netlists of R10 and R11). Capture is not simulated.
+R11 under the same query gave +199.0, +69.6 and +45.2 ps. A shift simulation
+on the final netlist passed all 16 chains in R6, R7, R8, R10, R11 and R12 (the
+run record Scan shift simulation for R6 to R8, ``make scan-shift`` on the
+final netlists of R10 to R12). Capture is not simulated.
 
 Spare cells and metal ECOs
 --------------------------
 
-Releases 1.4 and 1.5 place 1,236 spare cells in 78 groups in the unit's base
-layers, so that you can fix its logic after tape-out with metal and via masks
-only.
+The unit holds 1,240 spare cells in 78 groups in its base layers, so that you
+can fix its logic after tape-out with metal and via masks only.
 The specification, section Spare cells, gives the plan, the group size and
 the distance bound. Every cell is LVT and carries the suffix
 ``_ASAP7_75t_L``.
@@ -435,10 +455,10 @@ the distance bound. Every cell is LVT and carries the suffix
    "``flop``", "SDFHx1", "2", "0", "Register, scan flop with QN only and no reset pin"
    "``tie``", "TIELOx1", "1", "1", "Holds every input of its group low"
 
-The 72 full groups stand in the eight lanes, the crossbar and arbiter band
+The 74 full groups stand in the eight lanes, the crossbar and arbiter band
 above the macros, the scheduler, the feeder, the activation buffer and
 collector, the ring logic (two groups, whose flops take ``ring_clk``) and one
-group for repair cells of no unit in the south-west corner. The 6 gate groups stand beside the through-bus
+group for repair cells of no unit in the south-west corner. The 4 gate groups stand beside the through-bus
 strips, because the bus's two-cycle latency admits no added register. A
 spare is named ``spare_<region>_<group>_<kind>_<index>`` (for example
 ``spare_lane3_1_nand2_0``), and the tie cell of each group
@@ -491,11 +511,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R11 (release 1.5) are built and pass the read-back. The LEF, Liberty and SDC files are
+run R12 (release 1.6) are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R11
+.. csv-table:: Hand-off views, run R12
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -516,19 +536,19 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (814.1 ps at SS, 636.3 ps at TT and 589.0 ps at FF in R11, against
-824.8, 641.7 and 593.4 ps in R10). The early times of
+25 ps (811.0 ps at SS, 634.4 ps at TT and 575.6 ps at FF in R12, against
+814.1, 636.3 and 589.0 ps in R11). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R11 models agree with it to within 0.8 ps. The
-abstract of release 1.5 is the same file as those of releases 1.4, 1.3 and
-1.2.
+``ring_clk``, and the R12 models agree with it to within 0.6 ps. The
+abstract of release 1.6 is the same file as those of releases 1.5, 1.4, 1.3
+and 1.2.
 
-The internal paths are signed off inside the unit (setup +28.5 ps at SS,
-hold +3.8 ps at FF, R11 sign-off). The models are written from the flow's
+The internal paths are timed inside the unit by sign-off (setup +4.6 ps at
+SS, hold +4.2 ps at FF, R12 sign-off). The models are written from the flow's
 own extraction, whose wires are slower than those of sign-off's extraction,
-so the minimum period of ``clk`` in the SS model, 814.1 ps, leaves 18.9 ps
+so the minimum period of ``clk`` in the SS model, 811.0 ps, leaves 22.0 ps
 of the 833 ps. The closing stage takes out strings of repair buffers that
 once pushed this figure over the clock period (837.6 ps in R9, the run table,
 section Release 1.4).
@@ -537,8 +557,8 @@ The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 ``tt`` or ``ff`` before reading one of them (``ss`` when it is not set). They
 count every port budget from the mean clock arrival at the registers, the
 midpoint of the early and late arrival. They hold that arrival as a figure for
-each corner, taken on the flow's extraction, so it lies up to 2.8 ps below
-the register mean of section Clocks (327.6 against 330.3 ps at SS in R11).
+each corner, taken on the flow's extraction, so it lies up to 1.7 ps below
+the register mean of section Clocks (306.8 against 308.0 ps at SS in R12).
 The block's own SDC, which the layout and sign-off use and which gives the
 margins of section Port timing, names a reference register instead, and
 the timer derates that register's arrival, late for the maximum delays and
@@ -559,38 +579,41 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R11 gives SIGNOFF PASS with every check and
-compared the lock (the run record Whole sign-off runs, section Run R11). The
-unit is not signed off while partial-load power and the
-port-register window at SS miss their targets, and both misses are listed
-with their figures among the pending items of the sign-off configuration.
+The whole sign-off run on R12 gives SIGNOFF PASS with every check and
+compared the lock (the run record Whole sign-off runs, section Run R12). The
+unit is not signed off while partial-load power, the port-register window at
+SS and the feeder's port registers miss their targets. These misses, and the
+feeder input's setup on the flow's extraction, are listed with their figures
+among the pending items of the sign-off configuration.
 
 .. csv-table:: Open items and estimates
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "42.0 % of full load (at most 40 %)", "R11 power"
-   "port-register window", "open, specification's 30 ps missed at SS", "37.3 ps at SS, 23.9 ps at FF (sign-off's 41.7 ps passes)", "R11 layout"
-   "sign-off", "not signed off while partial-load power and the port-register window are open", "SIGNOFF PASS, 30 checks, lock compared", "R11 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R11", "R11"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R11 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R11 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "0.77 % VDD, 0.67 % VSS", "R11 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R11"
-   "glitch power", "left out, zero-delay activity", "not measured", "R11 power"
-   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R11"
-   "metal ECOs with spares", "no trial ECO, no timing budget for an ECO net, no bound for a spare flop's clock branch or a weak functional driver, groups placed by the tile rule", "design review rows R37, R39, R41, R44 to R46 and R49", "R11"
+   "partial-load power", "open, target missed", "40.7 % of full load (at most 40 %)", "R12 power"
+   "port-register window", "open, specification's 30 ps missed at SS", "through-bus inputs 34.6 ps ahead at SS, 29.0 ps at TT, 26.4 ps at FF (sign-off's 41.7 ps passes)", "R12 layout"
+   "port registers at their pins", "open, feeder's registers left to the placer", "feeder's up to 53.2 um from their pins (20 um checked), the others within 10.4 um", "R12 layout"
+   "feeder input setup", "open on the flow's extraction, which the models use", "-0.4 ps at SS (+4.3 ps on sign-off's parasitics)", "R12"
+   "sign-off", "not signed off while the items above are open", "SIGNOFF PASS, 30 checks, lock compared", "R12 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R12", "R12"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R12 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R12 power"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "1.03 % VDD, 1.01 % VSS", "R12 sign-off"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R12"
+   "glitch power", "left out, zero-delay activity", "not measured", "R12 power"
+   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R12"
+   "metal ECOs with spares", "no trial ECO, no timing budget for an ECO net, no bound for a spare flop's clock branch or a weak functional driver, groups placed by the tile rule", "design review rows R37, R39, R41, R44 to R46 and R49", "R12"
 
 Partial load misses because of what it shares with full load and because of
 the clock trees of its two busy lanes. The through bus carries the
-neighbour's traffic in both runs and draws about 5.1 mW in each. The fixed
-part of partial load, the idle power (2.24 mW, of which the free-running
-clock trunk draws 1.61 mW) and the bus's traffic (5.06 mW), comes to 7.30 mW
-in R11. A decode lane adds 4.00 mW with its share of the common units and a
-lane of the full load 3.63 mW, so the share reaches 40 % only with a fixed
-part under about 6.1 mW. The gated clock trees of lanes 0 and 1, the two
-lanes of the partial run, draw 2.15 mW in partial load in R11 (R10:
-1.86 mW), because each lane's flops spread over 100 to 170 um of the die's
+neighbour's traffic in both runs and draws about 4.9 mW in each. The fixed
+part of partial load, the idle power (2.02 mW, of which the free-running
+clock trunk draws 1.44 mW) and the bus's traffic (4.80 mW), comes to 6.82 mW
+in R12. A decode lane adds 3.85 mW with its share of the common units and a
+lane of the full load 3.59 mW, so the share reaches 40 % only with a fixed
+part under about 6.4 mW. The gated clock trees of lanes 0 and 1, the two
+lanes of the partial run, draw 1.71 mW in partial load in R12 (R11:
+2.15 mW), because each lane's flops spread over 100 to 170 um of the die's
 width and its tree follows the placement. The largest single part of the
 fixed part is the switching of the bus's 1,024 wires across the die (about
 2.3 mW), which spacing the wires or rebuilding their repeaters did not

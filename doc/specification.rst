@@ -792,24 +792,24 @@ A region is a set of units found by the leading part of their instance names.
 Cells of no unit (repair and hold buffers and the top-level synthesized
 cells) belong to no region, and the groups of region ``core`` serve them
 where no unit's group reaches. The group counts below are those that the
-spare stage gives on the placement of run R11.
+spare stage gives on the placement of run R12.
 
 ====================== ================================ ========== ============ ======
 Region                 Instances                        Group      Flops on     Groups
 ====================== ================================ ========== ============ ======
-``lane0`` to ``lane7`` ``lane[0]`` to ``lane[7]``       full       ``clk``      50
+``lane0`` to ``lane7`` ``lane[0]`` to ``lane[7]``       full       ``clk``      51
 ``xbar``               ``arbiter``, ``banks``           full       ``clk``      3
-``sched``              ``sched``, ``crossing``,         full       ``clk``      7
+``sched``              ``sched``, ``crossing``,         full       ``clk``      4
                        ``core_reset``
 ``feed``               ``feed``                         full       ``clk``      4
-``act``                ``activation``, ``collector``    full       ``clk``      5
+``act``                ``activation``, ``collector``    full       ``clk``      9
 ``ring``               ``ring``, ``ring_reset``,        full       ``ring_clk`` 2
                        ``slots``
-``thru``               ``thru``, ``thru_west``          gates only none         6
+``thru``               ``thru``, ``thru_west``          gates only none         4
 ``core``               cells of no unit                 full       ``clk``      1
 ====================== ================================ ========== ============ ======
 
-Lanes 0 to 7 get 7, 5, 9, 6, 7, 5, 6 and 5 groups. The ``xbar`` groups stand
+Lanes 0 to 7 get 5, 6, 6, 7, 7, 6, 8 and 6 groups. The ``xbar`` groups stand
 in the crossbar and arbiter band above the macros. The ring's spare flops are
 clocked by ``ring_clk`` once used, and they are the only spare flops that a
 ring fix may take. The through bus's two-cycle latency is fixed by the
@@ -823,11 +823,12 @@ stage then measures, for every logic cell, the distance to the nearest spare
 of each kind that the cell needs. While a cell lies beyond 75 um, it adds a
 group at the centre of the uncovered cells of that cell's tile, named after
 the region that holds most of them (``core`` where none does, ``ring`` for a
-ring cell). On R11's placement this added ``spare_core_0`` for 505 cells in
-the south-west corner (up to 112.1 um away) and ``spare_ring_1`` for two ring
-cells there (up to 161.8 um away). The
+ring cell, ``thru`` for a cell that needs gates only). On R12's placement this added
+``spare_core_0`` for 321 cells in the south-west corner (up to 113.7 um away),
+``spare_ring_1`` for five ring cells there (up to 111.8 um away) and
+``spare_thru_3`` for seven cells beside the east strip (up to 77.2 um away). The
 planning bound is 14 um inside the check's 89 um, which covers the
-legaliser's displacement (6.3 um at most on R11, 10.7 um on R10) and the
+legaliser's displacement (8.6 um at most on R12, 6.3 um on R11) and the
 cells that the tree and repair stages add beside their nets. The groups are
 legalised into free sites with every design cell held. The instance names
 are ``spare_<region>_<group>_<kind>_<index>`` (for example
@@ -891,20 +892,20 @@ Cost
 =============================== ===============================================
 Item                            Cost
 =============================== ===============================================
-Spare cells                     1,236 in 78 groups: 72 full groups of 16 and
-                                6 gate groups of 14
-Area                            159.4 um², about 1.08 % of the standard-cell
+Spare cells                     1,240 in 78 groups: 74 full groups of 16 and
+                                4 gate groups of 14
+Area                            160.9 um², about 1.09 % of the standard-cell
                                 area of run R8 (about 14,816 um²)
-Utilisation                     The spares add 0.32 points (159.4 um² over
+Utilisation                     The spares add 0.33 points (160.9 um² over
                                 the 49,110 um² core) to release 1.3's
                                 utilisation.
 Routing                         78 tie nets, each short and inside its group.
                                 The outputs are unconnected.
 Power                           Leakage only, at every load, because no spare
                                 input is on a switching net and none is on a
-                                clock net. On run R11 their leakage is 1.54 uW
+                                clock net. On run R12 their leakage is 1.55 uW
                                 at TT at every load.
-Standard cells of the layout    88,495 on run R11, of which 1,236 spares
+Standard cells of the layout    90,064 on run R12, of which 1,240 spares
 =============================== ===============================================
 
 Checks
@@ -938,12 +939,12 @@ The counting checks hold the spares apart. The floorplan check passes
 and SI on a TIELO cell, and ``spare flops on no chain`` when none is on a
 chain. Its ``flop clocks`` and ``every flop chained`` lines count the scan
 flops without the spares, and it prints the scan flops on the 16 chains, the
-spare flops and the sum (23,418, 144 and 23,562). The cell check counts the
-spares among the standard cells, with a goal of at most 93,236, release 1.3's
-92,000 with the 1,236 spares on top. Its clock-gating share counts the 144
-unused spare flops as ungated, because their clocks end at a tie cell, and
-comes to 99.3 % of the flops on run R11 (23,392 of 23,562, at least
-92 %).
+spare flops and the sum (23,418, 148 and 23,566 on run R12). The cell check
+counts the spares among the standard cells, with a goal of at most 93,236,
+release 1.3's 92,000 with the 1,236 spares that the plan first gave on top.
+Its clock-gating share counts the unused spare flops as ungated, because
+their clocks end at a tie cell, and comes to 99.3 % of the flops on run R12
+(23,392 of 23,566, at least 92 %).
 
 Power
 -----

@@ -36,6 +36,8 @@ estimates, because those views are typical-only.
    "B1", "before db37a1f", "closing stage", "+25.3 [11]_", "n/a", "+4.1 [11]_", "n/a", "0 router; 5 slew misses left after 4 rounds", "not kept", "runs.rst, release 1.4"
    "R10", "db37a1f", "sign-off", "+31.3", "0", "+4.6 (all registers)", "n/a", "0 router, 0 slew", "88,955 cells, 1,236 of them spares", "runs.rst, signoff.rst, release 1.4"
    "R11", "3919e62", "sign-off", "+28.5", "0", "+3.8 (all registers)", "n/a", "0 router, 0 slew", "88,495 cells, 1,236 of them spares", "runs.rst, signoff.rst, power.rst, release 1.5"
+   "K1 to K8", "before 71e03e5", "placement to closing stage", "-635 (K2) to met", "n/a", "-80.4 (K6) to met [5]_", "GRT-0232 in K3, 31,249 in K7", "6 to 8,955 router violations in the repair stages", "not kept", "runs.rst, release 1.6"
+   "R12", "69aca41", "sign-off", "+4.6", "0", "+4.2 (all registers)", "n/a", "0 router, 0 slew", "90,064 cells, 1,240 of them spares", "runs.rst, signoff.rst, power.rst, release 1.6"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -194,3 +196,105 @@ floorplan and cell checks, the scan shift (16 of 16 chains), the proof of the
 final netlist, the toggle check and the power check (open at 42.0%, the
 row's figure) pass.
 
+
+Release 1.6, open tiles and port registers
+------------------------------------------
+
+Release 1.6 mends a hang of an adapter change (commit af665dc). Tokens that
+waited for a slot's new image could fill the 32 buffer entries ahead of the
+end of an open tile whose first tokens were counted on the old image, and
+REFCOUNT of the slot then stayed at 1 until a core reset. A counted prefill
+token is now taken as closed once its slot's entry is invalid in the core.
+``make open-tile`` runs eight cases, four behind a write of ``SLOT_CTRL`` and
+four behind a ring reset, with 8 and 4 lanes; the RTL of release 1.5 fails 6
+of them at either lane count, as does R11's final netlist, and the mended
+RTL passes all 8. ``make open-tile-netlist`` runs the cases on the release
+netlist.
+
+The RTL changed after the freeze, so the layout was made anew. The
+placement now starts every port register of the ``act``, ``delta`` and
+``thru`` ports at the centre of its pins, fixed through global placement, and
+detailed placement legalises it beside them (``flow/place.tcl``). R11 had
+placed two through-bus input registers 67 um from their pins, which the tree
+then clocked 37.3 ps ahead of the mean. ``make spare-port-registers``
+(``scripts/port_registers.tcl``) checks every port register of ``clk`` against
+the 30 ps window at SS, TT and FF and each functional one against 20 um from
+its pins. On R11 with sign-off's parasitics it fails at every corner (1,180
+misses at SS).
+
+These runs decided the flow. Each ran ``make spare-layout`` on the mended RTL
+with 8 threads:
+
+.. csv-table::
+   :header: "run", "change", "result"
+   :widths: 10, 45, 45
+
+   "K1", "every port register held at its pins, the feeder's too", "the repair on the routed layout left 51 M6 shorts in the bank channel at x 157 to 168 um"
+   "K2", "each lane held in a column 33.5 um wide, lane 0 at the west", "setup -635 ps after placement, from a lane's factor request to the arbiter; stopped"
+   "K3", "lanes 0 and 1 held in boxes of 40 x 66.5 um above the arbiter", "global route gave up on congestion (GRT-0232); stopped"
+   "K4", "release 1.5's flow, no register held", "the repair on the routed layout left 6 violations"
+   "R12", "the registers of ``act``, ``delta`` and ``thru`` held, the feeder's left to the placer", "routed with no violation; kept"
+   "K5", "R12 with 8 ps of early clock asked for at the through-bus inputs in place of 18", "the closing stage left 43 M6 shorts in the bank channels"
+   "K6", "K1 with 10 ps of early clock at the through-bus inputs", "hold -80.4 ps before the repair on the routed layout, whose 276 buffers and delay cells left 8,955 violations"
+   "K7", "K6 with a third of M6 kept back over the macro band in global routing", "M6 overflow of 31,249 in global routing; stopped"
+   "K8", "R12 with 10 ps of early clock at the through-bus inputs", "the closing stage left 97 violations"
+
+Every failure but K2's lies in the macro band, where the through bus crosses
+the bank channels on M6 and the channel logic needs M6 to leave them. The
+route stage itself closed in every run, and the repair stages that route
+changed nets again after it are where the runs differ. No setting was found
+that closes those stages in every run, so R12 is the run that closed.
+
+R12 is the layout of release 1.6. Its figures are from the project's checks
+and sign-off's parasitics of R12 (port figures from ``make spare-figures`` and
+``make spare-port-registers`` on them):
+
+.. csv-table::
+   :header: "figure", "R11 (release 1.5)", "R12 (release 1.6)"
+   :widths: 40, 30, 30
+
+   "standard cells without / with spares", "87,259 / 88,495", "88,824 / 90,064"
+   "spare cells", "1,236 in 78 groups", "1,240 in 78 groups"
+   "delay cells", "2,843", "5,995"
+   "setup at SS / hold at FF, sign-off", "+28.5 ps / +3.8 ps", "+4.6 ps / +4.2 ps"
+   "setup / hold on the flow's extraction (slack gate)", "+17.3 ps / +3.1 ps", "-0.4 ps / +4.7 ps"
+   "through-bus input registers from the mean, SS / TT / FF", "-37.3 to -6.3 / -28.5 to -5.1 / -23.9 to -4.5 ps", "-34.6 to -26.3 / -29.0 to -17.7 / -26.4 to -12.9 ps"
+   "every other port register from the mean, SS", "-6.8 to +18.7 ps", "-12.2 to +24.7 ps"
+   "port registers from their pins, act / delta / thru / feed", "101.4 / 162.9 / 131.2 / 94.1 um", "10.4 / 9.5 / 10.1 / 53.2 um"
+   "abutment sums, setup at SS / hold at FF", "50.2 / 34.5 ps", "242.1 / 46.3 ps"
+   "feeder inputs, setup at SS", "+29.9 ps", "+4.3 ps"
+   "clock spread over the registers, SS", "61.1 ps", "147.1 ps"
+   "idle / partial / full load (TT)", "2.24 / 15.30 / 36.43 mW", "2.02 / 14.52 / 35.64 mW"
+   "partial share", "42.0%", "40.7%"
+
+With every bus register beside its pin, the bus's margins at the edges came
+back and more: the setup sum across an abutment is 242.1 ps, against 98.8 ps
+on R10. The through-bus input registers still arrive up to 34.6 ps ahead of
+the mean at SS. They are asked for 18 ps of early clock, and the tree adds
+up to about 16 ps more at the west strip, where all 1,025 of them now stand.
+K5 and K8 asked for 8 and 10 ps instead, and their closing stages did not
+route. The feeder's registers, left to the placer, lie up to 53.2 um from
+their pins and are clocked up to 25.6 ps after the mean. Their inputs are
+padded for hold, so they have the least setup margin of the layout (+4.3 ps
+at SS on sign-off's parasitics, -0.4 ps on the flow's extraction, and
+-54.0 ps on the base flow's own layout, which has no closing stage). About
+80 of the feeder's write-holding registers arrive up to 112 ps after the
+mean, which sets the spread of the tree, and sign-off's timing of them passes.
+
+The slack gate lets the release pass with the miss of -0.4 ps on the flow's
+extraction and the base flow pass with -54.0 ps, each listed in
+``signoff/pending``, because sign-off's parasitics give +4.6 ps. Partial load
+is 40.7% of full load, against 40.5% on R10 and 42.0% on R11
+(``runs/power.rst``, section Release 1.6).
+
+On the RTL of release 1.6, release 1.3's flow routes, but its closing stage
+leaves 79 router violations. ``[frozen]`` therefore starts from that flow's
+routed layout before the closing stage, whose ports, pins and outline the
+closing stage does not move.
+
+A clean clone of commit 1652cfc passed ``.ci/run`` with an empty ``build/``
+and ``HOME`` (CI steps 1,347 s) and rebuilt R12 byte for byte. The open-tile
+bench passed on R12's final netlist (8 of 8) and the table-transfer bench
+too (378 of 378). The spare check, the scan shift (16 of 16 chains), the proof
+of the final netlist, the cell goals (90,064 of 93,236 cells, 5,995 of 6,000
+delay cells) and the toggle check passed.

@@ -77,17 +77,17 @@ lora_delta_spare,bench_partial_to_ns,11350
 lora_delta_spare,bench_tile_cycles,8377
 lora_delta_spare,bench_workload_from_ns,3330
 lora_delta_spare,bench_workload_to_ns,46300
-lora_delta_spare,cell_area_um2,15374
+lora_delta_spare,cell_area_um2,15486.9
 lora_delta_spare,core_area_um2,49110
 lora_delta_spare,die_area_um2,50635.3
 lora_delta_spare,excepted_endpoints,400
 lora_delta_spare,exceptions,14
-lora_delta_spare,hold_slack_ns,0.003792
+lora_delta_spare,hold_slack_ns,0.004178
 lora_delta_spare,max_delays_ns,0.833
 lora_delta_spare,period_ns,0.833
-lora_delta_spare,power_mw,110.722
-lora_delta_spare,setup_slack_ns,0.028475
-lora_delta_spare,synth_cells,70826
+lora_delta_spare,power_mw,109.867
+lora_delta_spare,setup_slack_ns,0.004561
+lora_delta_spare,synth_cells,71016
 lora_delta_spare,tile_cycles_at_8_lanes,8377
 lora_delta_spare,timed_endpoints,100796
-lora_delta_spare,wire_length_um,1.25376e+06
+lora_delta_spare,wire_length_um,1.23369e+06

@@ -11,8 +11,107 @@ every check. The runs on R4 and R6 were started with ``--record``, which wrote
 ``lora_delta_eco``. Release 1.3 (R8, commit 0a30a71) has
 ``signoff/lora_delta_close.toml``, with rows named ``lora_delta_close``.
 Release 1.4 (R10, commit db37a1f) has ``signoff/lora_delta_spare.toml``,
-with rows named ``lora_delta_spare``, and release 1.5 (R11) signs off with
-the same configuration, whose rows now hold R11's figures.
+with rows named ``lora_delta_spare``, and releases 1.5 (R11) and 1.6 (R12)
+sign off with the same configuration, whose rows now hold R12's figures.
+
+Run R12, release 1.6
+--------------------
+
+Run R12 is the layout of release 1.6: release 1.5's flow on the RTL with the
+open-tile mend, with the port registers of ``act``, ``delta`` and ``thru``
+started at their pins (``runs/runs.rst``, section Release 1.6). The
+configuration is ``signoff/lora_delta_spare.toml`` with the same locked
+limits. Its ``[frozen]`` table now holds ports, pins, pin order and outline
+to release 1.3's routed layout of the same RTL before its closing stage,
+whose closing stage leaves router violations on this RTL, and the placed
+cells stay bounded at 93,236.
+
+The whole run was made with ``make signoff SIGNOFF_FLAGS=--record RUN=R12``
+in a clean clone of commit 69aca41 (R12's hand-off views and pending rows),
+placed beside the project folder where the lock is found, with an empty
+``HOME``. The clone's clean CI run at commit 1652cfc had built synthesis,
+R6, the restitched placement and R12 there, and the clone was then brought
+to 69aca41. ``make signoff`` found release 1.3's routed layout of this RTL
+already built in the clone, ran the extraction and the closing stage again
+for the changed configuration (the final layout came out byte for byte the
+same), measured R12's power, ran the toggle check and rebuilt the hand-off
+views (the committed ones equal them, ``rebuilt`` 6 of 6), and ran
+the sign-off and the own checks. Sign-off took 5,701 s and wrote 23
+figures::
+
+    SIGNOFF PASS lora_delta_spare: 30 passed; not applicable: antenna, levels, faults, record
+
+Its report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 8 s
+    PASS  size         2 of 2 items passed, 54 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 83 s
+    PASS  bench        16 of 16 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 103 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 216 s
+    PASS  mutants      2 of 2 items passed, 291 s
+    PASS  frozen       4 of 4 items passed, 322 s
+    PASS  rtl          6 of 6 items passed, 342 s
+    PASS  crossings    7 of 7 items passed, 346 s
+    PASS  grid         7 of 7 items passed, 390 s
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  lvs          7 of 7 items passed, 463 s
+    PASS  macros       11 of 11 items passed, 475 s
+    PASS  electrical   13 of 13 items passed, 525 s
+    PASS  parasitics   3 of 3 items passed, 527 s
+    PASS  corners      11 of 11 items passed, 533 s
+    PASS  slack        36 of 36 items passed, 533 s
+    PASS  power        4 of 4 items passed, 646 s
+    PASS  drc          3 of 3 items passed, 772 s
+    PASS  routing      6 of 6 items passed, 831 s
+    PASS  ir           2 of 2 items passed, 832 s
+    PASS  exceptions   3 of 3 items passed, 5696 s
+    PASS  clocks       16 of 16 items passed, 5697 s
+    PASS  constrained  19 of 19 items passed, 5698 s
+    PASS  sdc          21 of 21 items passed, 5701 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+From its items:
+
+.. csv-table::
+   :header: "item", "figure"
+   :widths: 30, 70
+
+   "setup/func/SS", "+4.6 ps, ``feed_tdata[427]`` to its feeder input register"
+   "output_setup/func/SS", "+76.7 ps, a through-bus stage 1 register to ``scan_out[12]``"
+   "hold/func/FF", "+4.2 ps, between two scan neighbours of a feeder holding register"
+   "output_hold/func/FF", "+35.3 ps, ``delta_tdata[131]``"
+   "port_skew/func/SS/clk", "34.7 ps (at most 41.7), the through-bus stage 1 register of slice 14, bit 48, 0 of 3,429 over"
+   "port_skew/func/TT/clk", "29.1 ps (at most 41.7), the same register"
+   "port_skew/func/FF/clk", "26.5 ps (at most 41.7), the same register"
+   "frozen", "0 changes of ports, pins, pin order and outline against release 1.3's routed layout of this RTL"
+   "goals", "90,064 placed cells (at most 93,236), and the locked goals"
+   "ir", "1.03% VDD (7.23 mV), 1.01% VSS (7.05 mV) (at most 3%)"
+   "electrical", "0 pins over, worst slew 303.6 ps of 320 ps"
+   "mutants", "29 of 30 (96.7%), 19 of 20 in control logic (95%)"
+   "coverage", "100% of lines, 99.4% of branches"
+
+The port-register figure at SS passes sign-off's 41.7 ps but is over the
+specification's 30 ps, and it stands in ``signoff/pending`` with its cause,
+as do partial-load power (40.7%), the feeder's registers away from their
+pins and the two setup misses on the flow's own extraction. The own checks
+after it passed: the floorplan check on R12's placement with spares (16
+chains, 148 spare flops tied low and on no chain), the cell check (90,064
+cells with the spares, 5,995 delay cells), the four-state reset run, the scan
+shift (16 of 16 chains), the proof of the final netlist and ``make
+spare-check`` (worst distance 66.5 um, against 89 um). The power check
+reported partial load open at 40.7%, the pending row's figure. ``make
+spare-port-registers`` was not part of the sequence; on the same parasitics
+it fails at every corner, as the pending row gives. No run with the release
+bars was made on R12; this run wrote the record, so its figures are the ones
+a later run is held to.
 
 Run R11, release 1.5
 --------------------
