@@ -432,3 +432,50 @@ runs, section Run R11). The times, in seconds from the start of ``make ci``:
 The longest chain is now synthesis, placement, the restitch, the spare step
 and the power measurement of the release layout, 1,688 s.
 
+Clean run of release 1.6
+------------------------
+
+CI ran on a clean clone of commit 1652cfc (R12's flow and pending rows, before
+its hand-off views) with an empty ``build/`` and an empty ``HOME``, through
+``.ci/run``. Release 1.3's flow ran beside it in the same clone from minute
+11 on (``make close-layout``, whose closing stage left router violations),
+so the times are longer than on an idle machine. ``make ci`` took 1,347 s
+and passed (CI PASS). The spare step built R12 byte for
+byte the layout of the trial run that became R12, and the whole sign-off run
+of R12 was then made in the same clone (the record of the whole sign-off
+runs, section Run R12). The times, in seconds from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start", "end", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "1", "1", "pass"
+   "slack-gate-bad", "0", "2", "2", "pass"
+   "power-check-bad", "0", "2", "2", "pass"
+   "open-tile", "0", "6", "6", "pass"
+   "transfer-pick", "0", "12", "12", "pass"
+   "model-check", "0", "12", "12", "pass"
+   "synth", "0", "22", "22", "pass"
+   "bench-internal", "0", "56", "56", "pass"
+   "place", "22", "60", "38", "pass"
+   "close", "60", "66", "6", "pass"
+   "check", "60", "66", "6", "pass"
+   "close-check", "66", "72", "6", "pass"
+   "signoff", "0", "357", "357", "pass"
+   "early", "60", "436", "376", "pass"
+   "finish", "60", "519", "459", "pass"
+   "measure-cells", "519", "523", "4", "pass"
+   "scan-shift", "519", "525", "6", "pass"
+   "equiv-final", "519", "537", "18", "pass"
+   "spare", "66", "1,002", "936", "pass"
+   "spare-check", "1,002", "1,004", "2", "pass"
+   "spare-scan-shift", "1,002", "1,010", "8", "pass"
+   "open-tile-netlist", "1,002", "1,017", "15", "pass"
+   "spare-equiv", "1,002", "1,024", "22", "pass"
+   "transfer-pick-netlist", "1,002", "1,070", "68", "pass"
+   "measure-power", "1,002", "1,346", "344", "pass"
+   "toggle-check", "1,346", "1,347", "1", "pass"
+
+The open-tile bench adds 6 s on the RTL and 15 s on the release netlist. The
+longest chain is synthesis, placement, the restitch, the spare step and the
+power measurement of the release layout, 1,346 s.
