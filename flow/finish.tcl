@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
 
 set ::clock_tree_built 1
-open_stage 6_eco
+# The last stage before the views, the eco stage unless FINISH_STAGE names another
+open_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "6_eco"}]
 set final $build_dir/$design.final
 
 # Write the layout and the netlist without fill and taps

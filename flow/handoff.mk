@@ -5,6 +5,8 @@ HANDOFF_SOURCE ?= $(FLOW)
 HANDOFF_RUN ?= unrecorded
 HANDOFF_OUT ?= build/handoff
 HANDOFF_POWER ?= build/measure/reports
+# The router's extraction of the final database
+HANDOFF_SPEF ?= $(HANDOFF_SOURCE)/6_eco.spef
 # lef or lib: check a copy of that view with a fault in it, which must fail
 HANDOFF_BREAK ?=
 
@@ -15,7 +17,7 @@ HANDOFF_WORK := $(HANDOFF_OUT)/work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_RUNS := idle partial workload
-HANDOFF_ENV = env HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT)
+HANDOFF_ENV = env HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT)
 # The open timer reads the views as chip integration will
 HANDOFF_TIMER := sta -no_splash -exit
 HANDOFF_COMMITTED := lora_delta.lef $(foreach corner,$(HANDOFF_CORNERS),lora_delta_$(corner).lib) \
@@ -38,7 +40,7 @@ endef
 define handoff_check
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_WORK)/read_back.passed
-	$(PYTHON) scripts/read_back.py --views $(HANDOFF_OUT) --source $(HANDOFF_SOURCE) --work $(HANDOFF_WORK)/read_back \
+	$(PYTHON) scripts/read_back.py --views $(HANDOFF_OUT) --source $(HANDOFF_SOURCE) --spef $(HANDOFF_SPEF) --work $(HANDOFF_WORK)/read_back \
 	  --model-sdc $(HANDOFF_WORK)/lora_delta_model.sdc --router "$(PNR_CMD) $(PNR_FLAGS)" --timer "$(HANDOFF_TIMER)" \
 	  $(if $(HANDOFF_BREAK),--break $(HANDOFF_BREAK))
 	@$(if $(HANDOFF_BREAK),,touch $(HANDOFF_WORK)/read_back.passed)
@@ -80,7 +82,7 @@ handoff-views:
 # The flow extracts with one set of rules, as sign-off does at every
 # corner, so the three parasitics files are the same extraction.
 	$(call handoff_step,copies,cp $(HANDOFF_SOURCE)/lora_delta.gds $(HANDOFF_OUT)/ && \
-	  for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SOURCE)/6_eco.spef $(HANDOFF_OUT)/lora_delta_$$corner.spef || exit 1; done && \
+	  for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/lora_delta_$$corner.spef || exit 1; done && \
 	  cp -r $(HANDOFF_POWER)/. $(HANDOFF_OUT)/power/ && cp handoff/README.rst $(HANDOFF_OUT)/)
 
 # List every view with its hash, commit and run

@@ -6,7 +6,7 @@ set_thread_count $threads
 set handoff_source $::env(HANDOFF_SOURCE)
 set handoff_work $::env(HANDOFF_WORK)
 set routed_db $handoff_source/$design.final.odb
-set routed_spef $handoff_source/6_eco.spef
+set routed_spef $::env(HANDOFF_SPEF)
 
 # Read the cell and SRAM views of one corner alone
 proc read_corner_views {corner} {

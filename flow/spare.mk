@@ -14,7 +14,7 @@ SPARE_CONFIG := signoff/lora_delta_spare.toml
 SPARE_LAYOUT := $(SPARE_FINAL)/lora_delta
 SPARE_PLAN := flow/spare_plan.tcl
 
-.PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-slack-gate spare-layout spare-check \
+.PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-slack-gate spare-layout spare-check spare-swaps \
         spare-check-bad spare-measure-power spare-toggle-check spare-equiv spare-handoff spare-figures spare-signoff \
         spare-port-registers
 
@@ -74,20 +74,31 @@ $(SPARE_FINAL)/6_eco.odb: $(SPARE_SPEF_DIR)/FF.spef FORCE
 	$(call stage,close,$(SPARE_FINAL_INPUTS),env $(SPARE_FINAL_ENV) CLOSE_START=$(SPARE)/lora_delta.final.odb \
 	  CLOSE_SPEF_DIR=$(SPARE_SPEF_DIR) $(PNR_CMD) $(PNR_FLAGS) flow/close.tcl)
 
-# Setup and hold of the closed layout on its own extraction, against the pending list
-SPARE_SLACK_INPUTS := $(SPARE_FINAL)/6_eco.odb $(SPARE_FINAL)/6_eco.spef scripts/slack_gate.tcl $(CLOSE_COMMON)
-$(SPARE_FINAL)/6_eco_slack.rpt: private FLOW := $(SPARE_FINAL)
-$(SPARE_FINAL)/6_eco_slack.rpt: $(SPARE_FINAL)/6_eco.odb FORCE
-	$(call stage,slack,$(SPARE_SLACK_INPUTS),env FLOW_VTS="$(CLOSE_VTS)" GATE_DB=$(SPARE_FINAL)/6_eco.odb \
-	  GATE_SPEF=$(SPARE_FINAL)/6_eco.spef GATE_REPORT=$@ $(PNR_CMD) $(PNR_FLAGS) scripts/slack_gate.tcl)
-spare-slack-gate: $(SPARE_FINAL)/6_eco_slack.rpt
+# Flavour swaps on the closed layout, which change no wire: the through
+# bus's stage-1 clock buffers slower, the feeder's tightest input delay cells
+# faster
+SPARE_SWAPS_INPUTS := $(SPARE_FINAL)/6_eco.odb $(SPARE_FINAL)/6_eco.spef flow/swaps.tcl $(LAYOUT_ROUTE) \
+  $(CLOSE_COMMON) $(SPARE_SETTINGS)
+$(SPARE_FINAL)/7_swaps.odb: private FLOW := $(SPARE_FINAL)
+$(SPARE_FINAL)/7_swaps.odb: $(SPARE_FINAL)/6_eco.odb FORCE
+	$(call stage,swaps,$(SPARE_SWAPS_INPUTS),env $(SPARE_FINAL_ENV) SWAPS_START=$(SPARE_FINAL)/6_eco.odb \
+	  SWAPS_SPEF=$(SPARE_FINAL)/6_eco.spef $(PNR_CMD) $(PNR_FLAGS) flow/swaps.tcl)
+spare-swaps: $(SPARE_FINAL)/7_swaps.odb
+
+# Setup and hold of the final layout on its own extraction, against the pending list
+SPARE_SLACK_INPUTS := $(SPARE_FINAL)/7_swaps.odb $(SPARE_FINAL)/7_swaps.spef scripts/slack_gate.tcl $(CLOSE_COMMON)
+$(SPARE_FINAL)/7_swaps_slack.rpt: private FLOW := $(SPARE_FINAL)
+$(SPARE_FINAL)/7_swaps_slack.rpt: $(SPARE_FINAL)/7_swaps.odb FORCE
+	$(call stage,slack,$(SPARE_SLACK_INPUTS),env FLOW_VTS="$(CLOSE_VTS)" GATE_DB=$(SPARE_FINAL)/7_swaps.odb \
+	  GATE_SPEF=$(SPARE_FINAL)/7_swaps.spef GATE_REPORT=$@ $(PNR_CMD) $(PNR_FLAGS) scripts/slack_gate.tcl)
+spare-slack-gate: $(SPARE_FINAL)/7_swaps_slack.rpt
 	@$(PYTHON) scripts/slack_gate.py --report $< --pending $(PENDING) \
 	  --setup-key lora_delta_spare_setup --hold-key lora_delta_spare_hold
 
-SPARE_FINISH_INPUTS := $(SPARE_FINAL)/6_eco.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON) $(SPARE_SETTINGS)
+SPARE_FINISH_INPUTS := $(SPARE_FINAL)/7_swaps.odb flow/finish.tcl flow/gds.py $(LAYOUT_ROUTE) $(CLOSE_COMMON) $(SPARE_SETTINGS)
 $(SPARE_FINAL)/lora_delta.gds: private FLOW := $(SPARE_FINAL)
-$(SPARE_FINAL)/lora_delta.gds: $(SPARE_FINAL)/6_eco.odb spare-slack-gate FORCE
-	$(call stage,finish,$(SPARE_FINISH_INPUTS),env $(SPARE_FINAL_ENV) $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
+$(SPARE_FINAL)/lora_delta.gds: $(SPARE_FINAL)/7_swaps.odb spare-slack-gate FORCE
+	$(call stage,finish,$(SPARE_FINISH_INPUTS),env $(SPARE_FINAL_ENV) FINISH_STAGE=7_swaps $(PNR_CMD) $(PNR_FLAGS) flow/finish.tcl)
 
 spare-layout: $(SPARE_FINAL)/lora_delta.gds
 
@@ -104,7 +115,7 @@ $(SPARE)/lora_delta.png: $(SPARE)/3_place.odb FORCE
 # Own checks of the layout with spares
 spare-measure-power: $(SPARE_FINAL)/lora_delta.gds
 	env FLOW_VTS="$(CLOSE_VTS)" $(PYTHON) scripts/measure_power.py --db $(SPARE_LAYOUT).final.odb \
-	  --spef $(SPARE_FINAL)/6_eco.spef --netlist $(SPARE_LAYOUT).final.v --work $(SPARE_FINAL)/measure \
+	  --spef $(SPARE_FINAL)/7_swaps.spef --netlist $(SPARE_LAYOUT).final.v --work $(SPARE_FINAL)/measure \
 	  --router "$(PNR_CMD) $(PNR_FLAGS)" --verilate "$(SIM_VERILATE_CMD)"
 
 spare-toggle-check:
@@ -116,6 +127,7 @@ spare-equiv: $(SPARE_FINAL)/lora_delta.gds build/synth/lora_delta.v $(ECO_EQUIV_
 
 spare-handoff: $(SPARE_FINAL)/lora_delta.gds
 	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(SPARE_FINAL) HANDOFF_POWER=$(SPARE_FINAL)/measure/reports \
+	  HANDOFF_SPEF=$(SPARE_FINAL)/7_swaps.spef \
 	  HANDOFF_RUN=$(RUN) FLOW_VTS="$(CLOSE_VTS)"
 
 # Figures of release 1.4's final layout on the parasitics of its sign-off
@@ -149,7 +161,7 @@ spare-port-registers: $(SPARE_FINAL)/lora_delta.gds
 	@mkdir -p $(PORT_OUT)
 	@failed=0; \
 	for corner in ss tt ff; do \
-	  spef=$(if $(PORT_SPEF_DIR),$(PORT_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef,$(SPARE_FINAL)/6_eco.spef); \
+	  spef=$(if $(PORT_SPEF_DIR),$(PORT_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef,$(SPARE_FINAL)/7_swaps.spef); \
 	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(SPARE_LAYOUT).final.odb TIMING_SPEF=$$spef \
 	    $(PNR_CMD) $(PNR_FLAGS) scripts/port_registers.tcl > $(PORT_OUT)/$$corner.log 2>&1 || failed=1; \
 	  grep -hE "^($$corner |FAIL|PASS|Error)" $(PORT_OUT)/$$corner.log | head -40; \

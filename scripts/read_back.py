@@ -536,7 +536,7 @@ def check_files(arguments):
 
     # Copies of the stream and the extraction
     copies = [(f"{views}/{DESIGN}.gds", f"{arguments.source}/{DESIGN}.gds")]
-    copies += [(f"{views}/{DESIGN}_{corner}.spef", f"{arguments.source}/6_eco.spef") for corner in CORNERS]
+    copies += [(f"{views}/{DESIGN}_{corner}.spef", arguments.spef) for corner in CORNERS]
     for copy, original in copies:
         same = os.path.isfile(copy) and os.path.isfile(original) and sha256(copy) == sha256(original)
         report(f"copy {os.path.basename(copy)}", same, f"equal to {original}")
@@ -624,6 +624,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--source", required=True, help="folder of the routed database")
+    parser.add_argument("--spef", required=True, help="the router's extraction of the routed database")
     parser.add_argument("--work", required=True, help="folder for logs and scratch files")
     parser.add_argument("--model-sdc", required=True, help="constraints that the models were written under")
     parser.add_argument("--settings", default="flow/settings.tcl")
