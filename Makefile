@@ -220,7 +220,7 @@ CI_BENCH_THREADS := 2
 CI_STEPS := signoff synth place finish bench-internal xcheck model-check transfer-pick open-tile \
             slack-gate-bad power-check-bad early check measure-cells scan-shift equiv-final \
             close close-check spare spare-check spare-scan-shift spare-equiv transfer-pick-netlist \
-            open-tile-netlist measure-power toggle-check
+            open-tile-netlist port-window measure-power toggle-check
 CI_TIMES_FORMAT := '%-15s %-20s %-20s %7s  %s\n'
 
 # make -n still runs each line that calls make, so a dry run skips the record
@@ -335,6 +335,12 @@ ci-transfer-pick-netlist: ci-spare
 
 ci-open-tile-netlist: ci-spare
 	@$(CI_STEP) open-tile-netlist $(MAKE) open-tile-netlist OPEN_TILE_NETLIST=$(SPARE_LAYOUT).final.v
+
+# The port registers' clock window at SS, TT and FF on the router's extraction
+# (timing only, so two threads serve)
+ci-port-window: ci-spare
+	@$(CI_STEP) port-window $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-port-registers PORT_PARTS=window \
+	  PNR_THREADS=2
 
 ci-measure-power: ci-spare
 	@$(CI_STEP) measure-power $(MAKE) -o $(SPARE_FINAL)/lora_delta.gds spare-measure-power

@@ -16,7 +16,7 @@ SPARE_PLAN := flow/spare_plan.tcl
 
 .PHONY: spare-place spare-cts spare-route spare-routed spare-parasitics spare-slack-gate spare-layout spare-check spare-swaps \
         spare-check-bad spare-measure-power spare-toggle-check spare-equiv spare-handoff spare-figures spare-signoff \
-        spare-port-registers
+        spare-port-registers spare-port-window
 
 # Spare groups on release 1.3's restitched placement
 SPARE_PLACE_INPUTS := $(CLOSE)/3_place.odb flow/spare_insert.tcl $(SPARE_PLAN) $(CLOSE_COMMON)
@@ -156,17 +156,24 @@ spare-figures: $(SPARE_FINAL)/lora_delta.gds
 # corner (SS.spef, TT.spef, FF.spef); without it the closing stage's own
 # extraction stands for every corner.
 PORT_SPEF_DIR ?=
-PORT_OUT := $(SPARE_FINAL)/port_registers
+# PORT_PARTS=window judges the clock arrival alone (spare-port-window)
+PORT_PARTS ?= window reach
+PORT_OUT = $(SPARE_FINAL)/port_registers$(if $(filter reach,$(PORT_PARTS)),,_window)
 spare-port-registers: $(SPARE_FINAL)/lora_delta.gds
 	@mkdir -p $(PORT_OUT)
 	@failed=0; \
 	for corner in ss tt ff; do \
 	  spef=$(if $(PORT_SPEF_DIR),$(PORT_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef,$(SPARE_FINAL)/7_swaps.spef); \
 	  env FLOW_VTS="$(CLOSE_VTS)" TIMING_CORNER=$$corner TIMING_DB=$(SPARE_LAYOUT).final.odb TIMING_SPEF=$$spef \
-	    $(PNR_CMD) $(PNR_FLAGS) scripts/port_registers.tcl > $(PORT_OUT)/$$corner.log 2>&1 || failed=1; \
+	    PORT_PARTS="$(PORT_PARTS)" $(PNR_CMD) $(PNR_FLAGS) scripts/port_registers.tcl > $(PORT_OUT)/$$corner.log 2>&1 || failed=1; \
 	  grep -hE "^($$corner |FAIL|PASS|Error)" $(PORT_OUT)/$$corner.log | head -40; \
 	done; \
 	exit $$failed
+
+# The clock window alone, which the release meets (the reach is listed in
+# signoff/pending)
+spare-port-window:
+	@$(MAKE) --no-print-directory spare-port-registers PORT_PARTS=window
 
 # Goals of the release's cell counts: release 1.3's bounds with the 1,236
 # planned spare cells on top (sign-off's placed_cells has the same bound)

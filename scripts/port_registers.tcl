@@ -17,7 +17,14 @@ set dbu [$block getDbUnitsPerMicron]
 set window [expr {[info exists ::env(PORT_WINDOW)] ? $::env(PORT_WINDOW) : $port_window}]
 set reach [expr {[info exists ::env(PORT_REACH)] ? $::env(PORT_REACH) : $port_reach}]
 puts "layout $::env(TIMING_DB), parasitics $::env(TIMING_SPEF), corner $scene"
-puts "limits: clock within $window ps of the mean, functional port registers within $reach um of their pins"
+# PORT_PARTS names the parts to judge: window (the clock arrival), reach
+# (the distance from the pins), or both
+set parts [expr {[info exists ::env(PORT_PARTS)] ? $::env(PORT_PARTS) : "window reach"}]
+foreach part $parts {
+  if {$part ni {window reach}} { error "unknown part $part of PORT_PARTS" }
+}
+if {![llength $parts]} { error "PORT_PARTS names no part" }
+puts "limits: clock within $window ps of the mean, functional port registers within $reach um of their pins; judged: $parts"
 
 # Find the registers of clk at the ports, with the pins of each
 set port_pins {}
@@ -61,11 +68,11 @@ dict for {inst pins} $port_pins {
 
   regexp {^(thru_in|thru_out|[a-z]+)} [lindex $pins 0] -> group
   dict lappend groups $group [list $offset $distance]
-  if {abs($offset) > $window} {
+  if {"window" in $parts && abs($offset) > $window} {
     puts [format "FAIL %s %s: clock %+.1f ps from the mean" $scene $name $offset]
     incr failures
   }
-  if {$distance > $reach} {
+  if {"reach" in $parts && $distance > $reach} {
     puts [format "FAIL %s %s: %.1f um from its pins %s" $scene $name $distance [lrange $functional 0 1]]
     incr failures
   }
@@ -83,4 +90,5 @@ if {$failures} {
   puts "FAIL $scene: $failures port register checks missed"
   exit 1
 }
-puts "PASS $scene: [dict size $port_pins] port registers within $window ps of the mean and within $reach um of their pins"
+set judged [lmap part $parts { expr {$part eq "window" ? "within $window ps of the mean" : "within $reach um of their pins"} }]
+puts "PASS $scene: [dict size $port_pins] port registers [join $judged { and }]"
