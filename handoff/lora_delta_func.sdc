@@ -35,7 +35,7 @@ set_load 5 [all_outputs]
 if {![info exists handoff_corner]} {
   set handoff_corner ss
 }
-set clk_arrival [dict get {ss 306.8 tt 242.9 ff 209.4} $handoff_corner]
+set clk_arrival [dict get {ss 307.3 tt 243.2 ff 209.6} $handoff_corner]
 set ring_clk_arrival [dict get {ss 153.7 tt 121.0 ff 103.7} $handoff_corner]
 
 # clk: activation in
