@@ -649,11 +649,13 @@ release 1.5 and is covered by a check that fails on the case.
        it gives, and any other miss fails.
      - ``make spare-measure-power`` (in CI), ``make power-check-bad``
 
-Release 1.6
------------
+Releases 1.6 and 1.7
+--------------------
 
-Rows R57 to R60 come from release 1.5's RTL and layout. R57 is mended and
-covered by a check that fails on the case; R58 to R60 stay open.
+Rows R57 to R60 come from release 1.5's RTL and layout, and row R61 from
+release 1.6's layout. R57 and R61 are handled and covered by a check that
+fails on the case; R58 is handled for the clock window and open for the
+feeder's distance from its pins; R59 and R60 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -685,10 +687,16 @@ covered by a check that fails on the case; R58 to R60 stay open.
      - moderate
      - Partly handled. The registers of ``act``, ``delta`` and ``thru`` start
        at their pins, fixed through global placement, and lie within 10.4 um
-       of them in R12. The feeder's registers are left to the placer (up to
-       53.2 um in R12), and the through-bus inputs still arrive up to
-       34.6 ps ahead of the mean at SS. Open in ``signoff/pending``.
-     - ``make spare-port-registers`` (fails on R11 and on R12)
+       of them in R12 and R13. After the closing stage the clock buffers of
+       the through bus's stage 1 take the slower flavour, so its input
+       registers arrive 15.3 to 22.6 ps ahead of the mean at SS in R13 (R12:
+       up to 34.6 ps), and every port register is within 25.4 ps at SS, TT
+       and FF. The feeder's registers are left to the placer (up to 53.2 um
+       in R13), since their pins lie under the bank macros. Open in
+       ``signoff/pending`` for that distance.
+     - ``make spare-port-window`` in CI (fails on R12's closed layout);
+       ``make spare-port-registers`` (fails on R11, R12 and R13, on R13 for
+       the feeder's distance alone)
    * - R59
      - The repair stages that route changed nets again after the routing
        stage (the ECO stage and the closing stage) left M6 shorts in the
@@ -698,13 +706,27 @@ covered by a check that fails on the case; R58 to R60 stay open.
        M6.
      - moderate
      - Open. Keeping a third of M6 back over the band overflowed global
-       routing. R12 is the layout that closed.
+       routing. R12 is the layout that closed, and R13 changes it by
+       flavour swaps alone, which route no net again.
      - runs K1 to K8 in the run record, release 1.6
    * - R60
-     - Partial-load power stays over 40% of full load (40.7% in R12).
+     - Partial-load power stays over 40% of full load (40.7% in R12 and
+       R13).
        Lowering every lane's power alike raises the share, because two of
        the eight lanes (a quarter) run in partial load, while partial load
        is about 40% of full load.
      - moderate
      - Open in ``signoff/pending``, with its cause.
      - ``make spare-measure-power`` (in CI)
+   * - R61
+     - The feeder's inputs are padded for hold with delay cells, because
+       its registers stand away from their pins and are clocked late, and
+       the worst of them kept -0.4 ps of setup at SS on the flow's
+       extraction of R12 (+4.3 ps on sign-off's parasitics).
+     - minor
+     - Handled. After the closing stage the delay cells of each feeder input
+       path under 10 ps of setup at SS take the faster flavour, one at a
+       time from the register back, while hold at FF keeps 10 ps: two cells
+       in R13, whose slack gate reads +15.1 ps (+17.2 ps on sign-off's
+       parasitics).
+     - the slack gate on the release layout (in CI)

@@ -11,33 +11,36 @@ neighbouring engine's 1,024-bit result bus crosses the unit from west to east
 through two pipeline stages. The specification describes how the unit works,
 and the interface document gives the behaviour at every port.
 
-The figures below come from run R12 (commit 69aca41), the layout of release
-1.6, from run R11 (commit 3919e62), the layout of release 1.5, and from run R6
-(commit a78775e), the layout of release 1.1, and every table names its run.
-R12 is laid out on the RTL of release 1.6 from synthesis on: the base flow's
+The figures below come from run R13 (commit 37802fc), the layout of release
+1.7, from run R12 (commit 69aca41), the layout of release 1.6, from run R11
+(commit 3919e62), the layout of release 1.5, and from run R6 (commit
+a78775e), the layout of release 1.1, and every table names its run. R13 is
+R12 with flavour swaps of 51 cells after the closing stage, which move no
+cell and change no wire. R12 is laid out on the RTL of release 1.6 from synthesis on: the base flow's
 floorplan, pins and placement, the scan chains restitched by clock gate, 1,240
 spare cells (section Spare cells and metal ECOs), and a new clock tree, routing
 and repair. The placement starts every port register of ``act``, ``delta`` and
 ``thru`` at its pins and leaves the feeder's registers to the placer. The
 closing stage closes hold and the through bus's cells on sign-off's
-parasitics. Sign-off holds the outline, pins and pin order to release 1.3's
+parasitics, and the swap stage then gives the through bus's stage-1 clock
+buffers the slower flavour and the feeder's tightest input delay cells the
+faster one. Sign-off holds the outline, pins and pin order to release 1.3's
 routed layout of this RTL, taken before that flow's closing stage. They are
-those of releases 1.2 to 1.5, and the abstract is the same file. The tables of
-outline, pins and the supply grid keep R6's figures. "R12 power" is the power
-measurement on R12 (``make spare-measure-power``). "R12 layout" is a query on
-R12's routed database with sign-off's parasitics and the block's own SDC, made
+those of releases 1.2 to 1.6, and the abstract is the same file. The tables of
+outline, pins and the supply grid keep R6's figures. "R13 power" is the power
+measurement on R13 (``make spare-measure-power``). "R13 layout" is a query on
+R13's routed database with sign-off's parasitics and the block's own SDC, made
 one corner at a time (``make spare-figures`` and
-``make spare-port-registers``), and "R11 layout" the same query on R11.
-"R12 sign-off" is the whole sign-off run on R12. "R6 layout" is the
-same kind of query on R6 with the flow's extraction.
+``make spare-port-registers``), and "R12 layout" and "R11 layout" the same
+query on R12 and R11. "R13 sign-off" is the whole sign-off run on R13. "R6
+layout" is the same kind of query on R6 with the flow's extraction.
 
 The unit now holds cells of three threshold-voltage flavours (LVT, SLVT and
 RVT). The GDS carries the RVT implant layers of the kit's RVT cells, and the
 abstract blocks those layers over the whole die as it does M1 to M9.
-The unit is not signed off yet, because partial-load power misses its target,
-the through bus's input registers lie outside the specification's 30 ps
-window at SS, and the feeder's port registers are not at their pins (see Open
-items and estimates).
+The unit is not signed off yet, because partial-load power misses its target
+and the feeder's port registers are not at their pins (see Open items and
+estimates).
 
 Outline and placement
 ---------------------
@@ -50,7 +53,7 @@ Outline and placement
    "core", "280.26 x 175.23 um, 649 rows of 0.27 um by 5,190 sites of 0.054 um", "R6 sign-off"
    "core margins", "2.16 um west and east, 1.35 um north and south", "R6 layout"
    "SRAM macros", "4 of 256x128 and 16 of 256x64, in one band along the south half", "R6 layout"
-   "standard cells", "90,064 after routing, 1,240 of them spares (5,995 delay cells), taps and fill not counted", "R12 layout"
+   "standard cells", "90,064 after routing, 1,240 of them spares (5,995 delay cells), taps and fill not counted", "R13 layout"
    "signal layers", "M2 to M7", "R6 layout"
    "supply layers", "M1 and M2 rails, M5 straps, M8 and M9 mesh", "R6 layout"
 
@@ -133,38 +136,46 @@ unit's by at most the hold sum at FF, and lead it by at most the setup sum at SS
 The sums are the same under the hand-off SDC, although its split between the
 two sides differs (see Timing model and views).
 
-.. csv-table:: Through-bus margins across an abutment, run R12 layout
+.. csv-table:: Through-bus margins across an abutment, run R13 layout
    :header: "check", "west unit, ``thru_out``", "east unit, ``thru_in``", "sum"
    :widths: 25, 25, 25, 25
 
-   "setup at SS", "+173.4 ps", "+68.7 ps", "242.1 ps"
-   "hold at FF", "+23.6 ps", "+22.7 ps", "46.3 ps"
+   "setup at SS", "+172.6 ps", "+66.9 ps", "239.5 ps"
+   "hold at FF", "+24.2 ps", "+18.4 ps", "42.6 ps"
 
-Between two units of release 1.6, keep the east unit's mean clock arrival
-within 46 ps after and 242 ps before the west unit's. These sums are larger
-than those of release 1.5 (50.2 and 34.5 ps in R11), release 1.4 (98.8 and
+Between two units of release 1.7, keep the east unit's mean clock arrival
+within 42 ps after and 239 ps before the west unit's. These sums are at
+least those of release 1.5 (50.2 and 34.5 ps in R11), release 1.4 (98.8 and
 34.6 ps in R10) and release 1.3 (102.7 and 41.5 ps in R8). A row of release
-1.6 units therefore works under any skew that a chip built with release 1.3,
-1.4 or 1.5 allows, so release 1.6 drops into such a chip when it replaces
+1.7 units therefore works under any skew that a chip built with release 1.3,
+1.4 or 1.5 allows, so release 1.7 drops into such a chip when it replaces
 every unit of a row and the chip's tree is balanced to its own insertion delay
-(section Clocks).
+(section Clocks). Release 1.6 allowed more (242.1 and 46.3 ps in R12), because
+its through-bus inputs were clocked earlier: a chip that lets an east unit lag
+its west neighbour by more than 42 ps under release 1.6 needs that skew
+brought within 42 ps for release 1.7.
 
 Where units of different releases abut, add the west unit's ``thru_out``
-margins to the east unit's ``thru_in`` margins: R11 (release 1.5) has +19.0
+margins to the east unit's ``thru_in`` margins: R12 (release 1.6) has +173.4
+and +23.6 ps at ``thru_out`` and +68.7 and +22.7 ps at ``thru_in``, R11 (release 1.5) has +19.0
 and +27.1 ps at ``thru_out`` and +31.2 and +7.4 ps at ``thru_in``, R10
 (release 1.4) +34.0 and +21.0 ps and +64.8 and +13.6 ps, R8 (release 1.3)
 +34.9 and +28.4 ps and +67.8 and +13.1 ps, R7 (release 1.2) +39.1 and
 +29.9 ps and +64.3 and +9.2 ps (setup at SS, then hold at FF). A mixed row
-does not always keep the older release's window. A release 1.6 unit west of a
-release 1.5 unit leaves a hold sum of 31.0 ps (34.5 ps between two release
-1.5 units), and west of a release 1.3 unit 36.7 ps (41.5 ps), so check the
-skew at each such abutment. Every other pairing of release 1.6 with release
-1.3, 1.4 or 1.5 keeps at least the older release's own sums.
+does not always keep the older release's window. A release 1.7 unit west of a
+release 1.5 unit leaves a hold sum of 31.6 ps (34.5 ps between two release
+1.5 units), west of a release 1.3 unit 37.3 ps (41.5 ps), and west of a
+release 1.2 unit 33.4 ps (39.1 ps); a release 1.3 unit west of a release 1.7
+unit leaves a setup sum of 101.8 ps (102.7 ps); and release 1.6 beside
+release 1.7 leaves a hold sum of 42.0 ps with the release 1.6 unit west (46.3
+ps between two release 1.6 units). Check the skew at each such abutment.
+Every other pairing of release 1.7 with releases 1.3 to 1.6 keeps at least
+the older release's own sums.
 
 Clocks
 ------
 
-.. csv-table:: Clock inputs, runs R6 and R12 layouts
+.. csv-table:: Clock inputs, runs R6 and R13 layouts
    :header: "clock", "entry pin", "functional mode", "shift mode", "tree"
    :widths: 12, 26, 22, 14, 26
 
@@ -179,34 +190,34 @@ SRAM clock pins sit on an early branch of the tree, which gives the bank read
 path more time inside the unit. The lead in the table is the registers' mean
 arrival less the arrival at an SRAM clock pin.
 
-.. csv-table:: Insertion delay of ``clk``, run R12 layout
+.. csv-table:: Insertion delay of ``clk``, run R13 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)", "SRAM clock pins, min / mean / max (ps)", "SRAM lead, mean and range (ps)"
    :widths: 18, 24, 12, 24, 22
 
-   "SS, 0.63 V, 100 °C", "273.3 / 308.0 / 420.4", "147.1", "243.1 / 258.3 / 272.6", "49.7 (35.4 to 64.9)"
-   "TT, 0.7 V, 25 °C", "215.3 / 244.4 / 349.8", "134.4", "188.7 / 205.6 / 218.7", "38.8 (25.7 to 55.7)"
-   "FF, 0.77 V, 0 °C", "184.7 / 211.1 / 312.0", "127.3", "159.5 / 177.8 / 190.3", "33.3 (20.8 to 51.6)"
+   "SS, 0.63 V, 100 °C", "285.9 / 308.5 / 420.4", "134.5", "243.1 / 258.3 / 272.6", "50.2 (35.9 to 65.4)"
+   "TT, 0.7 V, 25 °C", "222.7 / 244.7 / 349.8", "127.1", "188.7 / 205.6 / 218.7", "39.1 (26.0 to 56.0)"
+   "FF, 0.77 V, 0 °C", "188.9 / 211.3 / 312.0", "123.1", "159.5 / 177.8 / 190.3", "33.5 (21.0 to 51.8)"
 
 The register figures cover the 23,213 functional flops and the SRAM figures
 the 20 macros. The 148 spare flops, whose clock pins are on tie cells, are
 left out. The spread is large because of about 80 write-holding registers of
 the feeder (``feed.hold[12]`` and ``feed.hold[6]``), which arrive up to
-420 ps at SS against the mean of 308 ps. Every other register lies between
-273 and 350 ps at SS. These registers are internal, and sign-off's timing of
-them passes. R12's mean insertion is 22.3 ps shorter at SS than R11's
-(330.3 ps), so a chip that mixes the two releases balances its tree to each
-unit's own figure.
+420 ps at SS against the mean of 308.5 ps. Every other register lies between
+286 and 350 ps at SS. These registers are internal, and sign-off's timing of
+them passes. R13's mean insertion is 0.5 ps longer at SS than R12's (308.0 ps)
+and 21.8 ps shorter than R11's (330.3 ps), so a chip that mixes releases
+balances its tree to each unit's own figure.
 
 The through bus's 1,025 stage 1 registers are clocked ahead of the mean on
 purpose, which gives their inputs' hold check that time in place of delay
-cells. They arrive 26.3 to 34.6 ps ahead of the mean at SS, 17.7 to 29.0 ps
-at TT and 12.9 to 26.4 ps at FF, so at SS they miss the specification's
-30 ps window. Sign-off allows 41.7 ps and passes, and the miss is listed
-among the pending items (see Open items and estimates). Every other port
-register of ``clk`` is within 25.6 ps of the mean at every corner. The
+cells. They arrive 15.3 to 22.6 ps ahead of the mean at SS, 11.3 to 22.0 ps
+at TT and 9.1 to 22.3 ps at FF (R12: up to 34.6 ps at SS), inside the
+specification's 30 ps window. Every port register of ``clk`` is within
+25.4 ps of the mean at every corner, the latest being the feeder's. The
 registers of ``act``, ``delta`` and ``thru`` lie within 10.4 um of their
 pins. The feeder's registers lie up to 53.2 um from theirs, over the 20 um
-that ``make spare-port-registers`` allows, and this miss is pending too.
+that ``make spare-port-registers`` allows, because the feeder's pins lie
+under the bank macros; this miss is pending (see Open items and estimates).
 
 ``ring_clk`` is asynchronous to ``clk``, with no frequency or phase relation
 required. Its 205 flops run the ring framing and the master copy of the slot
@@ -218,7 +229,7 @@ low until the table has crossed. ``ring_clk`` can stop outside a reset once the
 crossing bound has passed since the last ring write. The status registers then
 keep their last snapshot.
 
-.. csv-table:: Insertion delay of ``ring_clk``, run R12 layout
+.. csv-table:: Insertion delay of ``ring_clk``, run R13 layout
    :header: "corner", "registers, min / mean / max (ps)", "spread (ps)"
    :widths: 40, 40, 20
 
@@ -240,25 +251,27 @@ the worst hold at FF, with a minimum delay of zero outside the unit. Each
 figure includes the clock uncertainty (25 ps for setup, 8 ps for hold), the
 outputs' too.
 
-.. csv-table:: Port margins, runs R12 and R11 layouts
-   :header: "ports", "budget outside the unit", "setup slack at SS, R12 (R11)", "hold slack at FF, R12 (R11)"
+.. csv-table:: Port margins, runs R13 and R12 layouts
+   :header: "ports", "budget outside the unit", "setup slack at SS, R13 (R12)", "hold slack at FF, R13 (R12)"
    :widths: 28, 20, 26, 26
 
-   "``act_*`` inputs", "333 ps", "+103.8 ps (+135.8)", "+16.3 ps (+3.3)"
-   "``act_tready``", "333 ps", "+159.4 ps (+214.6)", "+100.7 ps (+77.1)"
-   "``delta_tready``", "333 ps", "+94.6 ps (+84.9)", "+33.9 ps (+36.2)"
-   "``delta_*`` outputs", "333 ps", "+136.7 ps (+106.9)", "+14.2 ps (+29.5)"
-   "``feed_*`` inputs", "458 ps", "+4.3 ps (+29.9)", "+33.3 ps (+12.5)"
-   "``feed_tready``", "458 ps", "+100.4 ps (+134.9)", "+65.4 ps (+51.9)"
-   "``thru_in_*``", "417 ps", "+68.7 ps (+31.2)", "+22.7 ps (+7.4)"
-   "``thru_out_*``", "417 ps", "+173.4 ps (+19.0)", "+23.6 ps (+27.1)"
-   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,085.4 ps (+2,069.0)", "+5.7 ps (+37.0)"
-   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,461.1 ps (+2,471.1)", "+30.0 ps (+51.1)"
+   "``act_*`` inputs", "333 ps", "+102.0 ps (+103.8)", "+17.2 ps (+16.3)"
+   "``act_tready``", "333 ps", "+164.7 ps (+159.4)", "+101.3 ps (+100.7)"
+   "``delta_tready``", "333 ps", "+92.8 ps (+94.6)", "+34.9 ps (+33.9)"
+   "``delta_*`` outputs", "333 ps", "+141.9 ps (+136.7)", "+14.8 ps (+14.2)"
+   "``feed_*`` inputs", "458 ps", "+17.2 ps (+4.3)", "+34.3 ps (+33.3)"
+   "``feed_tready``", "458 ps", "+105.7 ps (+100.4)", "+66.1 ps (+65.4)"
+   "``thru_in_*``", "417 ps", "+66.9 ps (+68.7)", "+18.4 ps (+22.7)"
+   "``thru_out_*``", "417 ps", "+172.6 ps (+173.4)", "+24.2 ps (+23.6)"
+   "``ring_in_*``", "2.25 ns on ``ring_clk``", "+2,085.4 ps (+2,085.4)", "+5.7 ps (+5.7)"
+   "``ring_out_*``", "2.25 ns on ``ring_clk``", "+2,461.1 ps (+2,461.1)", "+30.0 ps (+30.0)"
 
 The feeder inputs have the least setup margin, because their registers stand
-away from their pins (section Clocks) and their paths are padded for hold. On
-the flow's own extraction, from which the timing models are written, the worst of
-them misses setup at SS by 0.4 ps (see Open items and estimates).
+away from their pins (section Clocks) and their paths are padded for hold.
+After the closing stage the delay cells of the feeder's tightest input path
+take the faster flavour, so on the flow's own extraction, from which the timing
+models are written, the worst feeder input keeps +15.1 ps of setup at SS
+(R12: -0.4 ps).
 
 The inputs' hold margins are small on purpose. The closing stage pads an input
 path only until it meets hold by 4 ps on sign-off's parasitics, with zero delay
@@ -267,7 +280,7 @@ is all that the unit asks. Do not let a chip path into ``act_*``, ``feed_*`` or 
 arrive before the mean clock arrival at the unit's registers.
 
 The ring passes from unit to unit through the chip's wiring. The hold margins
-of ``ring_out`` and ``ring_in`` (35.7 ps together at FF in R12) bound the
+of ``ring_out`` and ``ring_in`` (35.7 ps together at FF in R13) bound the
 ``ring_clk`` skew between two consecutive units on the ring.
 
 Resets
@@ -331,10 +344,10 @@ power of its own view.
    :header: "case", "standard cells (mW)", "SRAM estimate (mW)", "total (mW)", "current (mA)", "run"
    :widths: 28, 14, 14, 14, 14, 16
 
-   "idle", "2.02", "0.00", "2.02", "2.9", "R12 power"
-   "partial load", "14.52", "1.94", "16.46", "23.5", "R12 power"
-   "full load (workload)", "35.64", "5.74", "41.38", "59.1", "R12 power"
-   "IR-drop load, SRAMs at full rate", "33.2", "76.7", "109.9", "157.0", "R12 sign-off"
+   "idle", "2.02", "0.00", "2.02", "2.9", "R13 power"
+   "partial load", "14.52", "1.94", "16.46", "23.5", "R13 power"
+   "full load (workload)", "35.64", "5.74", "41.38", "59.1", "R13 power"
+   "IR-drop load, SRAMs at full rate", "33.2", "76.7", "109.9", "156.9", "R13 sign-off"
 
 IR drop
 ~~~~~~~
@@ -349,8 +362,8 @@ and every M9 pin held at the ideal supply over its whole length.
    :header: "rail", "drop at this level", "left for the chip's grid", "worst point (um)", "run"
    :widths: 12, 24, 24, 24, 16
 
-   "VDD", "7.23 mV (1.03 %)", "13.77 mV (1.97 %)", "160.76, 36.18", "R12 sign-off"
-   "VSS", "7.05 mV (1.01 %)", "13.95 mV (1.99 %)", "160.76, 36.45", "R12 sign-off"
+   "VDD", "7.23 mV (1.03 %)", "13.77 mV (1.97 %)", "160.76, 36.18", "R13 sign-off"
+   "VSS", "7.05 mV (1.01 %)", "13.95 mV (1.99 %)", "160.76, 36.45", "R13 sign-off"
 
 Both worst points lie at one clock buffer in a channel of the SRAM band
 (R11: 0.77 % and 0.67 %, at clock buffers in and just above the band).
@@ -376,9 +389,9 @@ rate and are estimates. The targets are on standard-cell power.
    :header: "case", "standard cells (mW)", "of which clock network (mW)", "share of full load", "target", "run"
    :widths: 16, 16, 18, 16, 18, 16
 
-   "idle", "2.02", "1.70", "5.7 %", "at most 15 %, met", "R12 power"
-   "partial load", "14.52", "4.12", "40.7 %", "at most 40 %, missed", "R12 power"
-   "full load", "35.64", "10.30", "100 %", "reference", "R12 power"
+   "idle", "2.02", "1.70", "5.7 %", "at most 15 %, met", "R13 power"
+   "partial load", "14.52", "4.11", "40.7 %", "at most 40 %, missed", "R13 power"
+   "full load", "35.64", "10.30", "100 %", "reference", "R13 power"
 
 Scan
 ----
@@ -389,7 +402,7 @@ balanced within one flop, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses a clock domain. ASAP7's scan flop has only an inverted output,
 and a chain of odd length returns its input inverted.
 
-.. csv-table:: Scan chains, runs R8 and R10 to R12 layouts
+.. csv-table:: Scan chains, runs R8 and R10 to R13 layouts
    :header: "chains", "clock", "flops each", "output"
    :widths: 40, 20, 20, 20
 
@@ -418,18 +431,19 @@ the pin to the slowest scan flop. If you switch ``scan_en`` with
 ``clk`` running, launch it from a ``clk`` register and keep its arrival at the
 pin within the slacks below.
 
-.. csv-table:: ``scan_en`` timing, run R12 layout
+.. csv-table:: ``scan_en`` timing, run R13 layout
    :header: "check", "slack", "worst endpoint"
    :widths: 30, 20, 50
 
-   "setup at SS", "+164.4 ps", "the first stage of the ring reset synchroniser"
-   "hold at SS", "+69.2 ps", "a control register of the feeder"
-   "hold at FF", "+35.0 ps", "the same feeder register"
+   "setup at SS", "+162.5 ps", "the first stage of the ring reset synchroniser"
+   "hold at SS", "+68.4 ps", "a control register of the feeder"
+   "hold at FF", "+36.0 ps", "the same feeder register"
 
-R11 under the same query gave +199.0, +69.6 and +45.2 ps. A shift simulation
-on the final netlist passed all 16 chains in R6, R7, R8, R10, R11 and R12 (the
-run record Scan shift simulation for R6 to R8, ``make scan-shift`` on the
-final netlists of R10 to R12). Capture is not simulated.
+R12 under the same query gave +164.4, +69.2 and +35.0 ps, and R11 +199.0,
++69.6 and +45.2 ps. A shift simulation on the final netlist passed all 16
+chains in R6, R7, R8, R10, R11, R12 and R13 (the run record Scan shift
+simulation for R6 to R8, ``make scan-shift`` on the final netlists of R10 to
+R13). Capture is not simulated.
 
 Spare cells and metal ECOs
 --------------------------
@@ -511,11 +525,11 @@ Timing model and views
 ``make handoff`` builds the hand-off views of the routed layout into
 ``build/handoff``, reads each one back as integration will, and lists them
 with their hashes, the run and the commit in ``manifest.json``. The views of
-run R12 (release 1.6) are built and pass the read-back. The LEF, Liberty and SDC files are
+run R13 (release 1.7) are built and pass the read-back. The LEF, Liberty and SDC files are
 also kept in the repository under ``handoff/``, where you can take them
 without running the flow.
 
-.. csv-table:: Hand-off views, run R12
+.. csv-table:: Hand-off views, run R13
    :header: "view", "files", "contents"
    :widths: 18, 30, 52
 
@@ -536,17 +550,17 @@ on the SRAM views), but the clock-to-output arcs carry no derate. Time the
 chip with the specification's 5 % derates on cell delays, so that every arc
 counts them once. No arc includes clock uncertainty, which you add at the
 chip level, except the minimum period of ``clk``, which includes the block's
-25 ps (811.0 ps at SS, 634.4 ps at TT and 575.6 ps at FF in R12, against
-814.1, 636.3 and 589.0 ps in R11). The early times of
+25 ps (811.0 ps at SS, 634.4 ps at TT and 575.6 ps at FF in R13, as in R12,
+against 814.1, 636.3 and 589.0 ps in R11). The early times of
 each output stand in a second arc group marked with an ``sdf_cond``, and a
 timer takes the larger group for setup and the smaller for hold. The read-back
 holds each model to the routed block on six port paths of ``clk`` and
-``ring_clk``, and the R12 models agree with it to within 0.6 ps. The
-abstract of release 1.6 is the same file as those of releases 1.5, 1.4, 1.3
-and 1.2.
+``ring_clk``, and the R13 models agree with it to within 0.6 ps. The
+abstract of release 1.7 is the same file as those of releases 1.6, 1.5, 1.4,
+1.3 and 1.2.
 
-The internal paths are timed inside the unit by sign-off (setup +4.6 ps at
-SS, hold +4.2 ps at FF, R12 sign-off). The models are written from the flow's
+The internal paths are timed inside the unit by sign-off (setup +17.1 ps at
+SS, hold +4.2 ps at FF, R13 sign-off). The models are written from the flow's
 own extraction, whose wires are slower than those of sign-off's extraction,
 so the minimum period of ``clk`` in the SS model, 811.0 ps, leaves 22.0 ps
 of the 833 ps. The closing stage takes out strings of repair buffers that
@@ -558,7 +572,7 @@ The hand-off SDC files read no other file. Set ``handoff_corner`` to ``ss``,
 count every port budget from the mean clock arrival at the registers, the
 midpoint of the early and late arrival. They hold that arrival as a figure for
 each corner, taken on the flow's extraction, so it lies up to 1.7 ps below
-the register mean of section Clocks (306.8 against 308.0 ps at SS in R12).
+the register mean of section Clocks (307.3 against 308.5 ps at SS in R13).
 The block's own SDC, which the layout and sign-off use and which gives the
 margins of section Port timing, names a reference register instead, and
 the timer derates that register's arrival, late for the maximum delays and
@@ -579,40 +593,39 @@ Open items and estimates
 The table lists every open item and every figure that is an estimate. When an item changes, update its row here and the figures
 it moves in the tables above, each of which names its run.
 
-The whole sign-off run on R12 gives SIGNOFF PASS with every check and
-compared the lock (the run record Whole sign-off runs, section Run R12). The
-unit is not signed off while partial-load power, the port-register window at
-SS and the feeder's port registers miss their targets. These misses, and the
-feeder input's setup on the flow's extraction, are listed with their figures
-among the pending items of the sign-off configuration.
+The whole sign-off run on R13 gives SIGNOFF PASS with every check and
+compared the lock (the run record Whole
+sign-off runs, section Run R13). The unit is not signed off while
+partial-load power and the feeder's port registers miss their targets. These
+misses are listed with their figures among the pending items of the sign-off
+configuration.
 
 .. csv-table:: Open items and estimates
    :header: "item", "state", "figure", "run"
    :widths: 30, 22, 32, 16
 
-   "partial-load power", "open, target missed", "40.7 % of full load (at most 40 %)", "R12 power"
-   "port-register window", "open, specification's 30 ps missed at SS", "through-bus inputs 34.6 ps ahead at SS, 29.0 ps at TT, 26.4 ps at FF (sign-off's 41.7 ps passes)", "R12 layout"
-   "port registers at their pins", "open, feeder's registers left to the placer", "feeder's up to 53.2 um from their pins (20 um checked), the others within 10.4 um", "R12 layout"
-   "feeder input setup", "open on the flow's extraction, which the models use", "-0.4 ps at SS (+4.3 ps on sign-off's parasitics)", "R12"
-   "sign-off", "not signed off while the items above are open", "SIGNOFF PASS, 30 checks, lock compared", "R12 sign-off"
-   "scan", "capture not simulated", "16 of 16 chains shift on R12", "R12"
-   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R12 sign-off"
-   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R12 power"
-   "IR drop", "estimate, SRAMs at the full-rate figures", "1.03 % VDD, 1.01 % VSS", "R12 sign-off"
-   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R12"
-   "glitch power", "left out, zero-delay activity", "not measured", "R12 power"
-   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R12"
-   "metal ECOs with spares", "no trial ECO, no timing budget for an ECO net, no bound for a spare flop's clock branch or a weak functional driver, groups placed by the tile rule", "design review rows R37, R39, R41, R44 to R46 and R49", "R12"
+   "partial-load power", "open, target missed", "40.7 % of full load (at most 40 %)", "R13 power"
+   "port registers at their pins", "open, feeder's pins under the bank macros", "feeder's up to 53.2 um from their pins (20 um checked), the others within 10.4 um", "R13 layout"
+   "port-register window", "met", "every port register within 25.4 ps of the mean at SS, TT and FF (specification 30 ps)", "R13 layout"
+   "sign-off", "not signed off while the items above are open", "SIGNOFF PASS, 30 checks, lock compared", "R13 sign-off"
+   "scan", "capture not simulated", "16 of 16 chains shift on R13", "R13"
+   "SRAM timing", "estimate, typical-only views", "derated by 10 %", "R13 sign-off"
+   "SRAM power", "estimate, full-rate figures scaled by access rate", "5.74 mW at full load", "R13 power"
+   "IR drop", "estimate, SRAMs at the full-rate figures", "1.03 % VDD, 1.01 % VSS", "R13 sign-off"
+   "GDS", "SRAMs are abstract views", "no SRAM geometry", "R13"
+   "glitch power", "left out, zero-delay activity", "not measured", "R13 power"
+   "used spares", "no list of used spares yet; the spare, floorplan and scan checks fail on a used spare", "design review row R52", "R13"
+   "metal ECOs with spares", "no trial ECO, no timing budget for an ECO net, no bound for a spare flop's clock branch or a weak functional driver, groups placed by the tile rule", "design review rows R37, R39, R41, R44 to R46 and R49", "R13"
 
 Partial load misses because of what it shares with full load and because of
 the clock trees of its two busy lanes. The through bus carries the
 neighbour's traffic in both runs and draws about 4.9 mW in each. The fixed
 part of partial load, the idle power (2.02 mW, of which the free-running
-clock trunk draws 1.44 mW) and the bus's traffic (4.80 mW), comes to 6.82 mW
-in R12. A decode lane adds 3.85 mW with its share of the common units and a
+clock trunk draws 1.44 mW) and the bus's traffic (4.79 mW), comes to 6.81 mW
+in R13. A decode lane adds 3.85 mW with its share of the common units and a
 lane of the full load 3.59 mW, so the share reaches 40 % only with a fixed
 part under about 6.4 mW. The gated clock trees of lanes 0 and 1, the two
-lanes of the partial run, draw 1.71 mW in partial load in R12 (R11:
+lanes of the partial run, draw 1.71 mW in partial load in R12 and R13 (R11:
 2.15 mW), because each lane's flops spread over 100 to 170 um of the die's
 width and its tree follows the placement. The largest single part of the
 fixed part is the switching of the bus's 1,024 wires across the die (about

@@ -491,7 +491,10 @@ and the late derate on the capture clock (about 24 ps together), the 8 ps
 uncertainty, the library hold time and the flow's 5 ps margin. The through
 bus's stage 1 registers are therefore clocked 18 ps ahead of the mean at SS
 (about 14 ps at FF), which the window allows with the tree's spread of about
-8 ps. Their inputs then need one delay cell instead of two or three, and the
+8 ps. The tree alone leads the west strip by up to 16 ps more, so after the
+closing stage the buffers behind the stage-1 slice gates and the valid
+register's clock buffer take the slower flavour (RVT), which changes no wire.
+Their inputs then need one delay cell instead of two or three, and the
 trunk needs less padding to the west strip. Stage 2 and the other port
 registers stay at the mean, because a later stage 2 would take more padding
 on the trunk, which switches in every cycle.
@@ -903,9 +906,9 @@ Routing                         78 tie nets, each short and inside its group.
                                 The outputs are unconnected.
 Power                           Leakage only, at every load, because no spare
                                 input is on a switching net and none is on a
-                                clock net. On run R12 their leakage is 1.55 uW
+                                clock net. On run R13 their leakage is 1.55 uW
                                 at TT at every load.
-Standard cells of the layout    90,064 on run R12, of which 1,240 spares
+Standard cells of the layout    90,064 on run R13, of which 1,240 spares
 =============================== ===============================================
 
 Checks
@@ -939,11 +942,11 @@ The counting checks hold the spares apart. The floorplan check passes
 and SI on a TIELO cell, and ``spare flops on no chain`` when none is on a
 chain. Its ``flop clocks`` and ``every flop chained`` lines count the scan
 flops without the spares, and it prints the scan flops on the 16 chains, the
-spare flops and the sum (23,418, 148 and 23,566 on run R12). The cell check
+spare flops and the sum (23,418, 148 and 23,566 on run R13). The cell check
 counts the spares among the standard cells, with a goal of at most 93,236,
 release 1.3's 92,000 with the 1,236 spares that the plan first gave on top.
 Its clock-gating share counts the unused spare flops as ungated, because
-their clocks end at a tie cell, and comes to 99.3 % of the flops on run R12
+their clocks end at a tie cell, and comes to 99.3 % of the flops on run R13
 (23,392 of 23,566, at least 92 %).
 
 Power

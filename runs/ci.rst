@@ -44,12 +44,13 @@ listed as not run, and CI fails. At the end ``make ci`` prints
    "equiv-final", "equivalence of the final netlist with the RTL", "finish", "4"
    "close", "release 1.3's chains restitched on R6's placement", "place", "8"
    "close-check", "chain rules on release 1.3's restitched placement", "close", "1"
-   "spare", "the release layout: spare stage, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``), the closing stage and the slack gate", "close", "8, then 4"
+   "spare", "the release layout: spare stage, tree, routing, repair, sign-off's parasitics (``--only parasitics``, ``-j 4``), the closing stage, the flavour swaps and the slack gate", "close", "8, then 4"
    "spare-check", "the spares of the release layout against the plan", "spare", "8"
    "spare-scan-shift", "shift through all 16 chains of the release layout's final netlist", "spare, scan-shift", "2"
    "spare-equiv", "equivalence of the release layout's final netlist with the RTL", "spare, equiv-final", "4"
    "transfer-pick-netlist", "the table-transfer bench on the release layout's final netlist", "spare", "4"
    "open-tile-netlist", "the open-tile bench on the release layout's final netlist", "spare", "4"
+   "port-window", "every port register of ``clk`` within 30 ps of the mean at SS, TT and FF on the release layout's own extraction", "spare", "2"
    "measure-power", "idle, partial and full-load power of the release layout, held to its pending row", "spare", "3"
    "toggle-check", "multiplier input toggles of the idle lanes in the partial run", "measure-power", "1"
 
@@ -479,3 +480,53 @@ runs, section Run R12). The times, in seconds from the start of ``make ci``:
 The open-tile bench adds 6 s on the RTL and 15 s on the release netlist. The
 longest chain is synthesis, placement, the restitch, the spare step and the
 power measurement of the release layout, 1,346 s.
+
+Clean run of release 1.7
+------------------------
+
+CI ran on a clean clone of commit 37802fc (R13's flow, hand-off views and
+pending rows) with an empty ``build/`` and an empty ``HOME``, through
+``.ci/run``. The whole sign-off run of R13 ran beside it in another clean
+clone, so the times are longer than on an idle machine. ``make ci`` took
+1,263 s and passed (CI PASS). The spare step built R13 byte for byte the
+layout of the run in the project's own build (final DEF sha256 bebf6103...),
+and so did the sign-off clone. The new step ``port-window`` judges the port
+registers' 30 ps window at SS, TT and FF on the router's extraction of the
+release layout (3,379 registers, PASS at each corner). The times, in seconds
+from the start of ``make ci``:
+
+.. csv-table::
+   :header: "step", "start", "end", "seconds", "result"
+   :widths: 18, 12, 12, 12, 10
+
+   "xcheck", "0", "1", "1", "pass"
+   "power-check-bad", "0", "1", "1", "pass"
+   "slack-gate-bad", "0", "2", "2", "pass"
+   "open-tile", "0", "4", "4", "pass"
+   "transfer-pick", "0", "8", "8", "pass"
+   "model-check", "0", "8", "8", "pass"
+   "synth", "0", "15", "15", "pass"
+   "place", "15", "40", "25", "pass"
+   "check", "40", "46", "6", "pass"
+   "close", "40", "47", "7", "pass"
+   "bench-internal", "0", "48", "48", "pass"
+   "close-check", "47", "55", "8", "pass"
+   "signoff", "0", "311", "311", "pass"
+   "early", "40", "370", "330", "pass"
+   "finish", "40", "458", "418", "pass"
+   "measure-cells", "458", "463", "5", "pass"
+   "scan-shift", "458", "463", "5", "pass"
+   "equiv-final", "458", "475", "17", "pass"
+   "spare", "47", "901", "854", "pass"
+   "spare-check", "901", "904", "3", "pass"
+   "spare-scan-shift", "901", "909", "8", "pass"
+   "port-window", "901", "917", "16", "pass"
+   "open-tile-netlist", "901", "917", "16", "pass"
+   "spare-equiv", "901", "921", "20", "pass"
+   "transfer-pick-netlist", "901", "1,032", "131", "pass"
+   "measure-power", "901", "1,262", "361", "pass"
+   "toggle-check", "1,262", "1,263", "1", "pass"
+
+The spare step now includes the flavour-swap stage (7 s) after the closing
+stage. The longest chain is synthesis, placement, the restitch, the spare
+step and the power measurement of the release layout, 1,262 s.

@@ -38,6 +38,8 @@ estimates, because those views are typical-only.
    "R11", "3919e62", "sign-off", "+28.5", "0", "+3.8 (all registers)", "n/a", "0 router, 0 slew", "88,495 cells, 1,236 of them spares", "runs.rst, signoff.rst, power.rst, release 1.5"
    "K1 to K8", "before 71e03e5", "placement to closing stage", "-635 (K2) to met", "n/a", "-80.4 (K6) to met [5]_", "GRT-0232 in K3, 31,249 in K7", "6 to 8,955 router violations in the repair stages", "not kept", "runs.rst, release 1.6"
    "R12", "69aca41", "sign-off", "+4.6", "0", "+4.2 (all registers)", "n/a", "0 router, 0 slew", "90,064 cells, 1,240 of them spares", "runs.rst, signoff.rst, power.rst, release 1.6"
+   "Q1 to Q6", "before 110a555", "flavour swaps on R12, estimate", "-35.2 (Q6) to +4.3 [12]_", "n/a", "-14.3 (Q6) to +4.2 [12]_", "n/a", "n/a", "R12 as built", "runs.rst, release 1.7"
+   "R13", "37802fc", "sign-off", "+17.1", "0", "+4.2 (all registers)", "n/a", "0 router, 0 slew", "90,064 cells, 1,240 of them spares, 51 swapped", "runs.rst, signoff.rst, power.rst, release 1.7"
 
 .. [1] The synthesis tool's own layout estimate, with macros included in the area.
 .. [2] A trial global route on the placed database, no detailed route yet.
@@ -50,6 +52,7 @@ estimates, because those views are typical-only.
 .. [9] The congestion report of the repaired global route lists 2,280 gcell edges over the capacity as reduced by the layer adjustments (R6 rebuilt: 2,455); the detailed router left no violation and sign-off's routing check passed.
 .. [10] ``signoff run signoff/lora_delta_spare.toml --only parasitics,slack,electrical,structure,lvs,equiv,placement,frozen``: 8 of 8 checks pass. The whole sign-off runs of R9 have not been made.
 .. [11] The closing stage's own estimate on sign-off's parasitics of the routed layout before it.
+.. [12] The router's timing on R12's routed database and sign-off's parasitics, one corner a session, with cells swapped in the session; worst over all registers.
 
 Release 1.4, spare cells
 ------------------------
@@ -298,3 +301,105 @@ bench passed on R12's final netlist (8 of 8) and the table-transfer bench
 too (378 of 378). The spare check, the scan shift (16 of 16 chains), the proof
 of the final netlist, the cell goals (90,064 of 93,236 cells, 5,995 of 6,000
 delay cells) and the toggle check passed.
+
+Release 1.7, flavour swaps on the routed layout
+-----------------------------------------------
+
+Release 1.7 is R12 with one more stage after the closing stage
+(``flow/swaps.tcl``, ``make spare-swaps``). R12 missed two figures that a
+change of cell flavour reaches without routing a net again: the through
+bus's 1,025 input registers arrived 26.3 to 34.6 ps ahead of the mean clock
+at SS, past the specification's 30 ps window, and the feeder's worst input
+path kept -0.4 ps of setup at SS on the flow's extraction. The flavours of a
+cell share its outline and pins (their LEF macros differ only in the implant
+layers), so a swap changes no wire, and the closing stage's routing stands.
+
+The stage-1 registers are clocked by 16 slice gates, each with three
+buffers behind it, and the valid register by a buffer of its own. Their
+lead over the mean is the 18 ps that the tree is asked for plus the tree's
+own lead at the west strip: the clock reaches the gates' clock pins 74.6 to
+87.2 ps ahead of the mean at SS, earliest at slices 10 to 15, which share
+one trunk buffer. These estimates on R12 with
+sign-off's parasitics, one corner a session, chose the change (stage-1
+registers from the mean, hold of the through-bus inputs at FF, setup from
+stage 1 to stage 2 at SS):
+
+.. csv-table::
+   :header: "run", "change on R12", "stage 1 from the mean, SS / FF (ps)", "input hold, FF (ps)", "stage 1 to 2 setup, SS (ps)", "result"
+   :widths: 6, 34, 18, 10, 10, 22
+
+   "R12", "none", "-34.6 to -26.3 / -26.4 to -12.9", "22.7", "65.9", "window missed at SS"
+   "Q1", "a BUFx4f in front of each of the 17 stage-1 clock pins", "-22.3 to -14.1 / -18.8 to -6.8", "15.8", "53.8", "inside the window, but 17 new cells and their clock nets to route"
+   "Q2", "the 16 gates, their 48 buffers and the valid register's buffer at LVT", "-30.2 to -16.7 / -25.0 to -9.4", "18.4", "53.4", "slices 13 to 15 still at -30 ps"
+   "Q3", "the same at RVT", "-21.3 to -0.1 / -18.9 to -3.3", "11.0", "31.9", "a spread of 21 ps, and the least hold"
+   "Q4", "the 16 gates and the valid register's buffer at RVT", "-25.8 to -11.7 / -23.1 to -7.2", "16.4", "49.3", "a spread of 14 ps"
+   "Q5", "the 48 buffers behind the gates and the valid register's buffer at RVT", "-22.6 to -15.3 / -22.3 to -9.1", "17.4", "49.3", "kept"
+
+Q5 puts the stage-1 registers around the 18 ps lead that the tree is asked
+for, with a spread of 7.3 ps at SS, and moves no other register by more than
+1 ps. The estimate also tried the power of such swaps (Q6, TT, the router's
+extraction and the power runs' activity of R12): the through bus's gated
+trees at RVT take 0.04 mW off partial and full load alike; with them, the 93
+SLVT buffers of the free-running trunk at LVT would take another 0.14 mW off
+both (a share of 40.4%) but leave setup at -5.0 ps at SS, and at RVT
+0.18 mW with setup -35.2 ps at SS and hold -14.3 ps at FF. The trunk was
+left as it is, and so were the stage-2 trees, whose registers stay at the
+mean.
+
+The feeder's worst input path, ``feed_tdata[427]`` to
+``feed.port_data[427]``, runs through a delay cell as port buffer and four
+hold delay cells. Its hold at FF has 64 ps to spare, so the stage gives the
+delay cells of each feeder input path under 10 ps of setup at SS on the
+router's extraction the faster flavour (SLVT), one at a time from the
+register back, while hold at FF on every path through the cell keeps 10 ps
+(the eco stage's hold margin). On R12's closed layout one path qualified,
+and two of its cells (HB2xp67 and HB3xp67) took it from +1.1 ps to +21.5 ps
+in the stage's own timing.
+
+R13 is R12 with the stage: 49 clock buffers at RVT and 2 delay cells at
+SLVT, no cell moved and no wire changed. Its figures are from the project's
+checks on R13 with sign-off's parasitics of R12's wires (``make
+spare-figures`` and ``make spare-port-registers`` with
+``PORT_SPEF_DIR=build/signoff/lora_delta_spare/parasitics``; the whole
+sign-off run's extraction of R13 has the same resistances and capacitances,
+and differs only in the cell names of the 51 swapped drivers and the date),
+and from the whole sign-off run on R13 where the table says so:
+
+.. csv-table::
+   :header: "figure", "R12 (release 1.6)", "R13 (release 1.7)"
+   :widths: 40, 30, 30
+
+   "cells swapped after the closing stage", "none", "49 clock buffers to RVT, 2 delay cells to SLVT"
+   "setup at SS / hold at FF, sign-off", "+4.6 ps / +4.2 ps", "+17.1 ps / +4.2 ps"
+   "setup at SS / hold at FF on sign-off's parasitics (``make spare-figures``)", "+4.3 ps / +4.2 ps", "+17.2 ps / +4.2 ps"
+   "setup / hold on the flow's extraction (slack gate)", "-0.4 ps / +4.7 ps", "+15.1 ps / +4.7 ps"
+   "through-bus input registers from the mean, SS / TT / FF", "-34.6 to -26.3 / -29.0 to -17.7 / -26.4 to -12.9 ps", "-22.6 to -15.3 / -22.0 to -11.3 / -22.3 to -9.1 ps"
+   "every port register from the mean, worst of SS, TT and FF", "34.6 ps", "25.4 ps (feeder at FF)"
+   "port skew, sign-off, SS / TT / FF", "34.7 / 29.1 / 26.5 ps", "24.1 / 24.6 / 25.4 ps"
+   "port registers from their pins, act / delta / thru / feed", "10.4 / 9.5 / 10.1 / 53.2 um", "the same"
+   "abutment sums, setup at SS / hold at FF", "242.1 / 46.3 ps", "239.5 / 42.6 ps"
+   "through-bus inputs, setup at SS / hold at FF", "+68.7 / +22.7 ps", "+66.9 / +18.4 ps"
+   "feeder inputs, setup at SS", "+4.3 ps", "+17.2 ps"
+   "bus stage 1 to 2, setup at SS", "+65.9 ps", "+49.3 ps"
+   "clock spread over the registers, SS", "147.1 ps", "134.5 ps"
+   "idle / partial / full load (TT)", "2.02 / 14.52 / 35.64 mW", "2.02 / 14.52 / 35.64 mW"
+   "partial share", "40.7%", "40.7%"
+
+The port-register window is met at every corner: the through-bus inputs
+stand 15.3 to 22.6 ps ahead of the mean at SS, and the feeder's registers,
+clocked late, up to 25.4 ps behind at FF. ``make spare-port-window`` judges
+the window alone and runs in CI on the router's extraction; it fails on
+R12's closed layout (244 misses at SS, down to -34.7 ps) and passes on R13
+(3,379 port registers at SS, TT and FF). The other part of the rule is
+still missed: the feeder's 521 registers lie up to 53.2 um from their pins,
+176 of them over the check's 20 um. The feeder's pins stand on the south
+edge from x 102.5 to 266.5 um, under the bank macros, which start 4.6 um
+above the edge, so the placer puts the registers in the channels between
+the macros and above the band; holding them at their pins was run K1. The
+miss stays listed in ``signoff/pending``, and so does the partial-load share
+of 40.7%.
+
+The slack gate passes with no setup row: its worst setup is +15.1 ps at SS
+and the row of R12's -0.4 ps is gone from ``signoff/pending``. The abutment
+window narrows by 3.7 ps of hold sum (46.3 to 42.6 ps, still above R10's
+34.6 ps), since the through-bus inputs are clocked later.

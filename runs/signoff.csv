@@ -85,8 +85,8 @@ lora_delta_spare,exceptions,14
 lora_delta_spare,hold_slack_ns,0.004178
 lora_delta_spare,max_delays_ns,0.833
 lora_delta_spare,period_ns,0.833
-lora_delta_spare,power_mw,109.867
-lora_delta_spare,setup_slack_ns,0.004561
+lora_delta_spare,power_mw,109.855
+lora_delta_spare,setup_slack_ns,0.017113
 lora_delta_spare,synth_cells,71016
 lora_delta_spare,tile_cycles_at_8_lanes,8377
 lora_delta_spare,timed_endpoints,100796
